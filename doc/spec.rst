@@ -1,0 +1,571 @@
+.. ===========================================================================
+.. spec.rst : Yorktona-HME block specification
+.. ===========================================================================
+
+=========================================
+Yorktona-HME harmonic metrology engine
+=========================================
+
+1. Design
+=========
+
+Yorktona-HME is the harmonic metrology engine of a three-phase revenue and
+power-quality meter SoC. It is hardened as one flat block on IHP SG13G2 and
+placed between the decimators of the analog front end (AFE) and the host CPU
+subsystem.
+
+The block takes decimated 24-bit two's-complement samples of eight channels,
+four voltages and four currents. A zero-crossing detector (ZCD) on the phase-A
+voltage steers a frequency-locked numerically controlled oscillator (NCO)
+over 45 to 65 Hz. A cubic Lagrange Farrow resampler produces 128 samples per
+line cycle for every channel. An exact sliding DFT keeps harmonics 1 to H of
+every channel in SRAM. Once per line cycle the result unit forms per-harmonic
+active and reactive energy, RMS and THD. The host configures the block and
+reads results over two 32-bit valid/ready packet streams
+(see *Yorktona-HME interface*).
+
+The main figures are listed in the following table.
+
+=============================  ===============================================
+Item                           Value
+=============================  ===============================================
+Core clock ``clk``             133 MHz (7.52 ns)
+AFE clock ``afe_clk``          8.192 MHz (122.07 ns), asynchronous to ``clk``
+Scan shift clock               25 MHz (40 ns) on both clock ports
+Channels                       8 (VA, VB, VC, VN, IA, IB, IC, IN)
+Input rate                     16 kS/s per channel (``afe_clk`` / 512)
+Resampled rate                 128 samples per line cycle, 45 to 65 Hz
+Harmonics H                    50 (top-level parameter ``H``)
+Cycles per resampled sample    8H = 400
+Bin latency                    6 cycles, identical for every bin
+Memories                       six 256x48 and two 256x64 single-port SRAMs
+=============================  ===============================================
+
+2. Data flow
+============
+
+Data moves from the west edge to the north edge. Every unit is one module in
+one file, and SRAMs, clock gates and synchronizers sit behind wrappers. The
+units are listed in the following table.
+
+=====================  ==============  =====================================
+Module                 Instance        Function
+=====================  ==============  =====================================
+``hme_afe_if``         ``u_afe``       Bus capture, toggle crossing, frames
+``hme_zcd``            ``u_zcd``       Phase-A rising crossings, period
+``hme_nco``            ``u_nco``       Step, phase accumulator, mu
+``hme_resampler``      ``u_resampler`` Farrow filter, squarer feed
+``hme_window``         ``u_window``    Window macros, differences d
+``hme_bin_seq``        ``u_bin_seq``   Bin order, twiddle index, cadence
+``hme_twiddle``        ``u_twiddle``   128-entry twiddle table
+``hme_bin_lane``       ``u_lane_v``,   State macros, multipliers, adders
+                       ``u_lane_i``
+``hme_mul25x16``       in each lane    Signed 25x16 multiplier, two stages
+``hme_result``         ``u_result``    Tap, P, Q, energy, RMS, THD
+``hme_host_if``        ``u_host``      Packets, registers, arbitration
+``hme_sram_256x48``    six             RM_IHPSG13_1P_256x48_c2_bm_bist
+``hme_sram_256x64``    two             RM_IHPSG13_1P_256x64_c2_bm_bist
+``hme_clock_gate``     two             sg13g2_slgcp_1, test enable ``scan_en``
+``hme_sync``           several         Synchronizer, parameter ``STAGES``
+``hme_reset_sync``     two             Reset synchronizer, ``test_mode`` bypass
+=====================  ==============  =====================================
+
+3. Arithmetic
+=============
+
+Every operation below is defined on integers. ``floor`` rounds toward minus
+infinity, ``>>>`` is an arithmetic right shift (a floor division by a power
+of two) and ``sat(x, n)`` limits ``x`` to the signed ``n``-bit range. The
+reference model follows these rules exactly, so the block output is bit-exact
+against it.
+
+3.1 Frames
+----------
+
+A frame is eight input words in channel order 0 to 7. Channel 0 always starts
+a new frame, and a frame is complete only when channels 0 to 7 have arrived in
+order with no other word between them. A word that breaks the order discards
+the partial frame (status ``FRAME_DROP``), and a channel 0 word then starts a
+new one. A reset of either domain, or the clear sweep, discards a partial
+frame without a flag.
+
+3.2 ZCD
+-------
+
+The ZCD works on ``x``, the channel 0 (VA) word of each complete frame. Its
+state is ``armed`` (reset 0), ``count`` (10 bits, reset 1023), ``have_prev``
+(reset 0), ``sum`` (12 bits, reset 0) and ``periods`` (3 bits, reset 0). The
+hysteresis ``T`` is the register ``ZCD_HYST`` (23 bits unsigned, reset
+0x010000). For every frame, in this order:
+
+#. ``count = min(count + 1, 1023)``.
+#. If ``x < -T``, then ``armed = 1``.
+#. Otherwise, if ``armed`` and ``x >= T``, a crossing occurs. Then
+   ``armed = 0``, ``period = count`` and ``count = 0``.
+
+At a crossing, if ``have_prev`` is 1 and ``240 <= period <= 362``, the period
+is valid: ``sum = sum + period`` and ``periods = periods + 1``. Otherwise the
+measurement restarts with ``sum = 0`` and ``periods = 0``. Either way
+``have_prev = 1``. When ``periods`` reaches 4, the measured step is
+``S_meas = sum << 13`` (frames per resampled sample in Q2.22, since four
+periods hold 512 resampled samples), ``ZCD_PERIOD = sum``, ``sum = 0`` and
+``periods = 0``. If ``CTRL.FLL_EN`` is 1, the NCO then loads
+``clamp(S + ((S_meas - S) >>> 1))``.
+
+With no phase-A signal no crossing occurs, so the NCO keeps its last step.
+
+3.3 NCO
+-------
+
+The step ``S`` and the accumulator ``A`` are 24-bit unsigned Q2.22 numbers in
+frames. ``S`` resets to 0x A00000 (2.5 frames, 50 Hz) and ``A`` to 0x800000
+(2.0). Every step, from the FLL or from a host write of ``NCO_STEP``, passes
+``clamp(s) = min(max(s, S_MIN), S_MAX)`` with ``S_MIN = 8065970`` (65 Hz,
+``ceil(2^22 x 16000 / (65 x 128))``) and ``S_MAX = 11650844`` (45 Hz,
+``floor(2^22 x 16000 / (45 x 128))``). A value that is changed by the clamp
+sets status ``CLAMPED``. ``NCO_STEP`` reads back the clamped step.
+
+For every complete frame, in one cycle:
+
+#. ``T = A - 2^22`` (one frame later).
+#. If ``T < 2^22``, a resampled sample is due: ``mu = T[21:6]`` (16 bits) and
+   ``A = T + S``.
+#. Otherwise ``A = T``.
+
+``A`` never falls below 1.0, so ``T`` is never negative, and since
+``S >= 1.923`` at most one sample falls in any frame. A host write of
+``NCO_PHASE`` with value ``v`` sets ``A = 2^22 + v[21:0]``. A write in the
+same cycle as a frame update wins, and that frame then produces no sample.
+
+3.4 Resampler
+-------------
+
+The resampler keeps the last four complete frames of every channel,
+``x0`` (oldest) to ``x3`` (newest), all reset to 0. A new frame shifts the
+history, then the NCO decides on a sample. A due sample interpolates between
+``x1`` and ``x2`` at ``mu / 2^16`` with the cubic Lagrange polynomial through
+all four, in Farrow form, for every channel c:
+
+====  ===================================================  ==========
+Step  Operation                                            Width
+====  ===================================================  ==========
+1     ``d1 = -2 x0 - 3 x1 + 6 x2 - x3``                    28 signed
+1     ``d2 = 3 x0 - 6 x1 + 3 x2``                          28 signed
+1     ``d3 = -x0 + 3 x1 - 3 x2 + x3``                      27 signed
+2     ``g2 = d2 + ((d3 * mu) >>> 16)``                     29 signed
+3     ``g1 = d1 + ((g2 * mu) >>> 16)``                     30 signed
+4     ``g0 = (g1 * mu) >>> 16``                            30 signed
+5     ``e = (g0 * 44739243 + 2^27) >>> 28``                27 signed
+6     ``y = sat(x1 + e, 24)``                              24 signed
+====  ===================================================  ==========
+
+``g0`` is six times the interpolated offset from ``x1``, and 44739243 is
+``round(2^28 / 6)``, so step 5 divides by six and rounds half up at full
+internal width. Step 6 then saturates. The overshoot of the cubic is real
+(frames 0.5M, M, M, M at mu = 0.5 give 1.03M), so a clipped input stays at
+the limit instead of wrapping to the opposite sign.
+
+The resampled sample index ``n`` (7 bits, reset 0) counts samples modulo 128.
+Sample ``n = 127`` ends a line cycle.
+
+3.5 Sliding DFT
+---------------
+
+The window keeps the last 128 resampled samples of every channel. For every
+new sample ``y[n]`` of channel c the leaving sample is ``w = y[n - 128]``,
+read from the same slot ``n`` mod 128 before the new sample is written, and
+the difference is ``d = y[n] - w`` (25 bits signed). The window is cleared to
+zero after reset.
+
+The twiddle table holds ``C[m] = floor(2^14 cos(2 pi m / 128) + 1/2)`` and
+``Sn[m] = -floor(2^14 sin(2 pi m / 128) + 1/2)`` for ``m`` = 0 to 127, as
+16-bit signed numbers with 14 fractional bits. For every harmonic
+``k`` = 1 to H, with ``m = (k n) mod 128``, the 48-bit states of channel c are
+updated as::
+
+    re[c][k] = re[c][k] + d * C[m]
+    im[c][k] = im[c][k] + d * Sn[m]
+
+Each product is exact (41 bits) and every state is an exact integer sum of
+the window, bounded by 2^43.4, so no state can drift or overflow. States are
+cleared to zero after reset.
+
+3.6 Line-cycle results
+----------------------
+
+On the sweep of sample ``n = 127`` the result unit takes, for every phase p
+(0 to 3) and harmonic k, the new states of the voltage channel p and the
+current channel p + 4. Each state is rounded half up at bit 21 to a 24-bit
+phasor, ``r(s) = (s + 2^20) >>> 21``. With ``Vr, Vi, Ir, Ii`` the four
+phasors:
+
+=============================================  ====================  =========
+Quantity                                       Rule                  Width
+=============================================  ====================  =========
+Active power ``P``                             ``Vr Ir + Vi Ii``     49 signed
+Reactive power ``Q``                           ``Vi Ir - Vr Ii``     49 signed
+Active energy ``EP[p][k]``                     ``EP + P`` mod 2^64   64 signed
+Reactive energy ``EQ[p][k]``                   ``EQ + Q`` mod 2^64   64 signed
+Squared magnitude ``M[c][k]``                  ``Xr^2 + Xi^2``       47 unsigned
+Fundamental ``F[c]``                           ``M[c][1]``           47 unsigned
+Harmonic sum ``G[c]``                          sum of ``M[c][k]``,   53 unsigned
+                                               k = 2 to H
+=============================================  ====================  =========
+
+For every resampled sample the squarer adds ``y^2`` into ``Sq[c]`` (54 bits
+unsigned, reset 0). 128 squares of -2^23 reach 2^53, which needs all 54 bits.
+After sample ``n = 127`` has been added, the eight sums are copied to a hold
+register and cleared, so the next line cycle accumulates while the results
+are computed.
+
+============  ===========================================================  =====
+Result        Rule                                                         Width
+============  ===========================================================  =====
+``RMS[c]``    ``isqrt(Sq[c] >> 7)``                                        24 u
+``THD[c]``    ``0xFFFFFF`` if ``F[c] = 0`` or ``G[c] >= F[c] << 16``,       24 u
+              else ``isqrt(floor(G[c] 2^32 / F[c]))``
+``LINE``      line cycles completed since reset, modulo 2^32               32 u
+============  ===========================================================  =====
+
+``isqrt`` is the truncated integer square root. THD has 16 fractional bits,
+so the rule gives ``floor(2^16 sqrt(G / F))`` saturated at 0xFFFFFF.
+
+4. Bin engine
+=============
+
+4.1 Order and cadence
+---------------------
+
+Each resampled sample updates 4H bins in phase-major order, p = 0 to 3 and
+k = 1 to H. The voltage lane and the current lane work on the same (p, k) in
+lockstep, each with its own ``re`` and ``im`` macro. A bin issues every two
+cycles, so a sample occupies the engine for exactly 8H cycles (400 at H = 50).
+All reads of the four state macros fall in the issue cycles and all writes in
+the cycles between them, so a macro never sees a read and a write in one
+cycle. The twiddle index is formed by addition, ``m = m + n`` mod 128 from
+``m = n`` at k = 1.
+
+4.2 Pipeline
+------------
+
+The stages of one bin are listed from its issue (cycle 0).
+
+=====  ======  ============================================================
+Cycle  Stage   Work
+=====  ======  ============================================================
+0      issue   Read address at the state macro pins, twiddle into the
+               lane twiddle registers
+1      M1      Macro read in flight, first half of d x twiddle
+2      M2      DOUT captured at the pins, second half and final add of the
+               41-bit product
+3      A       State plus product, 48-bit add
+4      move    Sum into the write register at the macro pins
+5      W       Write address and new state at the pins, written at the
+               end of the cycle
+=====  ======  ============================================================
+
+The bin latency is the number of clock edges from the edge that presents the
+read address to the edge that writes the new state. It is 6 for every bin,
+within the limit of 7. On the trace port a bin shows as ``trace_issue`` in
+cycle 0 and ``trace_write`` in cycle 5, both with the bin address
+``{p, k}``, so the latency reads as ``t_write - t_issue + 1``.
+
+4.3 Sample admission
+--------------------
+
+A resampled sample is accepted only when the window and the bin engine are
+idle. The window then reads the leaving samples and writes the new ones for
+all four phases and registers the eight differences, and the sweep starts.
+A sample that finds the engine busy is dropped in full, with neither window
+nor state changed, and sets status ``SAMPLE_DROP``. The squarer and ``n`` are
+updated only for accepted samples.
+
+At the maximum bus rate a frame lasts 32 ``afe_clk`` cycles, which is 519
+``clk`` cycles, and at most one sample falls in a frame. From frame to the
+last write-back the block needs less than 480 cycles at H = 50, so no sample
+is dropped at that rate. H = 63 would need 504 cycles of sweep alone, which
+leaves no margin. This is why H stays at 50.
+
+5. Memories
+===========
+
+All eight macros are single-port kit SRAMs behind the wrappers
+``hme_sram_256x48`` and ``hme_sram_256x64``, with the BIST inputs tied off,
+``A_DLY`` tied to 1 and every bit of ``A_BM`` set. Their address maps are
+listed in the following table.
+
+========================  ==========  ====================  =====================
+Instance                  Macro       Address               Word
+========================  ==========  ====================  =====================
+``u_window/u_win0``       256x48      ``{p[0], n[6:0]}``,   ``{V[23:0], I[23:0]}``
+                                      phases A and B
+``u_window/u_win1``       256x48      ``{p[0], n[6:0]}``,   ``{V[23:0], I[23:0]}``
+                                      phases C and N
+``u_lane_v/u_sv_re``,     256x48      ``{p[1:0], k[5:0]}``  48-bit state
+``u_lane_v/u_sv_im``,
+``u_lane_i/u_si_re``,
+``u_lane_i/u_si_im``
+``u_result/u_ep``,        256x64      ``{p[1:0], k[5:0]}``  64-bit energy
+``u_result/u_eq``
+========================  ==========  ====================  =====================
+
+A read returns data 5.3 to 5.5 ns after the clock edge at the slow corner, so
+every DOUT is captured by a register at the macro pins with no logic in
+between. Macro contents are random at power-up and reset does not clear them.
+After ``rst_n`` the block therefore runs a clear sweep of 256 cycles that
+writes zero to every word of all eight macros. No host command is accepted
+and no frame is taken until the sweep ends (status ``READY``).
+
+6. Result unit
+==============
+
+6.1 Tap and energy
+------------------
+
+The tap follows the write-backs of the ``n = 127`` sweep. For every bin it
+rounds the four states, forms P, Q and the squared magnitudes on four 24x24
+multipliers in two stages, and adds P and Q into ``u_ep`` and ``u_eq`` by
+read-add-write at the same even/odd cadence as the bin engine. The tap holds
+the energy macros from the start of the ``n = 127`` sweep until its last
+write.
+
+A host energy clear sets a pending flag and never writes the macros itself.
+At the start of the next tap the flag moves to an active flag, the tap adds
+to zero instead of the stored values for every bin, and the active flag drops
+at the end of the tap. Every bin therefore keeps either all or none of one
+line cycle. While the pending flag is set, energy reads return zero. Bins
+with k outside 1 to H read as zero.
+
+An energy read waits until no tap holds the macros, then reads both words of
+its bin in one cycle into a buffer for the response.
+
+6.2 RMS, THD and the result record
+----------------------------------
+
+After the tap, one shared iterative divider and square-root unit computes
+RMS and THD of the eight channels from the hold registers. It finishes well
+within one line cycle. The result record (``LINE``, ``RMS[0..7]``,
+``THD[0..7]``) is then offered to the host interface. If the previous result
+packet has not been sent completely, the new record is discarded in full,
+status ``OVERRUN`` is set, and the readable result registers keep the old
+record. The tap and the energy accumulation never wait for the host.
+
+6.3 Clock gating
+----------------
+
+The resampler and the result unit run on clocks gated by ``hme_clock_gate``.
+The resampler clock runs from a complete frame until its sample has been
+handed on. The result clock runs from the start of the ``n = 127`` sweep
+until the result record has been offered. Scan enable forces both gates open.
+
+7. Clocks, resets and test
+==========================
+
+7.1 Clocks
+----------
+
+``clk`` and ``afe_clk`` are asynchronous. The only crossing is the AFE word
+crossing and the reset crossings of section 7.2. The SRAM macros are clocked
+about 0.6 ns ahead of their pin registers by the clock tree, because their
+address and data inputs need up to 0.85 ns of hold at the slow corner.
+
+7.2 AFE crossing
+----------------
+
+The bus is registered at the west pins on every ``afe_clk`` edge. A captured
+strobe loads a 27-bit hold register with the word and its channel and toggles
+a request flop. The ``clk`` side passes the toggle through a three-stage
+synchronizer, compares it with a history flop and takes the hold register on
+a change. The bus allows one strobe every 4 ``afe_clk`` cycles (488 ns), so
+the hold register is stable for over 60 ``clk`` cycles after the toggle.
+
+Both ends are reset by either reset, each released by its own clock. On the
+``clk`` side the synchronizer and the history flop are reset only by the core
+reset. The state of the AFE end's reset is brought to ``clk`` through a
+two-stage synchronizer and blocks the change detector while it is asserted.
+Because the block signal has one stage fewer than the toggle path, it is
+always asserted before a toggle cleared by an AFE reset can reach the
+comparison, so an AFE reset alone can only drop the word in flight and never
+creates one. The block also discards the partial frame.
+
+7.3 Resets
+----------
+
+Both resets are active low, asserted asynchronously and released through
+``hme_reset_sync`` in their own domain. The SoC asserts and releases
+``rst_n`` synchronously to ``clk``. A reset of one domain alone has the
+following effect.
+
+==============  ===========================================================
+Reset           Effect
+==============  ===========================================================
+``rst_n``       Clears every ``clk`` register, both ends of the AFE crossing
+                and the partial frame, then runs the clear sweep. A command
+                packet in progress is dropped, and the parser drops words
+                until one has ``host_rx_first`` set. A result or response
+                packet cut by the reset is never resumed.
+``afe_rst_n``   Clears the ``afe_clk`` registers and both ends of the AFE
+                crossing. The word in flight and the partial frame are
+                dropped. The ``clk`` side keeps its state, registers and
+                results.
+==============  ===========================================================
+
+The minimum lengths are 4 ``clk`` cycles for ``rst_n`` and 2 ``afe_clk``
+cycles for ``afe_rst_n``. Both are longer than the two-stage release of the
+own domain, and the AFE end's reset state lasts at least one ``afe_clk``
+cycle (122 ns), which the two-stage ``clk`` synchronizer always samples.
+
+7.4 Test
+--------
+
+Scan is full scan with 16 chains of at most 400 flops on ``scan_in[15:0]``
+and ``scan_out[15:0]``. The ``afe_clk`` flops form chain 15 of their own, and
+no chain ends on a synchronizer's first stage. In scan shift both clocks run
+at 25 MHz. ``test_mode`` bypasses both reset synchronizers, so the reset
+ports control every flop directly. ``scan_en`` opens both clock gates. The
+scan ports exist in the RTL, and the chains are stitched after synthesis.
+
+8. Floorplan
+============
+
+The block is a 1.4:1 rectangle at 53% starting utilization, with the core's
+south-west corner at the origin. The macros form three sandwiches, each with
+one macro at R0 above a channel and one at MX below it, so that both face
+their pins into the channel and bit i of both macros and of the datapath
+share one column. The first floorplan is sketched below in um.
+
+::
+
+    1293 +--------------------+-------------+-----------------------------+
+         | u_win0 (R0)        | host_if     | u_ep (R0)                   |
+         |  window channel    | (north pins)|  energy adders              |
+         | u_win1 (MX)        |             | u_eq (MX)                   |
+     860 +--------------------+-------------+-----------------------------+
+         | afe_if (west pins), ZCD, NCO,    result unit: tap registers,   |
+         | resampler                        multipliers, RMS, THD         |
+     505 +---------------------+------+---------------------+-------------+
+         | u_sv_re (R0)        |      | u_si_re (R0)        | tap path,   |
+         |  lane V channel     | twid.|  lane I channel     | clock root, |
+         | u_sv_im (MX)        | seq. | u_si_im (MX)        | scan, trace |
+       0 +---------------------+------+---------------------+-------------+
+         0                    596    720                  1316          1810
+
+The halo is 20 um on a macro's pin edge and 10 um elsewhere. Host pins are
+on the north edge, the AFE bus on the west edge, the trace port on the east
+edge, and clock, reset and scan pins on the south edge. Signals route on
+Metal1 to Metal5. The grid uses Metal5 and TopMetal1, with Metal5 stripes
+across the macros' Metal4 supply pins, and the block's supply pins are its
+TopMetal1 straps. TopMetal2 is left to the SoC.
+
+8.1 Sizes
+---------
+
+The macros take 611,460 um2 (six of 596.48 x 118.78 um and two of
+784.48 x 118.78 um). With the planned 0.63 mm2 of standard cells, 53%
+utilization gives a core of about 2.34 mm2, which is 1,810 x 1,293 um at
+1.4:1. A lane channel is 505 - 2 x 118.78 = 267 um high between its macros,
+and about 227 um inside the halos. The final sizes come from the first
+synthesis and are recorded with the RTL freeze.
+
+9. Unit connections
+===================
+
+The units connect at the top level through the signals below. A pulse is
+high for one ``clk`` cycle, and a bus written ``[191:0]`` carries channel c in
+bits ``[24c+23:24c]``. ``rst_n`` inside the block is the core reset after
+``u_core_rst`` (``hme_reset_sync``).
+
+9.1 Wrappers
+------------
+
+=====================  ======================================================
+Module                 Ports
+=====================  ======================================================
+``hme_sram_256x48``    ``clk, men, wen, ren, addr[7:0], din[47:0]``,
+                       out ``dout[47:0]``, kit macro instance ``u_macro``
+``hme_sram_256x64``    as above with 64-bit ``din`` and ``dout``
+``hme_clock_gate``     ``clk, enable, test_enable``, out ``gclk``
+``hme_sync``           parameters ``STAGES`` (2), ``WIDTH`` (1),
+                       ``clk, rst_n, d``, out ``q``
+``hme_reset_sync``     ``clk, arst_n, test_mode``, out ``rst_n``
+=====================  ======================================================
+
+9.2 Front end
+-------------
+
+=================  =========================================================
+Module             Ports
+=================  =========================================================
+``hme_afe_if``     ``afe_clk, afe_rst_n, rst_n_port, clk, rst_n, test_mode,
+                   afe_sample[23:0], afe_channel[2:0], afe_strobe, accept``,
+                   out ``frame_valid, frame_data[191:0], frame_drop``
+``hme_zcd``        ``clk, rst_n, frame_valid, va[23:0], hyst[22:0]``,
+                   out ``meas_valid, s_meas[23:0], period_sum[11:0]``
+``hme_nco``        ``clk, rst_n, frame_valid, fll_en, meas_valid,
+                   s_meas[23:0], step_write, step_data[23:0], phase_write,
+                   phase_data[21:0]``, out ``step[23:0], acc[23:0],
+                   sample_due, mu[15:0], clamped``
+``hme_resampler``  ``clk, rst_n, scan_en, frame_valid, frame_data[191:0],
+                   sample_due, mu[15:0]``, out ``smp_valid,
+                   smp_data[191:0]``
+=================  =========================================================
+
+``rst_n_port`` is the raw ``rst_n`` pin, which resets the AFE end of the
+crossing together with ``afe_rst_n``. ``accept`` is ``READY``. ``frame_data``
+holds while ``frame_valid`` is low. ``sample_due`` and ``mu`` follow
+``frame_valid`` by one cycle. ``smp_data`` holds from ``smp_valid`` until the
+next one. ``va`` is channel 0 of ``frame_data``.
+
+9.3 Host interface
+------------------
+
+``hme_host_if`` has the host stream ports of the top and the following
+signals.
+
+=======================================  ===  ================================
+Signals                                  Dir  Use
+=======================================  ===  ================================
+``fll_en, result_en``                    out  ``CTRL`` bits
+``zcd_hyst[22:0]``                       out  ``ZCD_HYST``
+``step_write, step_data[23:0]``          out  ``NCO_STEP`` write pulse, value
+``phase_write, phase_data[21:0]``        out  ``NCO_PHASE`` write pulse, value
+``energy_clear``                         out  ``ENERGY_CLEAR`` pulse
+``nco_step[23:0], nco_acc[23:0]``        in   NCO readback
+``zcd_period[11:0]``                     in   ``ZCD_PERIOD``
+``ready``                                in   Clear sweep done
+``frame_drop, sample_drop, overrun,      in   Status event pulses
+clamped``
+``eread_req, eread_addr[7:0]``           out  Energy read request, held until
+                                              ``eread_ack``
+``eread_ack, eread_ep[63:0],             in   Energy read data, valid with the
+eread_eq[63:0]``                              ack pulse
+``rec_valid, rec_line[31:0],             in   Result record, updated with the
+rec_rms[191:0], rec_thd[191:0]``              ``rec_valid`` pulse
+``rec_busy``                             out  A result packet is queued or in
+                                              flight
+=======================================  ===  ================================
+
+The result unit updates the record and pulses ``rec_valid`` only while
+``rec_busy`` is low, and pulses ``overrun`` instead. ``rec_busy`` is low
+while ``CTRL.RESULT_EN`` is 0.
+
+9.4 Bin engine and result unit
+------------------------------
+
+``hme_result`` has the host signals of section 9.3 that carry energy and
+records, and the following signals from the bin engine.
+
+=========================================  ===  =============================
+Signals                                    Dir  Use
+=========================================  ===  =============================
+``clear_active, clear_addr[7:0]``          in   Clear sweep, one word a cycle
+``sweep_start, sweep_n[6:0]``              in   Pulse at a sweep's first issue
+``wb_valid, wb_bin[7:0], wb_last``         in   State write-back, ``wb_last``
+                                                on the last bin of the sweep
+``wb_vre, wb_vim, wb_ire, wb_iim [47:0]``  in   New states of the bin
+``smp_accept, smp_data[191:0]``            in   Accepted sample, for squares
+``scan_en``                                in   Clock gate test enable
+=========================================  ===  =============================
+
+``sweep_start`` comes at least four cycles before the first write-back of
+the sweep. ``smp_accept`` comes before the ``sweep_start`` of its sample.
