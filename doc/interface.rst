@@ -51,8 +51,9 @@ The decimators drive the bus from ``afe_clk``. A word is taken at every
 rising edge of ``afe_clk`` with ``afe_strobe`` high. Two strobes must be at
 least 4 ``afe_clk`` cycles apart, and the words of a frame arrive in channel
 order 0 to 7. The bus has no ready, so words that arrive during a reset or
-the clear sweep are lost. Frame rules are given in the specification,
-section 3.1.
+the clear sweep are lost. The AFE end is released two ``afe_clk`` edges after
+``afe_rst_n`` rises, so a word is taken from the third rising edge on. Frame
+rules are given in the specification, section 3.1.
 
 3. Host streams
 ===============
@@ -101,12 +102,19 @@ OP      Command           Data words    Action
 0x04    ``ENERGY_CLEAR``  0             Clears all energy at the next tap
 ======  ================  ============  =========================================
 
-Each data word of a ``WRITE`` is applied as it arrives. A packet is
-malformed when its opcode is unknown, when ``COUNT`` is out of range, when a
-word without ``first`` arrives outside a packet, or when a new ``first``
-word arrives before a ``WRITE`` has all its data words. A malformed packet
-sets ``STATUS.MALFORMED``. Its remaining words are dropped, and the writes
-already applied stay. A new ``first`` word always starts a new packet.
+Each data word of a ``WRITE`` is applied as it arrives. ``COUNT`` is not
+read for ``ENERGY_READ`` and ``ENERGY_CLEAR``. A packet is malformed when its
+opcode is unknown, when ``COUNT`` of a ``WRITE`` or ``READ`` is out of range,
+when a word without ``first`` follows a complete packet, or when a new
+``first`` word arrives before a ``WRITE`` has all its data words. A malformed
+packet sets ``STATUS.MALFORMED``. Its remaining words are dropped without a
+further flag, and the writes already applied stay. A new ``first`` word
+always starts a new packet. After a core reset the parser drops words
+without ``first`` and does not flag them.
+
+Commands run in order. A command waits until every word of the previous
+response has been loaded for sending, and an energy read also waits for its
+data.
 
 3.4 Responses and results
 -------------------------
@@ -123,10 +131,13 @@ OP      Packet           COUNT  Data words
                                 ``THD[7]``
 ======  ===============  =====  ====================================================
 
-A response header repeats the ``COUNT`` and ``ADDR`` of its command.
+A response header repeats the ``ADDR`` of its command, and its ``COUNT`` is
+the number of data words that follow. The result header has ``ADDR`` 0.
 24-bit values are sent with the upper eight bits zero. Responses leave in
 the order of their commands. A result packet is sent once per line cycle
-while ``CTRL.RESULT_EN`` is set.
+while ``CTRL.RESULT_EN`` is set. The first record after reset has ``LINE``
+1, and a record is offered within 2,000 cycles of the last write-back of
+its line cycle.
 
 4. Registers
 ============
@@ -162,7 +173,9 @@ Bit  Name             Set when
 1    ``OVERRUN``      A result record was discarded because the previous
                       result packet was still being sent
 2    ``MALFORMED``    A command packet or word was dropped
-3    ``FRAME_DROP``   A word out of channel order discarded a partial frame
+3    ``FRAME_DROP``   A word out of channel order discarded a partial frame.
+                      A word other than channel 0 with no partial frame
+                      is dropped without the flag
 4    ``SAMPLE_DROP``  A resampled sample found the bin engine busy
 5    ``CLAMPED``      A step from the host or the FLL was limited
 ===  ===============  ========================================================
@@ -198,6 +211,10 @@ Register read and result update      Each word is sampled as it is loaded for
                                      sending, so a read of several result registers
                                      may span two records. The result packet is the
                                      consistent view.
+``READ`` and a later ``WRITE`` of    A response word held back by ``host_tx_ready``
+one register                         is sampled when it is loaded, so it can show
+                                     the later write. A host that needs the old
+                                     value waits for the response first.
 Status write 1 and a new event in    The event wins and the bit stays set.
 one cycle
 Sample during a sweep                Dropped in full with ``SAMPLE_DROP``. This does

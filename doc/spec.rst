@@ -110,7 +110,7 @@ measurement restarts with ``sum = 0`` and ``periods = 0``. Either way
 ``S_meas = sum << 13`` (frames per resampled sample in Q2.22, since four
 periods hold 512 resampled samples), ``ZCD_PERIOD = sum``, ``sum = 0`` and
 ``periods = 0``. If ``CTRL.FLL_EN`` is 1, the NCO then loads
-``clamp(S + ((S_meas - S) >>> 1))``.
+``clamp(S + ((S_meas - S) >>> 1))``, which applies from the next frame.
 
 With no phase-A signal no crossing occurs, so the NCO keeps its last step.
 

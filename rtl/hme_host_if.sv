@@ -1,0 +1,539 @@
+// ============================================================================
+// hme_host_if.sv : Host packet streams, registers and result packets
+// ============================================================================
+
+module hme_host_if #(
+  parameter int H = 50
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic [31:0]  host_rx_data,
+  input  logic         host_rx_first,
+  input  logic         host_rx_valid,
+  output logic         host_rx_ready,
+  output logic [31:0]  host_tx_data,
+  output logic         host_tx_first,
+  output logic         host_tx_valid,
+  input  logic         host_tx_ready,
+  output logic         fll_en,
+  output logic         result_en,
+  output logic [22:0]  zcd_hyst,
+  output logic         step_write,
+  output logic [23:0]  step_data,
+  output logic         phase_write,
+  output logic [21:0]  phase_data,
+  output logic         energy_clear,
+  input  logic [23:0]  nco_step,
+  input  logic [23:0]  nco_acc,
+  input  logic [11:0]  zcd_period,
+  input  logic         ready,
+  input  logic         frame_drop,
+  input  logic         sample_drop,
+  input  logic         overrun,
+  input  logic         clamped,
+  output logic         eread_req,
+  output logic [7:0]   eread_addr,
+  input  logic         eread_ack,
+  input  logic [63:0]  eread_ep,
+  input  logic [63:0]  eread_eq,
+  input  logic         rec_valid,
+  input  logic [31:0]  rec_line,
+  input  logic [191:0] rec_rms,
+  input  logic [191:0] rec_thd,
+  output logic         rec_busy
+);
+
+  localparam logic [7:0]  OP_WRITE        = 8'h01;
+  localparam logic [7:0]  OP_READ         = 8'h02;
+  localparam logic [7:0]  OP_ENERGY_READ  = 8'h03;
+  localparam logic [7:0]  OP_ENERGY_CLEAR = 8'h04;
+  localparam logic [7:0]  OP_READ_RESP    = 8'h82;
+  localparam logic [7:0]  OP_ENERGY_RESP  = 8'h83;
+  localparam logic [7:0]  OP_RESULT       = 8'h90;
+
+  localparam logic [15:0] ADDR_CTRL       = 16'h0001;
+  localparam logic [15:0] ADDR_STATUS     = 16'h0002;
+  localparam logic [15:0] ADDR_NCO_STEP   = 16'h0003;
+  localparam logic [15:0] ADDR_NCO_PHASE  = 16'h0004;
+  localparam logic [15:0] ADDR_ZCD_HYST   = 16'h0005;
+  localparam logic [15:0] ADDR_LINE       = 16'h0007;
+  localparam logic [15:0] ADDR_RMS0       = 16'h0010;
+
+  localparam logic [31:0] ID_VALUE        = 32'h484D4531;
+  localparam logic [22:0] HYST_RESET      = 23'h010000;
+
+  // ==========================================================================
+  // Command input
+  // ==========================================================================
+
+  logic        rx_valid_pin;
+  logic        rx_first_pin;
+  logic [31:0] rx_data_pin;
+  logic        rx_ready_sent;
+  logic        rx_push;
+
+  // Pins straight into registers, qualified by the ready that was sent
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rx_valid_pin  <= 1'b0;
+      rx_first_pin  <= 1'b0;
+      rx_data_pin   <= 32'd0;
+      rx_ready_sent <= 1'b0;
+    end else begin
+      rx_valid_pin  <= host_rx_valid;
+      rx_first_pin  <= host_rx_first;
+      rx_data_pin   <= host_rx_data;
+      rx_ready_sent <= host_rx_ready;
+    end
+  end
+
+  assign rx_push = rx_valid_pin & rx_ready_sent;
+
+  // --------------------------------------------------------------------------
+  // Three-entry command buffer
+  // --------------------------------------------------------------------------
+
+  logic [32:0] buffer_entry [3];
+  logic [1:0]  buffer_write;
+  logic [1:0]  buffer_read;
+  logic [1:0]  buffer_used;
+  logic [1:0]  buffer_used_next;
+  logic        head_valid;
+  logic        head_first;
+  logic [31:0] head_data;
+  logic        head_pop;
+
+  assign head_valid = (buffer_used != 2'd0);
+  assign head_first = buffer_entry[buffer_read][32];
+  assign head_data  = buffer_entry[buffer_read][31:0];
+
+  assign buffer_used_next = buffer_used + {1'b0, rx_push} - {1'b0, head_pop};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      buffer_write <= 2'd0;
+      buffer_read  <= 2'd0;
+      buffer_used  <= 2'd0;
+    end else begin
+      buffer_used <= buffer_used_next;
+      if (rx_push) begin
+        buffer_write <= (buffer_write == 2'd2) ? 2'd0 : buffer_write + 2'd1;
+      end
+      if (head_pop) begin
+        buffer_read <= (buffer_read == 2'd2) ? 2'd0 : buffer_read + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rx_push) begin
+      buffer_entry[buffer_write] <= {rx_first_pin, rx_data_pin};
+    end
+  end
+
+  // Ready for the next cycle only if the entries in use after this edge, the
+  // word the input register may still take now and one more word all fit.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      host_rx_ready <= 1'b0;
+    end else begin
+      host_rx_ready <= ready && ({1'b0, buffer_used_next} + {2'b00, host_rx_ready} <= 3'd2);
+    end
+  end
+
+  // ==========================================================================
+  // Command parser
+  // ==========================================================================
+
+  typedef enum logic [1:0] {
+    PARSE_IDLE,
+    PARSE_WRITE,
+    PARSE_DROP
+  } parse_state_t;
+
+  parse_state_t parse_state;
+  logic [7:0]   head_op;
+  logic [7:0]   head_count;
+  logic [15:0]  head_addr;
+  logic         head_count_ok;
+  logic         head_ok;
+  logic         head_is_write;
+  logic         head_is_read;
+  logic         head_is_energy_read;
+  logic         head_is_energy_clear;
+  logic         header_pop;
+  logic         data_pop;
+  logic         malformed;
+  logic [15:0]  write_addr;
+  logic [4:0]   write_left;
+  logic         register_write;
+
+  // Response slot
+  logic         resp_pending;
+  logic         resp_energy;
+  logic [7:0]   resp_count;
+  logic [15:0]  resp_addr;
+  logic [63:0]  energy_p;
+  logic [63:0]  energy_q;
+  logic         resp_done;
+
+  assign head_op       = head_data[31:24];
+  assign head_count    = head_data[23:16];
+  assign head_addr     = head_data[15:0];
+  assign head_count_ok = (head_count >= 8'd1) && (head_count <= 8'd16);
+
+  assign head_is_write        = (head_op == OP_WRITE);
+  assign head_is_read         = (head_op == OP_READ);
+  assign head_is_energy_read  = (head_op == OP_ENERGY_READ);
+  assign head_is_energy_clear = (head_op == OP_ENERGY_CLEAR);
+
+  // Commands run strictly in order, so a command waits until the words of
+  // an earlier response have been sampled for sending. An energy read also
+  // waits for its data.
+  always_comb begin
+    header_pop = 1'b0;
+    if (head_valid && head_first && !resp_pending) begin
+      if (head_is_energy_read) begin
+        header_pop = eread_ack;
+      end else begin
+        header_pop = 1'b1;
+      end
+    end
+  end
+
+  assign data_pop = head_valid & ~head_first & ~resp_pending;
+  assign head_pop = header_pop | data_pop;
+
+  assign register_write = data_pop && (parse_state == PARSE_WRITE);
+
+  // Malformed packets and stray words
+  assign head_ok = (head_is_write || head_is_read) ? head_count_ok : (head_is_energy_read || head_is_energy_clear);
+
+  assign malformed = (header_pop && (parse_state == PARSE_WRITE || !head_ok)) || (data_pop && parse_state == PARSE_IDLE);
+
+  // After reset, words are dropped until a first word
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      parse_state <= PARSE_DROP;
+      write_addr  <= 16'd0;
+      write_left  <= 5'd0;
+    end else begin
+      if (header_pop) begin
+        if (head_is_write && head_count_ok) begin
+          parse_state <= PARSE_WRITE;
+          write_addr  <= head_addr;
+          write_left  <= head_count[4:0];
+        end else if (head_ok) begin
+          parse_state <= PARSE_IDLE;
+        end else begin
+          parse_state <= PARSE_DROP;
+        end
+      end else if (data_pop) begin
+        if (parse_state == PARSE_IDLE) begin
+          parse_state <= PARSE_DROP;
+        end else if (parse_state == PARSE_WRITE) begin
+          write_addr <= write_addr + 16'd1;
+          write_left <= write_left - 5'd1;
+          if (write_left == 5'd1) begin
+            parse_state <= PARSE_IDLE;
+          end
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Energy read handshake and response slot
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      eread_req  <= 1'b0;
+      eread_addr <= 8'd0;
+    end else if (eread_ack) begin
+      eread_req <= 1'b0;
+    end else if (head_valid && head_first && head_is_energy_read && !resp_pending && !eread_req) begin
+      eread_req  <= 1'b1;
+      eread_addr <= head_addr[7:0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      resp_pending <= 1'b0;
+      resp_energy  <= 1'b0;
+      resp_count   <= 8'd0;
+      resp_addr    <= 16'd0;
+    end else if (header_pop && (head_is_energy_read || (head_is_read && head_count_ok))) begin
+      resp_pending <= 1'b1;
+      resp_energy  <= head_is_energy_read;
+      resp_count   <= head_is_energy_read ? 8'd4 : head_count;
+      resp_addr    <= head_addr;
+    end else if (resp_done) begin
+      resp_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (eread_ack) begin
+      energy_p <= eread_ep;
+      energy_q <= eread_eq;
+    end
+  end
+
+  // ==========================================================================
+  // Registers
+  // ==========================================================================
+
+  logic [5:1] status_flag;
+  logic [5:1] status_event;
+  logic [5:1] status_clear;
+
+  assign status_event = {clamped, sample_drop, frame_drop, malformed, overrun};
+  assign status_clear = (register_write && write_addr == ADDR_STATUS) ? head_data[5:1] : 5'd0;
+
+  // A new event wins over a write of 1 in the same cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status_flag <= 5'd0;
+    end else begin
+      status_flag <= status_event | (status_flag & ~status_clear);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fll_en       <= 1'b1;
+      result_en    <= 1'b1;
+      zcd_hyst     <= HYST_RESET;
+      step_write   <= 1'b0;
+      step_data    <= 24'd0;
+      phase_write  <= 1'b0;
+      phase_data   <= 22'd0;
+      energy_clear <= 1'b0;
+    end else begin
+      step_write   <= 1'b0;
+      phase_write  <= 1'b0;
+      energy_clear <= header_pop & head_is_energy_clear;
+      if (register_write) begin
+        case (write_addr)
+          ADDR_CTRL: begin
+            fll_en    <= head_data[0];
+            result_en <= head_data[1];
+          end
+          ADDR_NCO_STEP: begin
+            step_write <= 1'b1;
+            step_data  <= head_data[23:0];
+          end
+          ADDR_NCO_PHASE: begin
+            phase_write <= 1'b1;
+            phase_data  <= head_data[21:0];
+          end
+          ADDR_ZCD_HYST: begin
+            zcd_hyst <= head_data[22:0];
+          end
+          default: begin
+          end
+        endcase
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Register read
+  // --------------------------------------------------------------------------
+
+  logic [15:0] read_addr;
+  logic [31:0] read_word;
+  logic [2:0]  read_channel;
+
+  assign read_channel = read_addr[2:0];
+
+  always_comb begin
+    read_word = 32'd0;
+    if (read_addr[15:5] == 11'd0) begin
+      case (read_addr[4:0])
+        5'h00:   read_word = ID_VALUE;
+        5'h01:   read_word = {30'd0, result_en, fll_en};
+        5'h02:   read_word = {26'd0, status_flag, ready};
+        5'h03:   read_word = {8'd0, nco_step};
+        5'h04:   read_word = {8'd0, nco_acc};
+        5'h05:   read_word = {9'd0, zcd_hyst};
+        5'h06:   read_word = {20'd0, zcd_period};
+        5'h07:   read_word = rec_line;
+        5'h08:   read_word = {24'd0, 8'(H)};
+        default: begin
+          if (read_addr[4:3] == 2'b10) begin
+            read_word = {8'd0, rec_rms[24*read_channel +: 24]};
+          end else if (read_addr[4:3] == 2'b11) begin
+            read_word = {8'd0, rec_thd[24*read_channel +: 24]};
+          end
+        end
+      endcase
+    end
+  end
+
+  // ==========================================================================
+  // Result stream sequencer
+  // ==========================================================================
+
+  typedef enum logic [1:0] {
+    SEND_RESULT,
+    SEND_READ,
+    SEND_ENERGY
+  } send_kind_t;
+
+  logic        rec_pending;
+  logic        send_busy;
+  send_kind_t  send_kind;
+  logic [4:0]  send_index;
+  logic [4:0]  send_last;
+  logic [31:0] send_header;
+  logic        send_push;
+  logic        send_space;
+  logic [31:0] send_word;
+  logic        send_first;
+  logic        send_result;
+
+  assign send_push   = send_busy & send_space;
+  assign send_first  = (send_index == 5'd0);
+  assign send_result = (send_kind == SEND_RESULT);
+  assign resp_done   = send_push && (send_index == send_last) && !send_result;
+
+  always_comb begin
+    case (send_kind)
+      SEND_RESULT: send_header = {OP_RESULT, 8'd17, 16'd0};
+      SEND_READ:   send_header = {OP_READ_RESP, resp_count, resp_addr};
+      default:     send_header = {OP_ENERGY_RESP, 8'd4, resp_addr};
+    endcase
+  end
+
+  always_comb begin
+    if (send_first) begin
+      send_word = send_header;
+    end else if (send_kind == SEND_ENERGY) begin
+      case (send_index[2:0])
+        3'd1:    send_word = energy_p[63:32];
+        3'd2:    send_word = energy_p[31:0];
+        3'd3:    send_word = energy_q[63:32];
+        default: send_word = energy_q[31:0];
+      endcase
+    end else begin
+      send_word = read_word;
+    end
+  end
+
+  // Packets start only at a boundary, and a waiting result goes first
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rec_pending <= 1'b0;
+      send_busy   <= 1'b0;
+      send_kind   <= SEND_RESULT;
+      send_index  <= 5'd0;
+      send_last   <= 5'd0;
+      read_addr   <= 16'd0;
+    end else begin
+      if (!result_en) begin
+        rec_pending <= 1'b0;
+      end else if (rec_valid) begin
+        rec_pending <= 1'b1;
+      end
+
+      if (!send_busy) begin
+        send_index <= 5'd0;
+        if (rec_pending && result_en) begin
+          rec_pending <= 1'b0;
+          send_busy   <= 1'b1;
+          send_kind   <= SEND_RESULT;
+          send_last   <= 5'd17;
+          read_addr   <= ADDR_LINE;
+        end else if (resp_pending && resp_energy) begin
+          send_busy <= 1'b1;
+          send_kind <= SEND_ENERGY;
+          send_last <= 5'd4;
+          read_addr <= resp_addr;
+        end else if (resp_pending) begin
+          send_busy <= 1'b1;
+          send_kind <= SEND_READ;
+          send_last <= resp_count[4:0];
+          read_addr <= resp_addr;
+        end
+      end else if (send_push) begin
+        send_index <= send_index + 5'd1;
+        if (send_index == send_last) begin
+          send_busy <= 1'b0;
+        end
+        if (!send_first) begin
+          if (send_result && read_addr == ADDR_LINE) begin
+            read_addr <= ADDR_RMS0;
+          end else begin
+            read_addr <= read_addr + 16'd1;
+          end
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Output register and side register
+  // ==========================================================================
+
+  logic        out_result;
+  logic        out_load;
+  logic        side_valid;
+  logic        side_first;
+  logic        side_result;
+  logic [31:0] side_data;
+
+  // host_tx_ready reaches these load enables through buffers only. The
+  // sequencer sees space for a word only through the registered send_space.
+  assign out_load = ~host_tx_valid | host_tx_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      host_tx_valid <= 1'b0;
+      host_tx_first <= 1'b0;
+      host_tx_data  <= 32'd0;
+      out_result    <= 1'b0;
+    end else if (out_load) begin
+      if (side_valid) begin
+        host_tx_valid <= 1'b1;
+        host_tx_first <= side_first;
+        host_tx_data  <= side_data;
+        out_result    <= side_result;
+      end else begin
+        host_tx_valid <= send_push;
+        host_tx_first <= send_first;
+        host_tx_data  <= send_word;
+        out_result    <= send_result;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      side_valid  <= 1'b0;
+      side_first  <= 1'b0;
+      side_result <= 1'b0;
+      side_data   <= 32'd0;
+    end else if (out_load ? side_valid : send_push) begin
+      side_valid  <= send_push;
+      side_first  <= send_first;
+      side_result <= send_result;
+      side_data   <= send_word;
+    end
+  end
+
+  // Room for one word in the next cycle whatever the host does
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      send_space <= 1'b0;
+    end else begin
+      send_space <= out_load ? ~(side_valid & send_push) : ~(side_valid | send_push);
+    end
+  end
+
+  // A result packet is busy until its last word has left the pins
+  assign rec_busy = (rec_pending & result_en) | (send_busy & send_result) | (host_tx_valid & out_result) | (side_valid & side_result);
+
+endmodule
