@@ -5,6 +5,7 @@
 
 import argparse
 import collections
+import copy
 import math
 import os
 import random
@@ -37,6 +38,11 @@ OP_TXMODE        = 0x14
 OP_RXMODE        = 0x15
 OP_RESET         = 0x16
 OP_LIMIT         = 0x18
+OP_RACE          = 0x20
+OP_CHOICE        = 0x21
+OP_MARK          = 0x22
+OP_RACE_CHECK    = 0x23
+OP_ORDER         = 0x24
 
 # Reset kinds
 AFE              = 1
@@ -124,6 +130,8 @@ class Case:
             self.model.afe_reset()
         elif kind == "core_reset":
             self.core_reset_model()
+        elif kind == "call":
+            values(self.model)
         if self.model.line_count != lines_before:
             self.last_line_frame = self.model.frames
         self.flush_records()
@@ -251,6 +259,54 @@ class Case:
 
     def cycles(self, count):
         self.op(OP_WAIT_CYCLES, count)
+
+    def at_model(self, action):
+        """Runs action(model) after the frames and words queued so far."""
+        self.pending.append(("call", action))
+
+    def probe_frames(self, count, stop):
+        """Index of the first of the next `count` source frames after which stop(model) holds."""
+        while self.pending:
+            self.apply_one()
+        model = copy.deepcopy(self.model)
+        source = copy.deepcopy(self.source)
+        for index in range(count):
+            model.frame(source.next_frame())
+            if stop(model):
+                return index, model
+        raise RuntimeError("%s: no frame found" % self.name)
+
+    # -------------------------------------------------------------------------
+    # Races
+    # -------------------------------------------------------------------------
+
+    def race(self, index, delay, items, relative=False):
+        """Host words sent `delay` clk edges after the afe_clk edge that follows
+        the capture of word `index` of the next AFE job."""
+        mask = 0
+        for position, (_, first) in enumerate(items):
+            if first:
+                mask |= 1 << position
+        self.op(OP_RACE, len(items), [1 if relative else 0, index, delay, mask] + [w for w, _ in items],
+                "race at word %d, delay %d%s" % (index, delay, " after the calibrated cycle" if relative else ""))
+
+    def choice(self, group, outcomes, calibrate=None, note=None):
+        """Next response equals one of outcomes, each (index, sweeps since the mark or None, words)."""
+        length = len(outcomes[0][2])
+        layout = len(outcomes) | ((0 if calibrate is None else calibrate + 1) << 8) | (length << 16)
+        args = [layout]
+        for index, sweeps, words in outcomes:
+            args += [index, -1 if sweeps is None else sweeps] + list(words)
+        self.op(OP_CHOICE, group, args, note)
+
+    def mark(self):
+        self.op(OP_MARK)
+
+    def race_check(self, group, outcomes):
+        self.op(OP_RACE_CHECK, group, [sum(1 << index for index in outcomes)], "race group %d" % group)
+
+    def order(self, classes):
+        self.op(OP_ORDER, len(classes), classes, "packet order")
 
     # -------------------------------------------------------------------------
     # Host side
@@ -507,6 +563,18 @@ def case_workload():
     case.energy_read(0x72)
     case.afe_wait()
 
+    # A result record that arrives while a long response is held by the host
+    # goes out before a read that was queued behind that response
+    case.drain()
+    case.order([0, 1, 0])
+    case.stall_results(True)
+    case.read(0x0020, 16)
+    case.read(hm.REG_ID)
+    case.frames(case.frames_to_sample(case.next_line_end() + 2), "fourth line cycle")
+    case.afe_wait(3000)
+    case.stall_results(False)
+    case.drain()
+
     # Every energy bin and register
     for address in range(256):
         case.energy_read(address)
@@ -739,6 +807,36 @@ def case_frames():
         case.afe_wait()
         case.read(hm.REG_NCO_PHASE)
 
+    # An AFE reset discards a partial frame without a flag, so its tail is dropped
+    case.status_mask = STATUS_FLAGS | hm.READY
+    case.clear_status()
+    for last in [0, 1, 3, 6]:
+        case.words(broken(range(last + 1)), "partial frame to channel %d" % last)
+        case.afe_wait()
+        case.reset(AFE)
+        case.words(broken(range(last + 1, 8)), "tail after the reset")
+        case.frames(2)
+        case.afe_wait()
+        case.read(hm.REG_NCO_PHASE)
+        case.read(hm.REG_STATUS)
+
+    # A status write of 1 swept across the cycle of a FRAME_DROP event. The flag
+    # stays set when the write lands before the event or with it.
+    reply = header(0x82, 1, hm.REG_STATUS)
+    for delay in range(0, 8):
+        case.clear_status()
+        case.race(3, delay, [(header(CMD_WRITE, 1, hm.REG_STATUS), True), (hm.FRAME_DROP, False)])
+        case.words(broken([0, 1, 2, 0]), "channel 0 cuts a partial frame")
+        case.afe_wait(100)
+        case.choice(GROUP_STATUS, [(0, None, [reply, hm.READY | hm.FRAME_DROP]), (1, None, [reply, hm.READY])])
+        case.send([(header(CMD_READ, 1, hm.REG_STATUS), True)], "status after the race")
+        case.model.status &= ~hm.FRAME_DROP
+        case.words(broken(range(1, 8)), "rest of the new frame")
+        case.frames(2)
+        case.afe_wait()
+        case.read(hm.REG_NCO_PHASE)
+    case.race_check(GROUP_STATUS, [0, 1])
+
     # An AFE reset keeps the core state
     case.frames(case.frames_to_sample(140), "line cycle after the resets")
     case.afe_wait()
@@ -842,9 +940,154 @@ def case_core_resets():
     return case
 
 
-def case_nco(signal_phase=0x80000000):
-    """NCO at 45 Hz, FLL updates from phase A, no phase-A signal."""
+# Race groups, each checked for one outcome per trial in order of delay
+GROUP_PHASE      = 1
+GROUP_STEP_SAME  = 2
+GROUP_CLAMP_SAME = 3
+GROUP_STEP       = 4
+GROUP_STATUS     = 5
+GROUP_ENERGY     = 6
+GROUP_CLAMP      = 7
+
+# Delays of the phase race, and the cycles from a frame's NCO update to the
+# FLL update that the same frame brings in this design
+PHASE_DELAYS     = list(range(0, 7))
+STEP_LAG         = 2
+ENERGY_DELAYS    = list(range(50, 59))
+
+
+def phase_race(case, delays):
+    """NCO_PHASE write swept across the cycle in which a frame reaches the NCO.
+
+    The write lands before the frame (sample at mu of the new phase), in its
+    cycle (no sample) or after it (sample at the old phase). The delay of the
+    same-cycle trial becomes the bench's calibrated cycle for later races.
+    """
+    case.write(hm.REG_CTRL, [0])
+    for channel in range(8):
+        case.wave(channel, hm.Wave())
+    case.signal(word=0, phase=0, seed=1)
+    case.frames(4, "zero history")
+    case.afe_wait(200)
+
+    old_phase = 0x2AAAAA
+    new_phase = 0x155540
+    step = case.model.step
+    reply = header(0x82, 1, hm.REG_NCO_PHASE)
+    for delay in delays:
+        case.write(hm.REG_NCO_PHASE, [old_phase])
+        case.send([(header(CMD_WRITE, 1, hm.REG_NCO_PHASE), True)], "phase write waits for its data")
+        case.mark()
+        case.race(7, delay, [(new_phase, False)])
+        case.words([(c, 0) for c in range(8)], "frame")
+        case.at_model(lambda model: model.write_register(hm.REG_NCO_PHASE, new_phase))
+        case.afe_wait(200)
+        case.choice(GROUP_PHASE, [(0, 1, [reply, new_phase + step]),
+                                  (1, 0, [reply, hm.ONE + new_phase]),
+                                  (2, 1, [reply, hm.ONE + new_phase])], calibrate=1)
+        case.send([(header(CMD_READ, 1, hm.REG_NCO_PHASE), True)], "phase after the race")
+        case.drain()
+    case.race_check(GROUP_PHASE, [0, 1, 2])
+
+
+def energy_outcomes(before, after, address):
+    words = []
+    for model in (before, after):
+        active, reactive = model.energy(address)
+        active &= (1 << 64) - 1
+        reactive &= (1 << 64) - 1
+        words.append([header(0x83, 4, address), active >> 32, active & 0xFFFFFFFF,
+                      reactive >> 32, reactive & 0xFFFFFFFF])
+    assert words[0] != words[1]
+    return [(0, None, words[0]), (1, None, words[1])]
+
+
+def step_race(case, count, delay, value, groups, note, energy_delays=()):
+    """NCO_STEP write at `delay` cycles after the calibrated frame cycle of the
+    frame that brings the next FLL update, at most `count` frames ahead.
+
+    The write lands before the update (the update mixes from the written step),
+    with it (the write wins) or after it (the write replaces the update, and a
+    clamped update leaves CLAMPED set). A second write of the same value before
+    the next frame brings every outcome back to one state.
+
+    Each of `energy_delays` sends an energy read at that many cycles after the
+    calibrated cycle of a frame that ends a line, so that the read meets the
+    start of the tap. It returns the energy before or after that tap.
+    """
+    while case.pending:
+        case.apply_one()
+    updates = len(case.model.fll_updates)
+    index, probe = case.probe_frames(count, lambda model: len(model.fll_updates) > updates)
+    measured = probe.fll_updates[-1][2]
+    flags = probe.status & ~hm.CLAMPED
+    before = value + ((measured - value) >> 1)
+    assert hm.S_MIN <= before <= hm.S_MAX and before != value
+
+    def settle(model):
+        model.step = value
+        model.status &= ~hm.CLAMPED
+
+    # Line ends within the job, with the energy of bin {0, 1} around them
+    lines = []
+    model = copy.deepcopy(case.model)
+    source = copy.deepcopy(case.source)
+    for frame in range(index + 40):
+        previous = copy.deepcopy(model)
+        model.frame(source.next_frame())
+        if frame == index:
+            settle(model)
+        if model.line_count != previous.line_count and len(lines) < len(energy_delays) \
+                and abs(frame - index) > 8:
+            lines.append((frame, energy_outcomes(previous, model, 0x01)))
+
+    trials = [(index, "step")] + [(frame, outcomes) for frame, outcomes in lines]
+    trials.sort(key=lambda trial: trial[0])
+    energy = iter(energy_delays)
+    for frame, kind in trials:
+        if kind == "step":
+            # The header goes one cycle ahead of the data word, whose cycle counts.
+            case.race(8 * frame + 7, delay - 1, [(header(CMD_WRITE, 1, hm.REG_NCO_STEP), True), (value, False),
+                                                 (header(CMD_READ, 1, hm.REG_NCO_STEP), True),
+                                                 (header(CMD_READ, 1, hm.REG_STATUS), True),
+                                                 (header(CMD_WRITE, 1, hm.REG_NCO_STEP), True), (value, False)],
+                      relative=True)
+            reply = header(0x82, 1, hm.REG_NCO_STEP)
+            case.choice(groups[0], [(0, None, [reply, before]), (1, None, [reply, value])], note=note)
+            reply = header(0x82, 1, hm.REG_STATUS)
+            case.choice(groups[1], [(0, None, [reply, flags]), (1, None, [reply, flags | hm.CLAMPED])])
+        else:
+            case.race(8 * frame + 7, next(energy), [(header(CMD_ENERGY_READ, 4, 0x01), True)], relative=True)
+            case.choice(GROUP_ENERGY, kind, note="energy read at the tap start")
+    case.frames(index + 40, note)
+
+    # The update comes with its frame, and the race words follow it.
+    case.pending.insert(index + 1, ("call", settle))
+    case.afe_wait()
+    case.clear_status(hm.CLAMPED)
+
+
+def frames_to_crossing(case, crossings, note):
+    """Queues frames up to and including the given number of further phase-A crossings."""
+    while case.pending:
+        case.apply_one()
+    seen = len(case.model.crossings)
+    index, probe = case.probe_frames(4000, lambda model: len(model.crossings) >= seen + crossings)
+    case.frames(index + 1, note)
+    return probe.crossings[-1]
+
+
+def switch_signal(case, hertz):
+    case.signal(hertz, phase=case.source.phase, seed=case.source.seed)
+
+
+def case_nco(signal_phase=0xA0000000):
+    """NCO write races, NCO at 45 Hz, FLL updates, period limits, no phase-A signal."""
     case = Case("nco", 17)
+
+    # Calibrates the frame cycle for the step races below
+    phase_race(case, PHASE_DELAYS)
+    case.reset(CORE)
 
     # Results off, so the record reaches the registers without a packet
     setup_fixed_step(case, hm.S_MAX, ctrl=0)
@@ -858,25 +1101,41 @@ def case_nco(signal_phase=0x80000000):
     case.read(hm.REG_LINE)
     case.read(hm.REG_RMS, 16)
 
-    # A 65.6 Hz phase-A signal measures below the range, so the FLL clamps
+    # A 65.6 Hz phase-A signal measures below the range, so the FLL clamps.
+    # The host write in the update cycle wins and leaves CLAMPED clear.
     case.write(hm.REG_NCO_STEP, [hm.S_MIN])
     case.write(hm.REG_CTRL, [3])
     case.clear_status()
     case.signal(65.6, phase=signal_phase, seed=4)
-    case.frames(1240, "FLL at 65.6 Hz")
-    case.afe_wait()
+    step_race(case, 1240, STEP_LAG, hm.S_MAX, (GROUP_STEP_SAME, GROUP_CLAMP_SAME),
+              "FLL at 65.6 Hz, step write with the update", ENERGY_DELAYS[0:4])
+    case.race_check(GROUP_STEP_SAME, [1])
+    case.race_check(GROUP_CLAMP_SAME, [0])
     case.read(hm.REG_NCO_STEP)
     case.read(hm.REG_ZCD_PERIOD)
     case.read(hm.REG_STATUS)
     case.clear_status()
 
-    # Pull-in toward 60 Hz over three updates
-    case.signal(60.0, phase=signal_phase, seed=5)
-    for _ in range(3):
-        case.frames(1067, "FLL at 60 Hz")
-        case.afe_wait()
-        case.read(hm.REG_NCO_STEP)
-        case.read(hm.REG_ZCD_PERIOD)
+    # Pull-in toward 52 Hz, where periods of 299 to 319 frames count, with
+    # one 43 Hz period of 363 to 383 frames that restarts the measurement.
+    # The step write lands one cycle before the update, then in its cycle.
+    switch_signal(case, 52.0)
+    step_race(case, 1600, STEP_LAG - 1, 0x900000, (GROUP_STEP, GROUP_CLAMP),
+              "FLL at 52 Hz, step write before the update", ENERGY_DELAYS[4:6])
+    case.read(hm.REG_NCO_STEP)
+    case.read(hm.REG_ZCD_PERIOD)
+    frames_to_crossing(case, 1, "one period at 52 Hz")
+    switch_signal(case, 43.0)
+    period, valid, counted = frames_to_crossing(case, 1, "one period at 43 Hz")[1:]
+    assert 363 <= period <= 383 and not valid and counted >= 1, (period, valid, counted)
+    switch_signal(case, 52.0)
+    step_race(case, 1600, STEP_LAG, 0x8C0000, (GROUP_STEP, GROUP_CLAMP),
+              "FLL at 52 Hz, step write with the update", ENERGY_DELAYS[6:9])
+    case.race_check(GROUP_STEP, [0, 1])
+    case.race_check(GROUP_ENERGY, [0, 1])
+    case.race_check(GROUP_CLAMP, [0])
+    case.read(hm.REG_NCO_STEP)
+    case.read(hm.REG_ZCD_PERIOD)
     case.read(hm.REG_STATUS)
 
     # No phase-A signal
@@ -891,8 +1150,10 @@ def case_nco(signal_phase=0x80000000):
     # At least one update must fall on a frame with a sample, where the
     # frame in which the new step applies makes a difference.
     updates = case.model.fll_updates
-    assert len(updates) >= 4, updates
+    assert len(updates) >= 3, updates
     assert any(due for _, due, _ in updates), updates
+    periods = [period for _, period, valid, _ in case.model.crossings if valid]
+    assert sum(299 <= period <= 319 for period in periods) >= 8, periods
     return case
 
 
@@ -956,6 +1217,67 @@ def send_exact(case, samples, junk):
             run += 1
 
 
+def boundary_window(fixed, k, below_re, below_im, negative):
+    """Window of one channel whose state of harmonic k (odd) rounds on a knife
+    edge: re and im lie below_re and below_im under a tie of the bit 21
+    rounding (2^20 mod 2^21). Slots in `fixed` keep their values.
+    """
+    half = 1 << 20
+    inverse_k = pow(k, -1, 128)
+    window = dict(fixed)
+
+    def state():
+        re = sum(value * hm.TWIDDLE_C[(k * n) % 128] for n, value in window.items())
+        im = sum(value * hm.TWIDDLE_S[(k * n) % 128] for n, value in window.items())
+        return re, im
+
+    # Coarse slots move re or im alone in steps of 2^14
+    coarse_re = 64
+    coarse_im = (32 * inverse_k) % 128
+    fine = [m for m in range(1, 64) if hm.TWIDDLE_C[m] % 2 and hm.TWIDDLE_S[m] % 2]
+    for m1 in fine:
+        for m2 in fine:
+            n1 = (m1 * inverse_k) % 128
+            n2 = (m2 * inverse_k) % 128
+            n3 = ((64 - m2) * inverse_k) % 128
+            slots = [coarse_re, coarse_im, n1, n2, n3]
+            if len(set(slots)) == 5 and all(n >= 8 and n not in fixed for n in slots):
+                break
+        else:
+            continue
+        break
+    for n in slots:
+        window[n] = 0
+
+    # a sets re mod 2^14, the pair (n2, n3) sets im and cancels in re
+    re0, im0 = state()
+    target_re = half - below_re
+    a = ((target_re - re0) * pow(hm.TWIDDLE_C[m1], -1, 1 << 14)) % (1 << 14)
+    window[n1] = a
+    re0, im0 = state()
+    target_im = half - below_im
+    if (target_im - im0) % 2:
+        target_im -= 1
+    b = (((target_im - im0) // 2) * pow(hm.TWIDDLE_S[m2], -1, 1 << 13)) % (1 << 13)
+    window[n2] = b
+    window[n3] = b
+    # Whole turns of 128 coarse steps keep the residue and set the sign
+    re0, im0 = state()
+    c = (-((target_re - re0) // (1 << 14))) % 128
+    step_im = hm.TWIDDLE_S[(k * coarse_im) % 128]
+    c2 = (((target_im - im0) // (1 << 14)) * (1 if step_im > 0 else -1)) % 128
+    window[coarse_re] = c
+    window[coarse_im] = c2
+    re, im = state()
+    window[coarse_re] = c + 128 * (re // (1 << 21) + (4 if negative else -3))
+    window[coarse_im] = c2 + 128 * (im // (1 << 21) + (4 if negative else -3)) * (-1 if step_im > 0 else 1)
+    re, im = state()
+    assert (re < 0) == negative and (im < 0) == negative
+    assert re % (1 << 21) == target_re % (1 << 21), (re, target_re)
+    assert im % (1 << 21) == target_im % (1 << 21), (im, target_im)
+    return window, re, im
+
+
 def case_exact():
     """Exact samples: rounding ties, RMS truncation, leaving samples, clear after reset."""
     case = Case("exact", 18)
@@ -1011,6 +1333,29 @@ def case_exact():
     send_exact(case, third + first[:8], {2, 4})
     case.afe_wait()
     for address in [0x01, 0x02, 0x03, 0x41, 0x42, 0x43, 0x81]:
+        case.energy_read(address)
+
+    # A line whose states of one odd harmonic per channel lie on a rounding
+    # tie or a few units either side of it, in re and im and of both signs.
+    # Slots 0 to 7 already hold the first samples of this line.
+    targets = [(3, 2, 2, False), (5, 100, 0, True), (7, 1, -30, False), (9, 200, 60, True),
+               (11, 2, 0, True), (13, 0, 2, False), (15, 50, -1, True), (17, 1, 63, False)]
+    edge = [[0] * 8 for _ in range(128)]
+    for channel, (k, below_re, below_im, negative) in enumerate(targets):
+        fixed = {n: first[n][channel] for n in range(8)}
+        window = boundary_window(fixed, k, below_re, below_im, negative)[0]
+        for n, value in window.items():
+            edge[n][channel] = value
+    send_exact(case, edge[8:] + [[0] * 8] * 8, {5, 77})
+    case.afe_wait()
+    bins = []
+    for channel, (k, _, _, _) in enumerate(targets):
+        bins.append(((channel % 4) << 6) | k)
+        other = channel ^ 4
+        re = case.model.state_re[other][k]
+        im = case.model.state_im[other][k]
+        assert hm.round_phasor(re) and hm.round_phasor(im), (channel, k)
+    for address in bins:
         case.energy_read(address)
     register_dump(case)
     case.end()

@@ -185,6 +185,7 @@ class HmeModel:
         self.sent_records = []
         self.sample_frames = []
         self.fll_updates = []
+        self.crossings = []
 
     # -------------------------------------------------------------------------
     # Frame assembly
@@ -253,7 +254,9 @@ class HmeModel:
         self.armed = 0
         period = self.count
         self.count = 0
-        if self.have_prev and 240 <= period <= 362:
+        valid = bool(self.have_prev and 240 <= period <= 362)
+        self.crossings.append((self.frames - 1, period, valid, self.periods))
+        if valid:
             self.period_sum += period
             self.periods += 1
         else:

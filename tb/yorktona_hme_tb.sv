@@ -13,6 +13,10 @@ module yorktona_hme_tb;
   localparam int PACKET_WORDS  = 18;
   localparam int CLEAR_CYCLES  = 256;
   localparam int JOB_WORDS     = 8192;
+  localparam int RACE_SLOTS    = 8;
+  localparam int RACE_WORDS    = 8;
+  localparam int CHOICES       = 4;
+  localparam int OUTCOME_LOG   = 256;
   localparam real AFE_HALF_NS  = 61.035;
   localparam real AFE_FIRST_NS = 1.234 + AFE_HALF_NS;
 
@@ -34,6 +38,11 @@ module yorktona_hme_tb;
   localparam logic [7:0] OP_RXMODE     = 8'h15;
   localparam logic [7:0] OP_RESET      = 8'h16;
   localparam logic [7:0] OP_LIMIT      = 8'h18;
+  localparam logic [7:0] OP_RACE       = 8'h20;
+  localparam logic [7:0] OP_CHOICE     = 8'h21;
+  localparam logic [7:0] OP_MARK       = 8'h22;
+  localparam logic [7:0] OP_RACE_CHECK = 8'h23;
+  localparam logic [7:0] OP_ORDER      = 8'h24;
 
   // Reset flags and ready modes
   localparam int KIND_AFE  = 1;
@@ -164,6 +173,36 @@ module yorktona_hme_tb;
   logic [31:0] hit_post_word;
   bit          hit_done;
   realtime     last_strobe_time;
+
+  // Host words sent at a set clk edge after an AFE word
+  int          race_armed;
+  int          race_index [RACE_SLOTS];
+  int          race_delay [RACE_SLOTS];
+  bit          race_relative [RACE_SLOTS];
+  int          race_length [RACE_SLOTS];
+  logic [31:0] race_data [RACE_SLOTS][RACE_WORDS];
+  logic [31:0] race_first [RACE_SLOTS];
+  int          race_active;
+  int          race_base;
+  int          race_fired_delay;
+
+  // Responses with several allowed outcomes
+  int          choice_count [QUEUE_DEPTH];
+  int          choice_group [QUEUE_DEPTH];
+  int          choice_calibrate [QUEUE_DEPTH];
+  int          choice_outcome [QUEUE_DEPTH][CHOICES];
+  int          choice_sweeps [QUEUE_DEPTH][CHOICES];
+  logic [31:0] choice_data [QUEUE_DEPTH][CHOICES][PACKET_WORDS];
+  int          mark_sweeps;
+  int          outcome_group [OUTCOME_LOG];
+  int          outcome_index [OUTCOME_LOG];
+  int          outcome_delay [OUTCOME_LOG];
+  int          outcomes;
+
+  // Packet order across both classes
+  int          order_class [32];
+  int          order_count;
+  int          order_next;
 
   // Host streams
   int          rx_mode;
@@ -385,7 +424,30 @@ module yorktona_hme_tb;
     hit_done = 1'b1;
   endtask
 
-  task automatic afe_send(input logic [2:0] channel, input logic [23:0] value, input bit target);
+  // The clk side takes a word a fixed number of clk edges after the afe_clk
+  // edge that follows its capture, so counting from that edge puts the race
+  // words in the same cycle relative to the word in every trial.
+  task automatic race_fire(input int slot);
+    int          delay;
+    int          length;
+    logic [31:0] data [RACE_WORDS];
+    logic [31:0] first;
+    delay = race_delay[slot] + (race_relative[slot] ? race_base : 0);
+    length = race_length[slot];
+    first = race_first[slot];
+    for (int w = 0; w < RACE_WORDS; w++)
+      data[w] = race_data[slot][w];
+    @(posedge afe_clk);
+    repeat (delay) @(posedge clk);
+    @(negedge clk);
+    race_fired_delay = delay;
+    for (int w = 0; w < length; w++)
+      send_word(data[w], first[w]);
+    race_active--;
+  endtask
+
+  task automatic afe_send(input logic [2:0] channel, input logic [23:0] value, input bit target,
+                          input int index);
     @(negedge afe_clk);
     while (!strobe_allowed($realtime + AFE_HALF_NS))
       @(negedge afe_clk);
@@ -407,6 +469,15 @@ module yorktona_hme_tb;
     end
     @(posedge afe_clk);
     last_strobe_time = $realtime;
+    for (int r = 0; r < race_armed; r++) begin
+      if (race_index[r] == index) begin
+        race_active++;
+        fork
+          automatic int slot = r;
+          race_fire(slot);
+        join_none
+      end
+    end
     @(negedge afe_clk);
     afe_idle_bus();
   endtask
@@ -424,16 +495,18 @@ module yorktona_hme_tb;
         if (job_frames) begin
           if (i % 8 == 0)
             make_frame();
-          afe_send(3'(i % 8), frame_buffer[i % 8], target);
+          afe_send(3'(i % 8), frame_buffer[i % 8], target, i);
         end
         else
-          afe_send(job_words[i][26:24], job_words[i][23:0], target);
+          afe_send(job_words[i][26:24], job_words[i][23:0], target, i);
         if (target) begin
           wait (hit_done);
           break;
         end
       end
       hit_armed = 1'b0;
+      wait (race_active == 0);
+      race_armed = 0;
       job_busy = 1'b0;
     end
   end
@@ -481,11 +554,13 @@ module yorktona_hme_tb;
           name = "result";
         e = expect_head[k] % QUEUE_DEPTH;
         g = got_head[k] % QUEUE_DEPTH;
-        if (got_length[k][g] != expect_length[k][e])
+        if (k == 0 && choice_count[e] > 0)
+          compare_choice(e, g);
+        else if (got_length[k][g] != expect_length[k][e])
           fail($sformatf("%s packet %0d: %0d words, expected %0d (header %08x, expected %08x)",
                          name, packets_checked[k], got_length[k][g],
                          expect_length[k][e], got_data[k][g][0], expect_data[k][e][0]));
-        for (int w = 0; w < expect_length[k][e]; w++) begin
+        else for (int w = 0; w < expect_length[k][e]; w++) begin
           if (((got_data[k][g][w] ^ expect_data[k][e][w]) & expect_mask[k][e][w]) != 0)
             fail($sformatf("%s packet %0d word %0d: %08x, expected %08x (mask %08x, header %08x)",
                            name, packets_checked[k], w, got_data[k][g][w],
@@ -496,6 +571,40 @@ module yorktona_hme_tb;
         got_head[k]++;
       end
     end
+  endtask
+
+  // The response must equal one of the allowed outcomes, each with its
+  // number of sweeps since the last mark where that is part of the outcome.
+  task automatic compare_choice(input int e, input int g);
+    int found;
+    found = -1;
+    for (int a = 0; a < choice_count[e] && found < 0; a++) begin
+      bit same;
+      same = got_length[0][g] == expect_length[0][e];
+      for (int w = 0; w < expect_length[0][e] && same; w++)
+        same = got_data[0][g][w] == choice_data[e][a][w];
+      if (choice_sweeps[e][a] >= 0 && sweeps - mark_sweeps != choice_sweeps[e][a])
+        same = 1'b0;
+      if (same)
+        found = a;
+    end
+    if (found < 0) begin
+      string text;
+      text = "";
+      for (int a = 0; a < choice_count[e]; a++)
+        text = {text, $sformatf(" %08x/%0d", choice_data[e][a][1], choice_sweeps[e][a])};
+      fail($sformatf("race group %0d at delay %0d: %08x %08x with %0d sweeps matches no outcome of%s",
+                     choice_group[e], race_fired_delay, got_data[0][g][0], got_data[0][g][1],
+                     sweeps - mark_sweeps, text));
+    end
+    if (outcomes >= OUTCOME_LOG)
+      fail("outcome log full");
+    outcome_group[outcomes] = choice_group[e];
+    outcome_index[outcomes] = choice_outcome[e][found];
+    outcome_delay[outcomes] = race_fired_delay;
+    outcomes++;
+    if (choice_outcome[e][found] == choice_calibrate[e])
+      race_base = race_fired_delay;
   endtask
 
   task automatic take_word(input logic [31:0] data, input bit first);
@@ -515,6 +624,12 @@ module yorktona_hme_tb;
       int k;
       int g;
       k = packet_buffer[0][31:24] == 8'h90 ? 1 : 0;
+      if (order_next < order_count) begin
+        if (k != order_class[order_next])
+          fail($sformatf("packet %08x arrives as number %0d of an ordered group, expected a %s",
+                         packet_buffer[0], order_next, order_class[order_next] == 1 ? "result" : "response"));
+        order_next++;
+      end
       if (got_tail[k] - got_head[k] >= QUEUE_DEPTH)
         fail("too many unexpected packets");
       g = got_tail[k] % QUEUE_DEPTH;
@@ -663,6 +778,8 @@ module yorktona_hme_tb;
       fail("expectation queue full");
     e = expect_tail[k] % QUEUE_DEPTH;
     expect_length[k][e] = length;
+    if (k == 0)
+      choice_count[e] = 0;
     for (int w = 0; w < length; w++)
       expect_data[k][e][w] = fetch();
     for (int w = 0; w < length; w++)
@@ -758,6 +875,7 @@ module yorktona_hme_tb;
         OP_SEND: begin
           logic [31:0] firsts;
           firsts = fetch();
+          wait (race_active == 0);
           if (argument > 32)
             fail("a send holds at most 32 words");
           @(negedge clk);
@@ -788,7 +906,7 @@ module yorktona_hme_tb;
         OP_DRAIN: begin
           longint deadline;
           deadline = cycle + longint'(argument) * 1024;
-          while (!host_idle()) begin
+          while (!host_idle() || order_next < order_count) begin
             @(posedge clk);
             if (cycle > deadline)
               fail($sformatf("packets missing: %0d responses and %0d results expected, %0d and %0d received",
@@ -820,6 +938,82 @@ module yorktona_hme_tb;
             #20.617;
           end
           reset_pulse(argument, post_word);
+        end
+
+        OP_RACE: begin
+          logic [31:0] flags;
+          int          r;
+          wait_job();
+          if (race_armed >= RACE_SLOTS)
+            fail("too many race triggers for one job");
+          r = race_armed;
+          flags = fetch();
+          race_relative[r] = flags[0];
+          race_index[r] = int'(fetch());
+          race_delay[r] = int'(fetch());
+          race_first[r] = fetch();
+          race_length[r] = argument;
+          if (argument > RACE_WORDS)
+            fail("race holds too many words");
+          for (int w = 0; w < argument; w++)
+            race_data[r][w] = fetch();
+          race_armed++;
+        end
+
+        OP_CHOICE: begin
+          logic [31:0] layout;
+          int          e;
+          int          length;
+          if (expect_tail[0] - expect_head[0] >= QUEUE_DEPTH)
+            fail("expectation queue full");
+          e = expect_tail[0] % QUEUE_DEPTH;
+          layout = fetch();
+          length = int'(layout[23:16]);
+          choice_group[e] = argument;
+          choice_count[e] = int'(layout[7:0]);
+          choice_calibrate[e] = int'(layout[15:8]) - 1;
+          expect_length[0][e] = length;
+          for (int a = 0; a < choice_count[e]; a++) begin
+            choice_outcome[e][a] = int'(fetch());
+            choice_sweeps[e][a] = int'(fetch());
+            for (int w = 0; w < length; w++)
+              choice_data[e][a][w] = fetch();
+          end
+          expect_tail[0]++;
+        end
+
+        OP_MARK:
+          mark_sweeps = sweeps;
+
+        OP_RACE_CHECK: begin
+          int last;
+          int seen;
+          string text;
+          last = -1;
+          seen = 0;
+          text = "";
+          for (int i = 0; i < outcomes; i++) begin
+            if (outcome_group[i] == argument) begin
+              if (outcome_index[i] < last)
+                fail($sformatf("race group %0d: outcome %0d at delay %0d follows outcome %0d",
+                               argument, outcome_index[i], outcome_delay[i], last));
+              last = outcome_index[i];
+              seen |= 1 << outcome_index[i];
+              text = {text, $sformatf(" %0d:%0d", outcome_delay[i], outcome_index[i])};
+            end
+          end
+          $display("INFO race group %0d, delay:outcome%s", argument, text);
+          if (seen != int'(fetch()))
+            fail($sformatf("race group %0d: outcomes seen %b, expected %b", argument, seen, script[pc - 1]));
+        end
+
+        OP_ORDER: begin
+          if (argument > 32)
+            fail("an ordered group holds at most 32 packets");
+          for (int i = 0; i < argument; i++)
+            order_class[i] = int'(fetch());
+          order_next = 0;
+          order_count = argument;
         end
 
         default:
@@ -859,6 +1053,14 @@ module yorktona_hme_tb;
     hit_armed = 1'b0;
     hit_done = 1'b0;
     last_strobe_time = -1000.0;
+    race_armed = 0;
+    race_active = 0;
+    race_base = 0;
+    race_fired_delay = 0;
+    mark_sweeps = 0;
+    outcomes = 0;
+    order_count = 0;
+    order_next = 0;
     rx_mode = 0;
     rx_gap_percent = 0;
     tx_mode = TX_ALWAYS;
@@ -900,6 +1102,13 @@ module yorktona_hme_tb;
     afe_rst_n = 1'b0;
     repeat (3) @(posedge afe_clk);
     afe_rst_n = 1'b1;
+
+    // From a random start the synchronized core reset may already be low, so
+    // the first pulse makes no falling edge on it and the flops behind the
+    // closed result clock gate keep their start values in RTL simulation. A
+    // second pulse after a release gives that edge.
+    rst_n = 1'b1;
+    repeat (4) @(posedge clk);
     monitor_on = 1'b1;
     core_reset_pulse();
     post_host_read();
@@ -930,6 +1139,7 @@ module yorktona_hme_tb;
     int e;
     e = expect_tail[0] % QUEUE_DEPTH;
     expect_length[0][e] = 2;
+    choice_count[e] = 0;
     expect_data[0][e][0] = 32'h82010002;
     expect_data[0][e][1] = 32'h00000001;
     expect_mask[0][e][0] = 32'hFFFFFFFF;

@@ -1,0 +1,67 @@
+# ==============================================================================
+# floorplan_damage.tcl - placed design broken for the floorplan check
+# ==============================================================================
+
+# Sourced by scripts/check_floorplan.tcl after it reads the placed design.
+# Each edit breaks one target, and the check must report every one.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# A lane macro turned upside down
+foreach inst [$block getInsts] {
+    if {[regexp {u_sv_re[./]u_macro$} [$inst getName]]} {
+        $inst setPlacementStatus PLACED
+        $inst setOrient R180
+        $inst setPlacementStatus FIRM
+        set turned $inst
+    }
+}
+
+# A host pin moved to the south edge, on TopMetal1
+set port  [$block findBTerm host_rx_valid]
+set bpin  [lindex [$port getBPins] 0]
+set box   [lindex [$bpin getBoxes] 0]
+set layer [[ord::get_db_tech] findLayer TopMetal1]
+odb::dbBox_destroy $box
+set x [expr {[[$block getDieArea] xMin] + 700 * $dbu}]
+odb::dbBox_create $bpin $layer $x 0 [expr {$x + 2 * $dbu}] [expr {2 * $dbu}]
+
+# Chain 14 joined onto the end of chain 13, past any port buffers
+proc through_buffers {net direction} {
+    while {1} {
+        set next "NULL"
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                continue
+            }
+            if {$direction eq "in" && ![$iterm isOutputSignal]} {
+                set next [[$inst findITerm X] getNet]
+            } elseif {$direction eq "out" && [$iterm isOutputSignal]} {
+                set next [[$inst findITerm A] getNet]
+            }
+        }
+        if {$next eq "NULL"} {
+            return $net
+        }
+        set net $next
+    }
+}
+
+set join [through_buffers [[$block findBTerm "scan_out\[13\]"] getNet] out]
+set head [through_buffers [[$block findBTerm "scan_in\[14\]"] getNet] in]
+foreach iterm [$head getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SCD"} {
+        $iterm disconnect
+        $iterm connect $join
+    }
+}
+
+# A standard cell dropped into the pin-edge halo of the turned macro
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isCore] && [$inst isPlaced] && [$inst getPlacementStatus] ne "FIRM"} {
+        set box [$turned getBBox]
+        $inst setLocation [expr {[$box xMin] + 50 * $dbu}] [expr {[$box yMax] + 4 * $dbu}]
+        break
+    }
+}
