@@ -561,6 +561,10 @@ def case_workload():
     case.wait_sample(383, 1, 10)
     case.energy_read(0x02)
     case.energy_read(0x72)
+
+    # Random stalls from here put words of the third result packet through the
+    # side register last, so the response held below loads past a stale one
+    case.txmode(TX_RANDOM, 128)
     case.afe_wait()
 
     # A result record that arrives while a long response is held by the host
@@ -722,6 +726,54 @@ def adjacent_phase(step, sample):
     raise RuntimeError("no phase found")
 
 
+def first_sample_frame(case, channels):
+    """Sends the first frame after power-up, due at once at a non-zero mu.
+
+    Its sample interpolates from a history of zeros. The value of each given
+    channel is moved a few units, so that an x0 of -1 (a history word at all
+    ones, as an unreset datapath could leave it) would change the sample and
+    the line-1 energy of a bin. Returns those bins.
+    """
+    model = case.model
+    assert model.frames == 0 and model.acc - hm.ONE < hm.ONE
+    mu = ((model.acc - hm.ONE) >> 6) & 0xFFFF
+    assert mu != 0
+    frame = case.source.next_frame()
+    source = copy.deepcopy(case.source)
+
+    def line_one(stale):
+        probe = copy.deepcopy(model)
+        if stale is not None:
+            probe.history[1][stale] = -1
+        feed = copy.deepcopy(source)
+        probe.frame(frame)
+        while probe.line_count < 1:
+            probe.frame(feed.next_frame())
+        return probe
+
+    bins = []
+    for channel in channels:
+        step = -1 if frame[channel] > 0 else 1
+        for _ in range(4000):
+            frame[channel] += step
+            if hm.farrow(0, 0, 0, frame[channel], mu) == hm.farrow(-1, 0, 0, frame[channel], mu):
+                continue
+            good = line_one(None)
+            stale = line_one(channel)
+            moved = [address for address in range(256) if good.energy(address) != stale.energy(address)]
+            if moved:
+                break
+        else:
+            raise RuntimeError("no first value for channel %d" % channel)
+        if moved[0] not in bins:
+            bins.append(moved[0])
+
+    case.words(frame_items(frame), "first frame, due at mu %04x" % mu)
+    case.afe_wait()
+    case.signal(word=source.frequency, phase=source.phase, seed=source.seed)
+    return bins
+
+
 def case_signal():
     """Clipping, a held negative full-scale channel, THD saturation, short spacing, overrun."""
     case = Case("signal", 13)
@@ -739,10 +791,13 @@ def case_signal():
     case.wave(6, hm.Wave(0, 0, []))
     case.wave(7, hm.Wave(0, 0, [hm.Tone(60, 1, 0), hm.Tone(3000000, 3, 0), hm.Tone(2000000, 7, 0)]))
     case.signal(65.0, phase=0)
+    bins = first_sample_frame(case, [0, 1, 4, 5])
     case.frames(case.frames_to_sample(398), "clipped and held channels")
 
     # Result packet held across two line ends
     case.wait_sample(200)
+    for address in bins:
+        case.energy_read(address)
     case.clear_status()
     case.read(hm.REG_LINE)
     case.stall_results(True)
@@ -837,6 +892,19 @@ def case_frames():
         case.read(hm.REG_NCO_PHASE)
     case.race_check(GROUP_STATUS, [0, 1])
 
+    # AFE reset across the last word of a frame, about the cycle in which the
+    # core side takes the word and the run flag falls behind it
+    case.status_mask = STATUS_FLAGS | hm.READY
+    case.write(hm.REG_NCO_STEP, [0x800000])
+    case.write(hm.REG_NCO_PHASE, [0])
+    zcd_restart(case)
+    for index in range(8):
+        cut_last_word(case, 129600 + 1880 * index)
+    assert case.model.count + 8 < 240
+    zcd_restart(case)
+    case.write(hm.REG_NCO_STEP, [hm.S_MIN])
+    case.read(hm.REG_STATUS)
+
     # An AFE reset keeps the core state
     case.frames(case.frames_to_sample(140), "line cycle after the resets")
     case.afe_wait()
@@ -859,6 +927,72 @@ def random_commands(case, count):
             case.energy_read(case.random.randint(0, 255))
         else:
             case.read(hm.REG_CTRL)
+
+
+def zcd_restart(case):
+    """Two phase-A crossings two frames apart, so the second period is invalid
+    and the measurement restarts from a known state for any hysteresis."""
+    low = -(1 << 23)
+    high = (1 << 23) - 1
+    case.words([(c, [low, high, low, high][f] if c == 0 else 0) for f in range(4) for c in range(8)],
+               "phase-A crossings two frames apart")
+    case.afe_wait()
+
+
+def frame_items(values):
+    return [(c, values[c]) for c in range(8)]
+
+
+def sample_view(model):
+    return (model.acc, model.step, model.n, model.samples, model.window, model.state_re, model.state_im,
+            model.squares, model.history, model.energy_p, model.energy_q, model.line_count, model.status)
+
+
+def cut_last_word(case, offset_ps):
+    """AFE reset swept across the transfer of the channel 7 word of a frame.
+
+    The word is either taken, completing the frame, or lost with the frame.
+    With a step of 2.0 frames (mu = 0) a sample is the frame two before its
+    due frame. The cut frame is due and equal to the frames after it, and an
+    odd number of them follow before NCO_PHASE is set again, so both outcomes
+    leave the same samples and phase. A repeat of the frame before the cut one
+    in its place would change a sample.
+    """
+    while case.pending:
+        case.apply_one()
+    rnd = case.random
+    held = [0] + [rnd.randint(-8388608, 8388607) for _ in range(7)]
+    before = [0] + [rnd.randint(-8388608, 8388607) for _ in range(7)]
+    lead = [before]
+    if case.model.acc - hm.ONE < hm.ONE:
+        lead = [[0] + [rnd.randint(-8388608, 8388607) for _ in range(7)], before]
+    follow = 5
+
+    def finish(model, frames):
+        for values in frames:
+            model.frame(values)
+        model.write_register(hm.REG_NCO_PHASE, 0)
+        return sample_view(model)
+
+    outcomes = []
+    for cut in ([held], [], [before]):
+        model = copy.deepcopy(case.model)
+        outcomes.append(finish(model, lead + cut + [held] * follow))
+    taken, lost, repeated = outcomes
+    assert taken == lost and repeated != lost
+
+    for values in lead:
+        case.words(frame_items(values), "frame before the cut one")
+    case.op(OP_HIT, 0, [AFE, 7, offset_ps, 0], "AFE reset %d ps after the capture of channel 7" % offset_ps)
+    for channel, value in frame_items(held)[:7]:
+        case.pending.append(("word", (channel, value)))
+    case.pending.append(("afe_reset", None))
+    case.busy = True
+    case.op(OP_WORDS, 8, [((c & 7) << 24) | (v & 0xFFFFFF) for c, v in frame_items(held)], "cut frame")
+    case.afe_wait()
+    case.words(frame_items(held) * follow, "%d frames equal to the cut one" % follow)
+    case.afe_wait()
+    case.write(hm.REG_NCO_PHASE, [0])
 
 
 def case_afe_resets():

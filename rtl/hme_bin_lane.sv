@@ -35,6 +35,8 @@ module hme_bin_lane #(
   logic       ren_q;
   logic [7:0] addr_q;
 
+  // Each lane keeps its own pin registers next to its macros
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       men_q  <= 1'b0;
@@ -56,6 +58,9 @@ module hme_bin_lane #(
   logic [1:0]  phase_q;
   logic [24:0] selected;
 
+  // Each lane keeps its own copy, which synthesis would otherwise share with
+  // the other lane and the trace port
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase_q <= 2'd0;

@@ -47,16 +47,50 @@ module hme_bin_seq #(
   // Clear sweep
   // ==========================================================================
 
+  // clear_active feeds the window and the result unit. Its copies drive the
+  // counter and macro command here and the write data select in both lanes,
+  // so that no copy carries the whole fanout. keep stops synthesis from
+  // merging them.
+  logic clear_command;
+  logic clear_end;
+
+  assign clear_end = clear_command & (clear_addr == 8'd255);
+
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       clear_active <= 1'b1;
-      clear_addr   <= 8'd0;
-      ready        <= 1'b0;
-    end else if (clear_active) begin
+    end else if (clear_end) begin
+      clear_active <= 1'b0;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_command <= 1'b1;
+    end else if (clear_end) begin
+      clear_command <= 1'b0;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ram_clear <= 1'b1;
+    end else if (clear_end) begin
+      ram_clear <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_addr <= 8'd0;
+      ready      <= 1'b0;
+    end else if (clear_command) begin
       clear_addr <= clear_addr + 8'd1;
-      if (clear_addr == 8'd255) begin
-        clear_active <= 1'b0;
-        ready        <= 1'b1;
+      if (clear_end) begin
+        ready <= 1'b1;
       end
     end
   end
@@ -158,13 +192,12 @@ module hme_bin_seq #(
 
   // Reads fall in even cycles of a sweep and writes in odd ones, so
   // issue_next and write_next are never high together.
-  assign ram_men   = clear_active | issue_next | write_next;
-  assign ram_wen   = clear_active | write_next;
-  assign ram_ren   = issue_next;
-  assign ram_clear = clear_active;
+  assign ram_men = clear_command | issue_next | write_next;
+  assign ram_wen = clear_command | write_next;
+  assign ram_ren = issue_next;
 
   always_comb begin
-    if (clear_active) begin
+    if (clear_command) begin
       ram_addr = clear_addr;
     end else if (write_next) begin
       ram_addr = {write_phase, write_harmonic};
@@ -177,6 +210,9 @@ module hme_bin_seq #(
   // Trace and write-back tap
   // ==========================================================================
 
+  // Kept apart from the phase registers of the lanes, which have the same
+  // input
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       trace_issue     <= 1'b0;

@@ -343,35 +343,31 @@ module hme_host_if #(
   // Register read
   // --------------------------------------------------------------------------
 
-  logic [15:0] read_addr;
-  logic [31:0] read_word;
-  logic [2:0]  read_channel;
-
-  assign read_channel = read_addr[2:0];
-
-  always_comb begin
-    read_word = 32'd0;
-    if (read_addr[15:5] == 11'd0) begin
-      case (read_addr[4:0])
-        5'h00:   read_word = ID_VALUE;
-        5'h01:   read_word = {30'd0, result_en, fll_en};
-        5'h02:   read_word = {26'd0, status_flag, ready};
-        5'h03:   read_word = {8'd0, nco_step};
-        5'h04:   read_word = {8'd0, nco_acc};
-        5'h05:   read_word = {9'd0, zcd_hyst};
-        5'h06:   read_word = {20'd0, zcd_period};
-        5'h07:   read_word = rec_line;
-        5'h08:   read_word = {24'd0, 8'(H)};
+  function automatic logic [31:0] read_register(input logic [15:0] address);
+    logic [2:0] channel;
+    channel = address[2:0];
+    read_register = 32'd0;
+    if (address[15:5] == 11'd0) begin
+      case (address[4:0])
+        5'h00:   read_register = ID_VALUE;
+        5'h01:   read_register = {30'd0, result_en, fll_en};
+        5'h02:   read_register = {26'd0, status_flag, ready};
+        5'h03:   read_register = {8'd0, nco_step};
+        5'h04:   read_register = {8'd0, nco_acc};
+        5'h05:   read_register = {9'd0, zcd_hyst};
+        5'h06:   read_register = {20'd0, zcd_period};
+        5'h07:   read_register = rec_line;
+        5'h08:   read_register = {24'd0, 8'(H)};
         default: begin
-          if (read_addr[4:3] == 2'b10) begin
-            read_word = {8'd0, rec_rms[24*read_channel +: 24]};
-          end else if (read_addr[4:3] == 2'b11) begin
-            read_word = {8'd0, rec_thd[24*read_channel +: 24]};
+          if (address[4:3] == 2'b10) begin
+            read_register = {8'd0, rec_rms[24*channel +: 24]};
+          end else if (address[4:3] == 2'b11) begin
+            read_register = {8'd0, rec_thd[24*channel +: 24]};
           end
         end
       endcase
     end
-  end
+  endfunction
 
   // ==========================================================================
   // Result stream sequencer
@@ -388,50 +384,48 @@ module hme_host_if #(
   send_kind_t  send_kind;
   logic [4:0]  send_index;
   logic [4:0]  send_last;
-  logic [31:0] send_header;
   logic        send_push;
   logic        send_space;
-  logic [31:0] send_word;
   logic        send_first;
   logic        send_result;
+  logic        send_start;
+  logic [31:0] start_header;
+  logic [15:0] read_addr;
+  logic [15:0] read_addr_next;
+  logic        read_advance;
+  logic [2:0]  energy_index;
+  logic [31:0] energy_word;
+  logic [31:0] stage_word;
+  logic [31:0] stage_next;
 
   assign send_push   = send_busy & send_space;
   assign send_first  = (send_index == 5'd0);
   assign send_result = (send_kind == SEND_RESULT);
   assign resp_done   = send_push && (send_index == send_last) && !send_result;
+  assign send_start  = (rec_pending && result_en) || resp_pending;
 
   always_comb begin
-    case (send_kind)
-      SEND_RESULT: send_header = {OP_RESULT, 8'd17, 16'd0};
-      SEND_READ:   send_header = {OP_READ_RESP, resp_count, resp_addr};
-      default:     send_header = {OP_ENERGY_RESP, 8'd4, resp_addr};
-    endcase
-  end
-
-  always_comb begin
-    if (send_first) begin
-      send_word = send_header;
-    end else if (send_kind == SEND_ENERGY) begin
-      case (send_index[2:0])
-        3'd1:    send_word = energy_p[63:32];
-        3'd2:    send_word = energy_p[31:0];
-        3'd3:    send_word = energy_q[63:32];
-        default: send_word = energy_q[31:0];
-      endcase
+    if (rec_pending && result_en) begin
+      start_header = {OP_RESULT, 8'd17, 16'd0};
+    end else if (resp_energy) begin
+      start_header = {OP_ENERGY_RESP, 8'd4, resp_addr};
     end else begin
-      send_word = read_word;
+      start_header = {OP_READ_RESP, resp_count, resp_addr};
     end
   end
 
-  // Packets start only at a boundary, and a waiting result goes first
+  // Packets start only at a boundary, and a waiting result goes first.
+  // read_addr holds the address of the data word at send_index, or of the
+  // first data word while the header waits, and read_addr_next the one after.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rec_pending <= 1'b0;
-      send_busy   <= 1'b0;
-      send_kind   <= SEND_RESULT;
-      send_index  <= 5'd0;
-      send_last   <= 5'd0;
-      read_addr   <= 16'd0;
+      rec_pending    <= 1'b0;
+      send_busy      <= 1'b0;
+      send_kind      <= SEND_RESULT;
+      send_index     <= 5'd0;
+      send_last      <= 5'd0;
+      read_addr      <= 16'd0;
+      read_addr_next <= 16'd0;
     end else begin
       if (!result_en) begin
         rec_pending <= 1'b0;
@@ -442,35 +436,75 @@ module hme_host_if #(
       if (!send_busy) begin
         send_index <= 5'd0;
         if (rec_pending && result_en) begin
-          rec_pending <= 1'b0;
-          send_busy   <= 1'b1;
-          send_kind   <= SEND_RESULT;
-          send_last   <= 5'd17;
-          read_addr   <= ADDR_LINE;
+          rec_pending    <= 1'b0;
+          send_busy      <= 1'b1;
+          send_kind      <= SEND_RESULT;
+          send_last      <= 5'd17;
+          read_addr      <= ADDR_LINE;
+          read_addr_next <= ADDR_RMS0;
         end else if (resp_pending && resp_energy) begin
           send_busy <= 1'b1;
           send_kind <= SEND_ENERGY;
           send_last <= 5'd4;
-          read_addr <= resp_addr;
         end else if (resp_pending) begin
-          send_busy <= 1'b1;
-          send_kind <= SEND_READ;
-          send_last <= resp_count[4:0];
-          read_addr <= resp_addr;
+          send_busy      <= 1'b1;
+          send_kind      <= SEND_READ;
+          send_last      <= resp_count[4:0];
+          read_addr      <= resp_addr;
+          read_addr_next <= resp_addr + 16'd1;
         end
       end else if (send_push) begin
         send_index <= send_index + 5'd1;
         if (send_index == send_last) begin
           send_busy <= 1'b0;
         end
-        if (!send_first) begin
-          if (send_result && read_addr == ADDR_LINE) begin
-            read_addr <= ADDR_RMS0;
-          end else begin
-            read_addr <= read_addr + 16'd1;
-          end
+        if (read_advance) begin
+          read_addr      <= read_addr_next;
+          read_addr_next <= read_addr_next + 16'd1;
         end
       end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage register
+  // --------------------------------------------------------------------------
+
+  // The stage holds the word at send_index, so that the output and side
+  // registers load only from registers. A register is therefore read one
+  // cycle before its word is loaded for sending. A data word that leaves
+  // this cycle makes the stage read the word after it.
+  assign read_advance = send_push & ~send_first;
+  assign energy_index = send_index[2:0] + {2'd0, send_push};
+
+  always_comb begin
+    case (energy_index)
+      3'd1:    energy_word = energy_p[63:32];
+      3'd2:    energy_word = energy_p[31:0];
+      3'd3:    energy_word = energy_q[63:32];
+      default: energy_word = energy_q[31:0];
+    endcase
+  end
+
+  always_comb begin
+    if (!send_busy) begin
+      stage_next = start_header;
+    end else if (send_first && !send_push) begin
+      stage_next = stage_word;
+    end else if (send_kind == SEND_ENERGY) begin
+      stage_next = energy_word;
+    end else if (read_advance) begin
+      stage_next = read_register(read_addr_next);
+    end else begin
+      stage_next = read_register(read_addr);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_word <= 32'd0;
+    end else if (send_busy || send_start) begin
+      stage_word <= stage_next;
     end
   end
 
@@ -504,7 +538,7 @@ module hme_host_if #(
       end else begin
         host_tx_valid <= send_push;
         host_tx_first <= send_first;
-        host_tx_data  <= send_word;
+        host_tx_data  <= stage_word;
         out_result    <= send_result;
       end
     end
@@ -520,7 +554,7 @@ module hme_host_if #(
       side_valid  <= send_push;
       side_first  <= send_first;
       side_result <= send_result;
-      side_data   <= send_word;
+      side_data   <= stage_word;
     end
   end
 

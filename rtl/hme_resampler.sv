@@ -14,53 +14,85 @@ module hme_resampler (
   output logic [191:0] smp_data
 );
 
+  localparam int STAGES = 6;
+
   // --------------------------------------------------------------------------
-  // Sequence control
+  // Slot counter
   // --------------------------------------------------------------------------
 
-  // Every channel takes five multiply-add passes, and two channels share a
-  // group of ten slots so that each pass finds the result of the previous
-  // one. The counter (group, phase) names the slot whose differences are
-  // read in the current cycle. Group 4 only drains the pipeline.
+  // A sample takes 40 slots, one multiply-add each. The channels run in two
+  // groups of four, and the four channels of a group take turns, so that a
+  // pass finds the result of the previous pass of its channel exactly four
+  // slots later, which is the length of the multiply-add loop.
   logic       busy;
-  logic [2:0] group;
-  logic [3:0] phase;
-  logic       active;
-  logic       last_cycle;
+  logic       read_valid;
+  logic       read_group;
+  logic [2:0] read_pass;
+  logic [1:0] read_lane;
+  logic       next_valid;
+  logic       next_group;
+  logic [2:0] next_pass;
+  logic [1:0] next_lane;
+  logic [7:0] next_select;
+  logic       sample_done;
   logic       gate_enable;
   logic       gclk;
 
-  assign active     = sample_due | busy;
-  assign last_cycle = (group == 3'd4) && (phase == 4'd3);
+  always_comb begin
+    next_valid = read_valid;
+    next_group = read_group;
+    next_pass  = read_pass;
+    next_lane  = read_lane + 2'd1;
+    if (sample_due) begin
+      next_valid = 1'b1;
+      next_group = 1'b0;
+      next_pass  = 3'd0;
+      next_lane  = 2'd0;
+    end else if (read_lane == 2'd3) begin
+      if (read_pass != 3'd4) begin
+        next_pass = read_pass + 3'd1;
+      end else if (!read_group) begin
+        next_pass  = 3'd0;
+        next_group = 1'b1;
+      end else begin
+        next_pass  = 3'd0;
+        next_group = 1'b0;
+        next_valid = 1'b0;
+      end
+    end
+  end
+
+  always_comb begin
+    next_select = 8'd0;
+    if (next_valid) begin
+      next_select[{next_group, next_lane}] = 1'b1;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      busy      <= 1'b0;
-      group     <= 3'd0;
-      phase     <= 4'd0;
-      smp_valid <= 1'b0;
+      busy       <= 1'b0;
+      read_valid <= 1'b0;
+      read_group <= 1'b0;
+      read_pass  <= 3'd0;
+      read_lane  <= 2'd0;
+      smp_valid  <= 1'b0;
     end else begin
-      smp_valid <= 1'b0;
-      if (active) begin
-        if (last_cycle) begin
-          busy      <= 1'b0;
-          group     <= 3'd0;
-          phase     <= 4'd0;
-          smp_valid <= 1'b1;
-        end else if (phase == 4'd9) begin
-          busy  <= 1'b1;
-          group <= group + 3'd1;
-          phase <= 4'd0;
-        end else begin
-          busy  <= 1'b1;
-          phase <= phase + 4'd1;
-        end
+      read_valid <= next_valid;
+      read_group <= next_group;
+      read_pass  <= next_pass;
+      read_lane  <= next_lane;
+      smp_valid  <= sample_done;
+      if (sample_due) begin
+        busy <= 1'b1;
+      end else if (sample_done) begin
+        busy <= 1'b0;
       end
     end
   end
 
   // Clock runs from the frame until the sample is handed on
-  assign gate_enable = frame_valid | active;
+  assign gate_enable = frame_valid | sample_due | busy;
 
   hme_clock_gate u_clock_gate (
     .clk         (clk),
@@ -70,6 +102,36 @@ module hme_resampler (
   );
 
   // --------------------------------------------------------------------------
+  // Slot tokens
+  // --------------------------------------------------------------------------
+
+  // {valid, pass, channel} of the slot in each stage from pick (0) to half
+  // sum (5)
+  logic [6:0] token [STAGES];
+  logic [2:0] coef_pass;
+  logic       half_valid;
+  logic [2:0] half_pass;
+  logic [2:0] half_channel;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int stage = 0; stage < STAGES; stage++) begin
+        token[stage] <= 7'd0;
+      end
+    end else begin
+      token[0] <= {read_valid, read_pass, read_group, read_lane};
+      for (int stage = 1; stage < STAGES; stage++) begin
+        token[stage] <= token[stage-1];
+      end
+    end
+  end
+
+  assign coef_pass    = token[2][5:3];
+  assign half_valid   = token[5][6];
+  assign half_pass    = token[5][5:3];
+  assign half_channel = token[5][2:0];
+
+  // --------------------------------------------------------------------------
   // Frame history
   // --------------------------------------------------------------------------
 
@@ -77,8 +139,7 @@ module hme_resampler (
   logic [191:0] history1;
   logic [191:0] history2;
   logic [191:0] history3;
-  logic         result_write;
-  logic [2:0]   result_channel;
+  logic [6:0]   result_enable;
   logic [23:0]  result;
 
   // The oldest frame of a channel is dead once its slots have read it, so
@@ -94,9 +155,9 @@ module hme_resampler (
       history1 <= history2;
       history2 <= history3;
       history3 <= frame_data;
-    end else if (result_write) begin
-      for (int channel = 0; channel < 8; channel++) begin
-        if (result_channel == 3'(channel)) begin
+    end else begin
+      for (int channel = 0; channel < 7; channel++) begin
+        if (result_enable[channel]) begin
           history0[24*channel +: 24] <= result;
         end
       end
@@ -104,28 +165,69 @@ module hme_resampler (
   end
 
   // --------------------------------------------------------------------------
-  // Differences from x1
+  // Pick: channel select
   // --------------------------------------------------------------------------
 
-  logic        [2:0]  read_channel;
-  logic signed [23:0] read_x0;
-  logic signed [23:0] read_x1;
-  logic signed [23:0] read_x2;
-  logic signed [23:0] read_x3;
+  // One copy of the channel select per frame, so that each line drives the
+  // 24 bits of one frame only. keep stops synthesis from merging the copies.
+  logic [7:0] read_select [4];
+
+  for (genvar frame = 0; frame < 4; frame++) begin : g_select
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        read_select[frame] <= 8'd0;
+      end else begin
+        read_select[frame] <= next_select;
+      end
+    end
+  end
+
+  function automatic logic [23:0] pick(input logic [191:0] frame, input logic [7:0] select);
+    pick = 24'd0;
+    for (int channel = 0; channel < 8; channel++) begin
+      pick = pick | (frame[24*channel +: 24] & {24{select[channel]}});
+    end
+  endfunction
+
+  logic signed [23:0] pick_x0;
+  logic signed [23:0] pick_x1;
+  logic signed [23:0] pick_x2;
+  logic signed [23:0] pick_x3;
+
+  always_ff @(posedge gclk) begin
+    pick_x0 <= pick(history0, read_select[0]);
+    pick_x1 <= pick(history1, read_select[1]);
+    pick_x2 <= pick(history2, read_select[2]);
+    pick_x3 <= pick(history3, read_select[3]);
+  end
+
+  // --------------------------------------------------------------------------
+  // Differences from x1 and Farrow coefficients
+  // --------------------------------------------------------------------------
+
   logic signed [24:0] diff_a;
   logic signed [24:0] diff_b;
   logic signed [24:0] diff_c;
-
-  assign read_channel = {group[1:0], phase[0]};
-  assign read_x0      = history0[24*read_channel +: 24];
-  assign read_x1      = history1[24*read_channel +: 24];
-  assign read_x2      = history2[24*read_channel +: 24];
-  assign read_x3      = history3[24*read_channel +: 24];
+  logic signed [23:0] diff_x1;
+  logic signed [27:0] coef_d1;
+  logic signed [27:0] coef_d2;
+  logic signed [27:0] coef_d3;
+  logic signed [23:0] coef_x1;
 
   always_ff @(posedge gclk) begin
-    diff_a <= 25'(read_x0) - 25'(read_x1);
-    diff_b <= 25'(read_x2) - 25'(read_x1);
-    diff_c <= 25'(read_x3) - 25'(read_x1);
+    diff_a  <= 25'(pick_x0) - 25'(pick_x1);
+    diff_b  <= 25'(pick_x2) - 25'(pick_x1);
+    diff_c  <= 25'(pick_x3) - 25'(pick_x1);
+    diff_x1 <= pick_x1;
+  end
+
+  // d1 = 6b - 2a - c, d2 = 3a + 3b, d3 = c - a - 3b for the differences a, b, c
+  always_ff @(posedge gclk) begin
+    coef_d1 <= 28'(diff_b) * 28'sd6 - 28'(diff_a) * 28'sd2 - 28'(diff_c);
+    coef_d2 <= 28'(diff_a) * 28'sd3 + 28'(diff_b) * 28'sd3;
+    coef_d3 <= 28'(diff_c) - 28'(diff_a) - 28'(diff_b) * 28'sd3;
+    coef_x1 <= diff_x1;
   end
 
   // --------------------------------------------------------------------------
@@ -138,89 +240,85 @@ module hme_resampler (
   //   pass 4: x1 + ((g0 * 682 * 16 + 16 * t) >>> 16)
   // The 16 bits that pass 3 drops cannot carry into bit 28, so the sum is
   // exact.
-  logic [3:0]         operand_phase;
-  logic [1:0]         operand_group;
-  logic [2:0]         operand_pass;
-  logic [2:0]         operand_channel;
-  logic signed [23:0] operand_x1;
-  logic signed [27:0] coef_d1;
-  logic signed [27:0] coef_d2;
-  logic signed [27:0] coef_d3;
-  logic signed [29:0] mac_sum;
   logic signed [29:0] mac_a;
-  logic signed [29:0] mac_a_before;
   logic signed [29:0] mac_b;
   logic signed [29:0] mac_c;
+  logic [15:0]        multiplier;
+  logic signed [29:0] mac_result;
+  logic signed [29:0] g0_delay [3];
 
-  // d1 = 6b - 2a - c, d2 = 3a + 3b, d3 = c - a - 3b for the differences a, b, c
-  assign coef_d1 = 28'(diff_b) * 28'sd6 - 28'(diff_a) * 28'sd2 - 28'(diff_c);
-  assign coef_d2 = 28'(diff_a) * 28'sd3 + 28'(diff_b) * 28'sd3;
-  assign coef_d3 = 28'(diff_c) - 28'(diff_a) - 28'(diff_b) * 28'sd3;
-
-  // Operands belong to the slot read in the previous cycle
-  assign operand_phase   = (phase == 4'd0) ? 4'd9 : phase - 4'd1;
-  assign operand_group   = (phase == 4'd0) ? group[1:0] - 2'd1 : group[1:0];
-  assign operand_pass    = 3'(operand_phase >> 1);
-  assign operand_channel = {operand_group, operand_phase[0]};
-  assign operand_x1      = history1[24*operand_channel +: 24];
+  // Pass 4 takes g0 again from the pass 3 operand four slots back
+  always_ff @(posedge gclk) begin
+    g0_delay[0] <= mac_a;
+    g0_delay[1] <= g0_delay[0];
+    g0_delay[2] <= g0_delay[1];
+  end
 
   always_ff @(posedge gclk) begin
-    mac_a_before <= mac_a;
-    case (operand_pass)
+    case (coef_pass)
       3'd0: begin
-        mac_a <= 30'(coef_d3);
-        mac_b <= 30'(coef_d2);
-        mac_c <= 30'sd0;
+        mac_a      <= 30'(coef_d3);
+        mac_b      <= 30'(coef_d2);
+        mac_c      <= 30'sd0;
+        multiplier <= mu;
       end
       3'd1: begin
-        mac_a <= mac_sum;
-        mac_b <= 30'(coef_d1);
-        mac_c <= 30'sd0;
+        mac_a      <= mac_result;
+        mac_b      <= 30'(coef_d1);
+        mac_c      <= 30'sd0;
+        multiplier <= mu;
       end
       3'd2: begin
-        mac_a <= mac_sum;
-        mac_b <= 30'sd0;
-        mac_c <= 30'sd0;
+        mac_a      <= mac_result;
+        mac_b      <= 30'sd0;
+        mac_c      <= 30'sd0;
+        multiplier <= mu;
       end
       3'd3: begin
-        mac_a <= mac_sum;
-        mac_b <= 30'sd2048;
-        mac_c <= 30'sd0;
+        mac_a      <= mac_result;
+        mac_b      <= 30'sd2048;
+        mac_c      <= 30'sd0;
+        multiplier <= 16'd43691;
       end
       default: begin
-        mac_a <= mac_a_before;
-        mac_b <= 30'(operand_x1);
-        mac_c <= mac_sum;
+        mac_a      <= g0_delay[2];
+        mac_b      <= 30'(coef_x1);
+        mac_c      <= mac_result;
+        multiplier <= 16'd10912;
       end
     endcase
   end
 
   // --------------------------------------------------------------------------
-  // Multiply-add, b + ((a * m + 16 * c) >>> 16), over two cycles
+  // Multiply-add, b + ((a * m + 16 * c) >>> 16), over three cycles
   // --------------------------------------------------------------------------
 
-  logic [15:0]        multiplier;
-  logic signed [38:0] product_low;
-  logic signed [38:0] product_high;
+  // Partial products on the four nibbles of m
+  logic signed [34:0] partial [4];
+  logic signed [29:0] partial_b;
+  logic signed [29:0] partial_c;
 
-  // The multiplier is registered with the operands, so the multiply cycle
-  // starts from flip-flops
   always_ff @(posedge gclk) begin
-    case (operand_pass)
-      3'd3:    multiplier <= 16'd43691;
-      3'd4:    multiplier <= 16'd10912;
-      default: multiplier <= mu;
-    endcase
+    for (int nibble = 0; nibble < 4; nibble++) begin
+      partial[nibble] <= mac_a * $signed({1'b0, multiplier[4*nibble +: 4]});
+    end
+    partial_b <= mac_b;
+    partial_c <= mac_c;
   end
 
-  // Split the multiplier into bytes and fold b into the high half, since
-  // b + floor(p / 2^16) = floor((p + b * 2^16) / 2^16).
+  // Low and high byte of m, with c and b folded in, since
+  // b + floor(p / 2^16) = floor((p + b * 2^16) / 2^16)
+  logic signed [38:0] half_low;
+  logic signed [38:0] half_high;
+
   always_ff @(posedge gclk) begin
-    product_low  <= mac_a * $signed({1'b0, multiplier[7:0]}) + 39'($signed({mac_c, 4'd0}));
-    product_high <= mac_a * $signed({1'b0, multiplier[15:8]}) + 39'($signed({mac_b, 8'd0}));
+    half_low  <= 39'(partial[0]) + (39'(partial[1]) <<< 4) + (39'(partial_c) <<< 4);
+    half_high <= 39'(partial[2]) + (39'(partial[3]) <<< 4) + (39'(partial_b) <<< 8);
   end
 
-  assign mac_sum = 30'(($signed({product_high, 8'd0}) + 48'(product_low)) >>> 16);
+  always_ff @(posedge gclk) begin
+    mac_result <= 30'(($signed({half_high, 8'd0}) + 48'(half_low)) >>> 16);
+  end
 
   // --------------------------------------------------------------------------
   // Saturation and sample output
@@ -228,9 +326,7 @@ module hme_resampler (
 
   logic signed [27:0] result_sum;
 
-  always_ff @(posedge gclk) begin
-    result_sum <= 28'(mac_sum);
-  end
+  assign result_sum = 28'(mac_result);
 
   always_comb begin
     if (result_sum > 28'sd8388607) begin
@@ -242,15 +338,47 @@ module hme_resampler (
     end
   end
 
-  // Results belong to the slot read four cycles earlier, a pass 4 slot
-  assign result_write   = (group != 3'd0) && (phase == 4'd2 || phase == 4'd3);
-  assign result_channel = {group[1:0] - 2'd1, phase[0]};
+  // A pass 4 result is written in the cycle after its half sums. Channel 7
+  // is the last slot and goes straight to the output register.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result_enable <= 7'd0;
+    end else begin
+      result_enable <= 7'd0;
+      if (half_valid && half_pass == 3'd4 && half_channel != 3'd7) begin
+        result_enable[half_channel] <= 1'b1;
+      end
+    end
+  end
+
+  // One copy of the output load per channel, 24 loads each
+  logic [7:0] output_load;
+
+  for (genvar channel = 0; channel < 8; channel++) begin : g_output_load
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        output_load[channel] <= 1'b0;
+      end else begin
+        output_load[channel] <= half_valid && half_pass == 3'd4 && half_channel == 3'd7;
+      end
+    end
+  end
+
+  assign sample_done = output_load[7];
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       smp_data <= '0;
-    end else if (last_cycle) begin
-      smp_data <= {result, history0[167:0]};
+    end else begin
+      for (int channel = 0; channel < 7; channel++) begin
+        if (output_load[channel]) begin
+          smp_data[24*channel +: 24] <= history0[24*channel +: 24];
+        end
+      end
+      if (output_load[7]) begin
+        smp_data[191:168] <= result;
+      end
     end
   end
 

@@ -52,6 +52,7 @@ module hme_result (
   logic tap_sweep;
   logic window;
   logic offer;
+  logic offer_next;
   logic gclk;
 
   assign tap_start = sweep_start & (sweep_n == 7'd127);
@@ -90,30 +91,29 @@ module hme_result (
   // a state plus bit 20, which is the phasor rounded half up.
   logic        take;
   logic [4:1]  stage;
-  logic [24:0] v_pick;
-  logic [24:0] v_cross;
-  logic [24:0] i_pick;
-  logic [24:0] i_next;
+  logic [24:0] vr_held;
+  logic [24:0] vi_held;
+  logic [24:0] ii_held;
   logic [7:0]  tap_bin;
   logic        tap_last;
   logic [7:0]  write_bin;
   logic        write_last;
+  logic        write_first;
 
   assign take = wb_valid & tap_sweep;
 
-  // Cycle 1 holds Vr, Vi, Ir and cycle 2 Vi, -Vr, Ii. Inverting all 25
-  // bits negates the rounded value, since ~t + ~b = -(t + b).
+  // The operand registers of the multipliers load in every cycle, the first
+  // pair of a bin straight from the write-back and the second pair a cycle
+  // later from these copies
+  always_ff @(posedge gclk) begin
+    vr_held <= wb_vre[44:20];
+    vi_held <= wb_vim[44:20];
+    ii_held <= wb_iim[44:20];
+  end
+
   always_ff @(posedge gclk) begin
     if (take) begin
-      v_pick  <= wb_vre[44:20];
-      v_cross <= wb_vim[44:20];
-      i_pick  <= wb_ire[44:20];
-      i_next  <= wb_iim[44:20];
       tap_bin <= wb_bin;
-    end else if (stage[1]) begin
-      v_pick  <= v_cross;
-      v_cross <= ~v_pick;
-      i_pick  <= i_next;
     end
   end
 
@@ -125,25 +125,50 @@ module hme_result (
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      stage      <= 4'd0;
-      tap_last   <= 1'b0;
-      write_last <= 1'b0;
+      stage       <= 4'd0;
+      tap_last    <= 1'b0;
+      write_last  <= 1'b0;
+      write_first <= 1'b0;
     end else begin
       stage <= {stage[3:1], take};
       if (take) begin
         tap_last <= wb_last;
       end
       if (stage[2]) begin
-        write_last <= tap_last;
+        write_last  <= tap_last;
+        write_first <= (tap_bin[5:0] == 6'd1);
       end
     end
   end
+
+  // Second-pair selects, one copy per operand
+  logic [2:0] second;
+
+  for (genvar i = 0; i < 3; i++) begin : g_second
+    (* keep *)
+    always_ff @(posedge gclk or negedge rst_n) begin
+      if (!rst_n) begin
+        second[i] <= 1'b0;
+      end else begin
+        second[i] <= take;
+      end
+    end
+  end
+
+  // The first pair is Vr, Vi, Ir and the second Vi, -Vr, Ii. Inverting all
+  // 25 bits negates the rounded value, since ~t + ~b = -(t + b).
+  logic [24:0] pick_v;
+  logic [24:0] pick_cross;
+  logic [24:0] pick_i;
+
+  assign pick_v     = second[0] ? vi_held : wb_vre[44:20];
+  assign pick_cross = second[1] ? ~vr_held : wb_vim[44:20];
+  assign pick_i     = second[2] ? ii_held : wb_ire[44:20];
 
   // ==========================================================================
   // Products
   // ==========================================================================
 
-  // Second product of a pair adds to the first
   logic [48:0] active_power;
   logic [48:0] reactive_power;
   logic [46:0] voltage_square;
@@ -155,41 +180,45 @@ module hme_result (
 
   hme_result_mul #(.WIDTH(49)) u_mul_p (
     .clk                (gclk),
-    .multiplicand       (v_pick[24:1]),
-    .multiplicand_round (v_pick[0]),
-    .multiplier         (i_pick[24:1]),
-    .multiplier_round   (i_pick[0]),
-    .addend             (stage[3] ? active_power : 49'd0),
+    .rst_n              (rst_n),
+    .multiplicand       (pick_v[24:1]),
+    .multiplicand_round (pick_v[0]),
+    .multiplier         (pick_i[24:1]),
+    .multiplier_round   (pick_i[0]),
+    .accumulate         (stage[1]),
     .sum                (active_next)
   );
 
   hme_result_mul #(.WIDTH(49)) u_mul_q (
     .clk                (gclk),
-    .multiplicand       (v_cross[24:1]),
-    .multiplicand_round (v_cross[0]),
-    .multiplier         (i_pick[24:1]),
-    .multiplier_round   (i_pick[0]),
-    .addend             (stage[3] ? reactive_power : 49'd0),
+    .rst_n              (rst_n),
+    .multiplicand       (pick_cross[24:1]),
+    .multiplicand_round (pick_cross[0]),
+    .multiplier         (pick_i[24:1]),
+    .multiplier_round   (pick_i[0]),
+    .accumulate         (stage[1]),
     .sum                (reactive_next)
   );
 
   hme_result_mul #(.WIDTH(47)) u_mul_v (
     .clk                (gclk),
-    .multiplicand       (v_pick[24:1]),
-    .multiplicand_round (v_pick[0]),
-    .multiplier         (v_pick[24:1]),
-    .multiplier_round   (v_pick[0]),
-    .addend             (stage[3] ? voltage_square : 47'd0),
+    .rst_n              (rst_n),
+    .multiplicand       (pick_v[24:1]),
+    .multiplicand_round (pick_v[0]),
+    .multiplier         (pick_v[24:1]),
+    .multiplier_round   (pick_v[0]),
+    .accumulate         (stage[1]),
     .sum                (voltage_next)
   );
 
   hme_result_mul #(.WIDTH(47)) u_mul_i (
     .clk                (gclk),
-    .multiplicand       (i_pick[24:1]),
-    .multiplicand_round (i_pick[0]),
-    .multiplier         (i_pick[24:1]),
-    .multiplier_round   (i_pick[0]),
-    .addend             (stage[3] ? current_square : 47'd0),
+    .rst_n              (rst_n),
+    .multiplicand       (pick_i[24:1]),
+    .multiplicand_round (pick_i[0]),
+    .multiplier         (pick_i[24:1]),
+    .multiplier_round   (pick_i[0]),
+    .accumulate         (stage[1]),
     .sum                (current_next)
   );
 
@@ -208,6 +237,7 @@ module hme_result (
   // reads and writes of consecutive bins alternate
   logic        clear_pending;
   logic        clear_in_tap;
+  logic        clear_in_tap_next;
   logic        tap_hold;
   logic        read_issue;
   logic [2:1]  read_stage;
@@ -232,13 +262,15 @@ module hme_result (
   assign read_issue = eread_req & ~tap_hold & ~(|read_stage) & ~eread_ack;
 
   // Energy clear, pending until the next tap start
+  assign clear_in_tap_next = tap_start ? clear_pending : (clear_in_tap & tap_hold);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       clear_pending <= 1'b0;
       clear_in_tap  <= 1'b0;
     end else begin
       clear_pending <= energy_clear | (clear_pending & ~tap_start);
-      clear_in_tap  <= tap_start ? clear_pending : (clear_in_tap & tap_hold);
+      clear_in_tap  <= clear_in_tap_next;
     end
   end
 
@@ -265,25 +297,48 @@ module hme_result (
     end
   end
 
-  // Energy add
+  // Energy add. A cleared bin takes the power alone, and write data stays
+  // zero outside tap writes, which also serves the clear sweep. The choice
+  // follows the adder to keep it off the carry path, with registered copies
+  // of its selects, one per half word.
+  logic [3:0] tap_write;
+  logic [3:0] add_stored;
+
+  for (genvar i = 0; i < 4; i++) begin : g_energy_select
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        tap_write[i]  <= 1'b0;
+        add_stored[i] <= 1'b0;
+      end else begin
+        tap_write[i]  <= stage[3];
+        add_stored[i] <= ~clear_in_tap_next;
+      end
+    end
+  end
+
   assign ep_power = {{15{active_power[48]}}, active_power};
   assign eq_power = {{15{reactive_power[48]}}, reactive_power};
   assign ep_sum   = ep_read + ep_power;
   assign eq_sum   = eq_read + eq_power;
 
-  // A cleared bin takes the power alone. The choice follows the adder to
-  // keep the clear flag's fanout off the carry path. Write data stays zero
-  // outside tap writes, which also serves the clear sweep.
-  always_ff @(posedge clk) begin
-    if (!stage[4]) begin
-      ep_din <= 64'd0;
-      eq_din <= 64'd0;
-    end else if (clear_in_tap) begin
-      ep_din <= ep_power;
-      eq_din <= eq_power;
-    end else begin
-      ep_din <= ep_sum;
-      eq_din <= eq_sum;
+  for (genvar h = 0; h < 2; h++) begin : g_energy_write
+    always_ff @(posedge clk) begin
+      if (!tap_write[h]) begin
+        ep_din[32*h +: 32] <= 32'd0;
+      end else if (!add_stored[h]) begin
+        ep_din[32*h +: 32] <= ep_power[32*h +: 32];
+      end else begin
+        ep_din[32*h +: 32] <= ep_sum[32*h +: 32];
+      end
+
+      if (!tap_write[2+h]) begin
+        eq_din[32*h +: 32] <= 32'd0;
+      end else if (!add_stored[2+h]) begin
+        eq_din[32*h +: 32] <= eq_power[32*h +: 32];
+      end else begin
+        eq_din[32*h +: 32] <= eq_sum[32*h +: 32];
+      end
     end
   end
 
@@ -340,34 +395,35 @@ module hme_result (
   // ==========================================================================
 
   logic [46:0]  hold_head;
-  logic         rms_store;
+  logic         rms_store_next;
   logic [23:0]  rms_value;
   logic [191:0] rms_results;
   logic [191:0] thd_results;
 
   hme_result_square u_square (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .smp_accept (smp_accept),
-    .smp_data   (smp_data),
-    .rms_store  (rms_store),
-    .rms_value  (rms_value),
-    .hold_head  (hold_head),
-    .rms        (rms_results)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .smp_accept     (smp_accept),
+    .smp_data       (smp_data),
+    .rms_store_next (rms_store_next),
+    .rms_value      (rms_value),
+    .hold_head      (hold_head),
+    .rms            (rms_results)
   );
 
   hme_result_root u_root (
     .clk            (gclk),
     .rst_n          (rst_n),
-    .tap_valid      (stage[4]),
-    .tap_first      (write_bin[5:0] == 6'd1),
-    .tap_last       (write_last),
+    .tap_next       (stage[3]),
+    .first_next     (write_first),
+    .last_next      (write_last),
     .voltage_square (voltage_square),
     .current_square (current_square),
     .hold_head      (hold_head),
-    .rms_store      (rms_store),
+    .rms_store_next (rms_store_next),
     .rms_value      (rms_value),
     .done           (offer),
+    .done_next      (offer_next),
     .thd            (thd_results)
   );
 
@@ -380,18 +436,51 @@ module hme_result (
 
   assign line_next = line_count + 32'd1;
 
+  // Record enables, one copy for every 32 registers, so that rec_busy
+  // meets each copy in a gate of its own
+  logic [13:0] record_offer;
+
+  for (genvar i = 0; i < 14; i++) begin : g_record_offer
+    (* keep *)
+    always_ff @(posedge gclk or negedge rst_n) begin
+      if (!rst_n) begin
+        record_offer[i] <= 1'b0;
+      end else begin
+        record_offer[i] <= offer_next;
+      end
+    end
+  end
+
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       line_count <= 32'd0;
-      rec_line   <= 32'd0;
-      rec_rms    <= 192'd0;
-      rec_thd    <= 192'd0;
-    end else if (offer) begin
+    end else if (record_offer[12]) begin
       line_count <= line_next;
-      if (!rec_busy) begin
-        rec_line <= line_next;
-        rec_rms  <= rms_results;
-        rec_thd  <= thd_results;
+    end
+  end
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      rec_line <= 32'd0;
+    end else if (record_offer[13] & ~rec_busy) begin
+      rec_line <= line_next;
+    end
+  end
+
+  for (genvar g = 0; g < 6; g++) begin : g_record
+    always_ff @(posedge gclk or negedge rst_n) begin
+      if (!rst_n) begin
+        rec_rms[32*g +: 32] <= 32'd0;
+      end else if (record_offer[g] & ~rec_busy) begin
+        rec_rms[32*g +: 32] <= rms_results[32*g +: 32];
+      end
+    end
+
+    always_ff @(posedge gclk or negedge rst_n) begin
+      if (!rst_n) begin
+        rec_thd[32*g +: 32] <= 32'd0;
+      end else if (record_offer[6+g] & ~rec_busy) begin
+        rec_thd[32*g +: 32] <= thd_results[32*g +: 32];
       end
     end
   end

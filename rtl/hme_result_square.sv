@@ -7,7 +7,7 @@ module hme_result_square (
   input  logic         rst_n,
   input  logic         smp_accept,
   input  logic [191:0] smp_data,
-  input  logic         rms_store,
+  input  logic         rms_store_next,
   input  logic [23:0]  rms_value,
   output logic [46:0]  hold_head,
   output logic [191:0] rms
@@ -18,33 +18,147 @@ module hme_result_square (
   // ==========================================================================
 
   // One radix-4 Booth digit per cycle, 12 cycles a channel, so a sample
-  // takes 96 cycles against at least 519 between accepted samples.
+  // takes 98 cycles from smp_accept against at least 519 between accepted
+  // samples. The squarer starts a cycle after smp_accept, which is safe
+  // because smp_data holds until the next sample. Every enable below is
+  // registered, and the sums follow the digits by one cycle.
+  logic       start;
   logic       busy;
   logic [2:0] channel;
   logic [3:0] step;
   logic [6:0] sample_index;
   logic       line_end;
   logic       channel_end;
+  logic       busy_next;
+  logic [2:0] channel_next;
+  logic [3:0] step_next;
+  logic [6:0] sample_index_next;
+  logic       line_end_next;
+  logic       channel_end_next;
 
-  assign channel_end = busy & (step == 4'd11);
+  always_comb begin
+    busy_next         = busy;
+    channel_next      = channel;
+    step_next         = step;
+    sample_index_next = sample_index;
+    line_end_next     = line_end;
+
+    if (start) begin
+      busy_next         = 1'b1;
+      sample_index_next = sample_index + 7'd1;
+      line_end_next     = (sample_index == 7'd127);
+    end else if (channel_end) begin
+      step_next    = 4'd0;
+      channel_next = channel + 3'd1;
+      busy_next    = (channel != 3'd7);
+    end else if (busy) begin
+      step_next = step + 4'd1;
+    end
+  end
+
+  assign channel_end_next = busy_next & (step_next == 4'd11);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      start        <= 1'b0;
       busy         <= 1'b0;
       channel      <= 3'd0;
       step         <= 4'd0;
       sample_index <= 7'd0;
       line_end     <= 1'b0;
-    end else if (smp_accept) begin
-      busy         <= 1'b1;
-      sample_index <= sample_index + 7'd1;
-      line_end     <= (sample_index == 7'd127);
-    end else if (channel_end) begin
-      step    <= 4'd0;
-      channel <= channel + 3'd1;
-      busy    <= (channel != 3'd7);
-    end else if (busy) begin
-      step <= step + 4'd1;
+      channel_end  <= 1'b0;
+    end else begin
+      start        <= smp_accept;
+      busy         <= busy_next;
+      channel      <= channel_next;
+      step         <= step_next;
+      sample_index <= sample_index_next;
+      line_end     <= line_end_next;
+      channel_end  <= channel_end_next;
+    end
+  end
+
+  // Enable copies, one per group of at most 32 loads. A sample loads at the
+  // start and at the end of every channel, and the pick points at the
+  // channel of the next load. The sum and hold enables are those of the
+  // digit sequence delayed by one cycle, but the root unit's store is not.
+  logic [2:0] load;
+  logic [2:0] shift;
+  logic [7:0] pick;
+  logic [7:0] pick_next;
+  logic [1:0] sum_add;
+  logic [1:0] sum_rotate [8];
+  logic [1:0] sum_clear;
+  logic [1:0] hold_shift [8];
+  logic [1:0] hold_result;
+
+  always_comb begin
+    pick_next = pick;
+    if (start | (channel_end & (channel != 3'd7))) begin
+      pick_next = {pick[6:0], pick[7]};
+    end
+  end
+
+  for (genvar i = 0; i < 3; i++) begin : g_load
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        load[i]  <= 1'b0;
+        shift[i] <= 1'b0;
+      end else begin
+        load[i]  <= smp_accept | channel_end_next;
+        shift[i] <= busy_next;
+      end
+    end
+  end
+
+  for (genvar c = 0; c < 8; c++) begin : g_pick
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        pick[c] <= (c == 0);
+      end else begin
+        pick[c] <= pick_next[c];
+      end
+    end
+  end
+
+  for (genvar i = 0; i < 2; i++) begin : g_sum_enable
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        sum_add[i]   <= 1'b0;
+        sum_clear[i] <= 1'b0;
+      end else begin
+        sum_add[i]   <= busy;
+        sum_clear[i] <= line_end;
+      end
+    end
+  end
+
+  for (genvar c = 0; c < 8; c++) begin : g_ring_enable
+    for (genvar i = 0; i < 2; i++) begin : g_half
+      (* keep *)
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          sum_rotate[c][i] <= 1'b0;
+          hold_shift[c][i] <= 1'b0;
+        end else begin
+          sum_rotate[c][i] <= channel_end;
+          hold_shift[c][i] <= (channel_end & line_end) | rms_store_next;
+        end
+      end
+    end
+  end
+
+  for (genvar i = 0; i < 2; i++) begin : g_hold_result
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        hold_result[i] <= 1'b0;
+      end else begin
+        hold_result[i] <= rms_store_next;
+      end
     end
   end
 
@@ -52,39 +166,87 @@ module hme_result_square (
   // Booth digit times shifted sample
   // ==========================================================================
 
-  logic [2:0]  pick;
   logic [23:0] sample;
   logic [23:0] digits;
   logic        digit_low;
   logic [47:0] multiple;
+  logic [1:0]  digit_pair_next;
+  logic        digit_low_next;
 
-  assign pick   = busy ? channel + 3'd1 : 3'd0;
-  assign sample = smp_data[24*pick +: 24];
-
-  always_ff @(posedge clk) begin
-    if (smp_accept | channel_end) begin
-      digits    <= sample;
-      digit_low <= 1'b0;
-      multiple  <= {{24{sample[23]}}, sample};
-    end else if (busy) begin
-      digits    <= {2'b00, digits[23:2]};
-      digit_low <= digits[1];
-      multiple  <= {multiple[45:0], 2'b00};
+  always_comb begin
+    sample = '0;
+    for (int c = 0; c < 8; c++) begin
+      sample = sample | (smp_data[24*c +: 24] & {24{pick[c]}});
     end
   end
 
-  logic        one;
-  logic        two;
-  logic        negative;
+  always_ff @(posedge clk) begin
+    if (load[0]) begin
+      digits    <= sample;
+      digit_low <= 1'b0;
+    end else if (shift[0]) begin
+      digits    <= {2'b00, digits[23:2]};
+      digit_low <= digits[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load[1]) begin
+      multiple[23:0] <= sample;
+    end else if (shift[1]) begin
+      multiple[23:0] <= {multiple[21:0], 2'b00};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load[2]) begin
+      multiple[47:24] <= {24{sample[23]}};
+    end else if (shift[2]) begin
+      multiple[47:24] <= multiple[45:22];
+    end
+  end
+
+  // The next digit is decoded into registers, one copy for each half of the
+  // term, and the term is registered ahead of the adder
+  always_comb begin
+    digit_pair_next = digits[1:0];
+    digit_low_next  = digit_low;
+    if (load[0]) begin
+      digit_pair_next = sample[1:0];
+      digit_low_next  = 1'b0;
+    end else if (shift[0]) begin
+      digit_pair_next = digits[3:2];
+      digit_low_next  = digits[1];
+    end
+  end
+
+  logic [1:0] one;
+  logic [1:0] two;
+  logic [1:0] negative;
+
+  for (genvar i = 0; i < 2; i++) begin : g_digit
+    (* keep *)
+    always_ff @(posedge clk) begin
+      one[i]      <= digit_pair_next[0] ^ digit_low_next;
+      two[i]      <= (digit_pair_next[1] & ~digit_pair_next[0] & ~digit_low_next)
+                   | (~digit_pair_next[1] & digit_pair_next[0] & digit_low_next);
+      negative[i] <= digit_pair_next[1];
+    end
+  end
+
   logic [48:0] magnitude;
   logic [48:0] term;
+  logic        term_negative;
   logic [53:0] total;
 
-  assign one       = digits[0] ^ digit_low;
-  assign two       = (digits[1] & ~digits[0] & ~digit_low) | (~digits[1] & digits[0] & digit_low);
-  assign negative  = digits[1];
-  assign magnitude = ({49{one}} & {multiple[47], multiple}) | ({49{two}} & {multiple, 1'b0});
-  assign term      = magnitude ^ {49{negative}};
+  assign magnitude[24:0]  = ({25{one[0]}} & multiple[24:0]) | ({25{two[0]}} & {multiple[23:0], 1'b0});
+  assign magnitude[48:25] = ({24{one[1]}} & {multiple[47], multiple[47:25]}) | ({24{two[1]}} & multiple[47:24]);
+
+  always_ff @(posedge clk) begin
+    term[24:0]    <= magnitude[24:0] ^ {25{negative[0]}};
+    term[48:25]   <= magnitude[48:25] ^ {24{negative[1]}};
+    term_negative <= negative[0];
+  end
 
   // ==========================================================================
   // Sums
@@ -94,21 +256,27 @@ module hme_result_square (
 
   // Digits 0 to 10 of a channel add in place at the head. Digit 11 rotates
   // the ring, so the next channel is at the head and the order is restored
-  // after eight channels.
-  assign total = sums[0] + {{5{term[48]}}, term} + {53'd0, negative};
+  // after eight channels. Each half of every word has its own enables.
+  assign total = sums[0] + {{5{term[48]}}, term} + {53'd0, term_negative};
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int c = 0; c < 8; c++) begin
-        sums[c] <= '0;
+  for (genvar c = 0; c < 8; c++) begin : g_sum
+    for (genvar i = 0; i < 2; i++) begin : g_half
+      localparam int LOW   = 27 * i;
+      localparam int WIDTH = 27;
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          sums[c][LOW +: WIDTH] <= '0;
+        end else if (sum_rotate[c][i]) begin
+          if (c < 7) begin
+            sums[c][LOW +: WIDTH] <= sums[(c + 1) % 8][LOW +: WIDTH];
+          end else begin
+            sums[c][LOW +: WIDTH] <= total[LOW +: WIDTH] & {WIDTH{~sum_clear[i]}};
+          end
+        end else if ((c == 0) && sum_add[i]) begin
+          sums[c][LOW +: WIDTH] <= total[LOW +: WIDTH];
+        end
       end
-    end else if (channel_end) begin
-      for (int c = 0; c < 7; c++) begin
-        sums[c] <= sums[c + 1];
-      end
-      sums[7] <= line_end ? '0 : total;
-    end else if (busy) begin
-      sums[0] <= total;
     end
   end
 
@@ -119,16 +287,19 @@ module hme_result_square (
   // Holds Sq >> 7 in channel order after sample 127. The root unit then
   // takes the head and shifts its 24-bit result in at the tail.
   logic [46:0] hold [8];
-  logic        hold_shift;
+  logic [46:0] hold_tail;
 
-  assign hold_shift = (channel_end & line_end) | rms_store;
+  assign hold_tail[23:0]  = hold_result[0] ? rms_value : total[30:7];
+  assign hold_tail[46:24] = hold_result[1] ? 23'd0 : total[53:31];
 
-  always_ff @(posedge clk) begin
-    if (hold_shift) begin
-      for (int c = 0; c < 7; c++) begin
-        hold[c] <= hold[c + 1];
+  for (genvar c = 0; c < 8; c++) begin : g_hold
+    always_ff @(posedge clk) begin
+      if (hold_shift[c][0]) begin
+        hold[c][23:0] <= (c < 7) ? hold[(c + 1) % 8][23:0] : hold_tail[23:0];
       end
-      hold[7] <= rms_store ? {23'd0, rms_value} : total[53:7];
+      if (hold_shift[c][1]) begin
+        hold[c][46:24] <= (c < 7) ? hold[(c + 1) % 8][46:24] : hold_tail[46:24];
+      end
     end
   end
 

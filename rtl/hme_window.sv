@@ -152,6 +152,42 @@ module hme_window (
     leaving1 <= dout1;
   end
 
+  // Copies of step[5] for the entering select and of step[3] and step[5] for
+  // the difference loads, one of each per difference word. keep stops
+  // synthesis from merging them.
+  logic [3:0] select_odd;
+  logic [3:0] load_even;
+  logic [3:0] load_odd;
+
+  for (genvar word = 0; word < 4; word++) begin : g_load
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        select_odd[word] <= 1'b0;
+      end else begin
+        select_odd[word] <= step[4];
+      end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        load_even[word] <= 1'b0;
+      end else begin
+        load_even[word] <= step[2];
+      end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        load_odd[word] <= 1'b0;
+      end else begin
+        load_odd[word] <= step[4];
+      end
+    end
+  end
+
   logic [23:0] entering0_v;
   logic [23:0] entering0_i;
   logic [23:0] entering1_v;
@@ -161,10 +197,10 @@ module hme_window (
   logic [24:0] diff1_v;
   logic [24:0] diff1_i;
 
-  assign entering0_v = step[5] ? new_v[1] : new_v[0];
-  assign entering0_i = step[5] ? new_i[1] : new_i[0];
-  assign entering1_v = step[5] ? new_v[3] : new_v[2];
-  assign entering1_i = step[5] ? new_i[3] : new_i[2];
+  assign entering0_v = select_odd[0] ? new_v[1] : new_v[0];
+  assign entering0_i = select_odd[1] ? new_i[1] : new_i[0];
+  assign entering1_v = select_odd[2] ? new_v[3] : new_v[2];
+  assign entering1_i = select_odd[3] ? new_i[3] : new_i[2];
 
   assign diff0_v = {entering0_v[23], entering0_v} - {leaving0[47], leaving0[47:24]};
   assign diff0_i = {entering0_i[23], entering0_i} - {leaving0[23], leaving0[23:0]};
@@ -176,16 +212,28 @@ module hme_window (
   logic [24:0] d_i [4];
 
   always_ff @(posedge clk) begin
-    if (step[3]) begin
+    if (load_even[0]) begin
       d_v[0] <= diff0_v;
+    end
+    if (load_even[1]) begin
       d_i[0] <= diff0_i;
+    end
+    if (load_even[2]) begin
       d_v[2] <= diff1_v;
+    end
+    if (load_even[3]) begin
       d_i[2] <= diff1_i;
     end
-    if (step[5]) begin
+    if (load_odd[0]) begin
       d_v[1] <= diff0_v;
+    end
+    if (load_odd[1]) begin
       d_i[1] <= diff0_i;
+    end
+    if (load_odd[2]) begin
       d_v[3] <= diff1_v;
+    end
+    if (load_odd[3]) begin
       d_i[3] <= diff1_i;
     end
   end
