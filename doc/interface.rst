@@ -21,8 +21,8 @@ Port                   Dir  Width  Clock        Edge   Function
 ``afe_rst_n``          in   1      async        south  AFE reset, active low
 ``scan_en``            in   1      ``clk``      south  Scan shift enable
 ``test_mode``          in   1      static       south  Reset synchronizer bypass
-``scan_in``            in   24     ``clk``      south  Chain inputs (23 is AFE)
-``scan_out``           out  24     ``clk``      south  Chain outputs
+``scan_in``            in   32     ``clk``      south  Chain inputs (31 is AFE)
+``scan_out``           out  32     ``clk``      south  Chain outputs
 ``afe_sample``         in   24     ``afe_clk``  west   Sample, two's complement
 ``afe_channel``        in   3      ``afe_clk``  west   Channel index 0 to 7
 ``afe_strobe``         in   1      ``afe_clk``  west   Word valid

@@ -418,8 +418,8 @@ cycle (122 ns), which the two-stage ``clk`` synchronizer always samples.
 7.4 Test
 --------
 
-Scan is full scan with 24 chains of at most 400 flops on ``scan_in[23:0]``
-and ``scan_out[23:0]``. The ``afe_clk`` flops form chain 23 of their own, and
+Scan is full scan with 32 chains of at most 400 flops on ``scan_in[31:0]``
+and ``scan_out[31:0]``. The ``afe_clk`` flops form chain 31 of their own, and
 no chain ends on a synchronizer's first stage. In scan shift both clocks run
 at 25 MHz. ``test_mode`` bypasses both reset synchronizers, so the reset
 ports control every flop directly. ``scan_en`` opens both clock gates. The

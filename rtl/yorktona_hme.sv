@@ -16,8 +16,8 @@ module yorktona_hme #(
   // Scan
   input  logic        scan_en,
   input  logic        test_mode,
-  input  logic [23:0] scan_in,
-  output logic [23:0] scan_out,
+  input  logic [31:0] scan_in,
+  output logic [31:0] scan_out,
 
   // AFE sample bus
   input  logic [23:0] afe_sample,
@@ -44,7 +44,7 @@ module yorktona_hme #(
 );
 
   // Scan chains are stitched after synthesis.
-  assign scan_out = 24'd0;
+  assign scan_out = 32'd0;
 
   // ==========================================================================
   // Core reset

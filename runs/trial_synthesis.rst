@@ -43,5 +43,6 @@ result unit's four 24x24 multipliers alone take about 14,800 cells. The flop
 count is 2,250 over the plan, mostly in the result unit (square sums, their
 hold copy, the F and G chains and the record) and the resampler's frame
 history. The count stays below the locked ceiling of 62,000 cells. With
-7,672 flops, chains of at most 400 need at least 20 chains, so the block has
-24 (23 on ``clk`` and one on ``afe_clk``).
+7,672 flops, chains of at most 400 need at least 20 chains. The timing
+restructure that followed added kept register copies, and the block now has
+32 chains (31 on ``clk`` and one on ``afe_clk``) to leave room below 400.

@@ -64,7 +64,7 @@ module yorktona_hme_tb;
   logic        rst_n;
   logic        afe_clk;
   logic        afe_rst_n;
-  logic [23:0] scan_out;
+  logic [31:0] scan_out;
   logic [23:0] afe_sample;
   logic [2:0]  afe_channel;
   logic        afe_strobe;
@@ -88,7 +88,7 @@ module yorktona_hme_tb;
     .afe_rst_n       (afe_rst_n),
     .scan_en         (1'b0),
     .test_mode       (1'b0),
-    .scan_in         (24'h000000),
+    .scan_in         (32'h00000000),
     .scan_out        (scan_out),
     .afe_sample      (afe_sample),
     .afe_channel     (afe_channel),

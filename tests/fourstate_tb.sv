@@ -16,7 +16,7 @@ module fourstate_tb;
   logic        afe_rst_n = 1'b1;
   logic        scan_en = 1'b0;
   logic        test_mode = 1'b0;
-  logic [23:0] scan_in = 24'd0;
+  logic [31:0] scan_in = 32'd0;
   logic [23:0] afe_sample = 24'd0;
   logic [2:0]  afe_channel = 3'd0;
   logic        afe_strobe = 1'b0;
@@ -33,7 +33,7 @@ module fourstate_tb;
   wire  [7:0]  trace_issue_bin;
   wire         trace_write;
   wire  [7:0]  trace_write_bin;
-  wire  [23:0] scan_out;
+  wire  [31:0] scan_out;
 
   always #(CLK_HALF) clk = ~clk;
   always #(AFE_HALF) afe_clk = ~afe_clk;
@@ -68,8 +68,9 @@ module fourstate_tb;
   // Output check
   // ==========================================================================
 
-  // Outputs are sampled at every falling clk edge once checking is on. Each
-  // unknown output is reported at its first cycle only, to keep the log short.
+  // Outputs are sampled at every falling clk edge once checking is on, and
+  // resets change at falling edges too. Each unknown output is reported at its
+  // first cycle only, to keep the log short.
   logic checking = 1'b0;
   int   cycle = 0;
   int   unknowns = 0;
@@ -163,14 +164,15 @@ module fourstate_tb;
     #5;
     checking = 1'b1;
     repeat (3) @(posedge afe_clk);
-    @(posedge clk);
+    @(negedge clk);
     rst_n <= 1'b1;
-    @(posedge afe_clk);
+    @(negedge afe_clk);
     afe_rst_n <= 1'b1;
 
-    // Clear sweep, then a register read
+    // Clear sweep, then a register read and an energy read
     wait_ready("both resets");
     host_word(1'b1, 32'h0202_0000);
+    host_word(1'b1, 32'h0300_0001);
 
     // Frames until one full sweep of the bin engine
     frame = 0;
@@ -184,15 +186,15 @@ module fourstate_tb;
     fork
       afe_frame(frame);
       begin
-        repeat (10) @(posedge afe_clk);
+        repeat (10) @(negedge afe_clk);
         afe_rst_n <= 1'b0;
-        repeat (2) @(posedge afe_clk);
+        repeat (2) @(negedge afe_clk);
         afe_rst_n <= 1'b1;
       end
     join
-    @(posedge clk);
+    @(negedge clk);
     rst_n <= 1'b0;
-    repeat (4) @(posedge clk);
+    repeat (4) @(negedge clk);
     rst_n <= 1'b1;
     wait_ready("the core reset alone");
     host_word(1'b1, 32'h0201_0002);
@@ -205,10 +207,10 @@ module fourstate_tb;
     if (issues < BINS) begin
       $display("FOURSTATE FAIL only %0d bin issues seen, a full sweep has %0d", issues, BINS);
     end
-    if (responses < 2) begin
-      $display("FOURSTATE FAIL only %0d of 2 response packets seen", responses);
+    if (responses < 3) begin
+      $display("FOURSTATE FAIL only %0d of 3 response packets seen", responses);
     end
-    if (unknowns == 0 && issues >= BINS && responses >= 2) begin
+    if (unknowns == 0 && issues >= BINS && responses >= 3) begin
       $display("FOURSTATE PASS %0d cycles, %0d bin issues, %0d responses", cycle, issues, responses);
     end
     $finish;

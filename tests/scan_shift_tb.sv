@@ -6,13 +6,13 @@
 
 module scan_shift_tb;
 
-  localparam int CHAINS = 24;
+  localparam int CHAINS = 32;
   localparam int MARGIN = 96;
 
   logic        clk = 1'b0;
   logic        afe_clk = 1'b0;
-  logic [23:0] scan_in = 24'd0;
-  wire  [23:0] scan_out;
+  logic [31:0] scan_in = 32'd0;
+  wire  [31:0] scan_out;
 
   wire         host_rx_ready;
   wire  [31:0] host_tx_data;

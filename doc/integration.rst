@@ -1,0 +1,77 @@
+.. ===========================================================================
+.. integration.rst : Yorktona-HME integration notes
+.. ===========================================================================
+
+================================
+Yorktona-HME integration notes
+================================
+
+1. Placement in the SoC
+=======================
+
+The SoC carries one instance of ``yorktona_hme``. It is placed with its west
+edge toward the decimators of the analog front end and its north edge toward
+the packet bridge of the host CPU subsystem. Clock, reset and scan pins are on
+the south edge, and the trace port is on the east edge for the debug block.
+
+The hand-off views are listed in the following table. ``make views`` builds
+them from a clean checkout.
+
+==============  ==========================================================
+View            Content
+==============  ==========================================================
+GDS             Layout with the kit's cells and SRAM macros as references
+LEF             Abstract with pins, obstructions on Metal1 to Metal5 and
+                the TopMetal1 supply straps
+Liberty         Timing views at the slow (1.08 V, 125 C) and fast
+                (1.32 V, -40 C) corners, each written in a session of its own
+Netlist         Final Verilog netlist with scan
+SPEF            Extracted parasitics at the slow and fast corners
+SDC             ``func`` and ``shift`` mode constraints
+==============  ==========================================================
+
+2. Clocks and resets
+====================
+
+``clk`` (133 MHz) and ``afe_clk`` (8.192 MHz) are asynchronous to each other.
+In scan shift both run at 25 MHz. The block contains its own clock gates and
+reset synchronizers, so both clocks enter as free-running clocks.
+
+The SoC must assert and release ``rst_n`` synchronously to ``clk``. The
+command parser relies on this to drop a cut packet cleanly. ``afe_rst_n`` may
+be asserted at any time. The minimum reset lengths are 4 ``clk`` cycles for
+``rst_n`` and 2 ``afe_clk`` cycles for ``afe_rst_n``. ``test_mode`` is static
+in functional operation and must be 0. After ``rst_n`` the block runs a
+clear sweep of 256 cycles, and ``host_rx_ready`` stays low until it ends.
+
+3. Interfaces
+=============
+
+The host packet bridge registers both streams at its own edge, across the CPU
+subsystem. The block is budgeted with 4.9 ns of input and output delay on
+every ``host_*`` port, which leaves 2.39 ns inside the block. Every host input
+goes straight into a register and every host output comes from one, except
+``host_tx_ready``, which loads the output register and its side register
+through a buffer tree.
+
+The AFE sample bus is launched on ``afe_clk`` with up to 55 ns of delay
+outside the block. Two strobes must be at least 4 ``afe_clk`` cycles apart.
+The words of a frame arrive in channel order 0 to 7.
+
+The trace port is a debug view of the bin engine, launched from registers on
+``clk``.
+
+4. Physical
+===========
+
+Signals use Metal1 to Metal5. The block's grid uses Metal5 over the SRAM
+macros and TopMetal1 straps over the whole core, and the TopMetal1 straps are
+its supply pins (``VDD`` and ``VSS``). TopMetal2 is free for the SoC. Where
+TopMetal2 lines wider than 5 um run side by side for more than 50 um, the SoC
+must keep them 5 um apart (the kit's rule TM2.bR), power straps included.
+
+The SoC's TopMetal2 supply straps run east to west over the block at a pitch
+of 150 um and drop onto every TopMetal1 strap they cross. The block's static
+IR drop is judged with its supply fed at those crossings. The specification's
+limit of 3% per rail is the block's share, because the SoC's own drop down to
+TopMetal2 adds to it.

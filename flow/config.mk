@@ -1,0 +1,129 @@
+# ==============================================================================
+# config.mk - ORFS settings for yorktona_hme
+# ==============================================================================
+
+export DESIGN_NAME     = yorktona_hme
+export DESIGN_NICKNAME = yorktona_hme
+export PLATFORM        = ihp-sg13g2
+
+FLOW_SCRIPTS := $(abspath flow)
+
+# ------------------------------------------------------------------------------
+# Sources and constraints
+# ------------------------------------------------------------------------------
+
+export VERILOG_FILES     := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE           = $(abspath constraints/func.sdc)
+export FLOW_SDC           = $(SDC_FILE)
+
+# Scan enable and test mode stay free in the flow, so that the shift paths
+# are timed and repaired with the functional clock
+export FLOW_SCAN_FREE = 1
+
+# ------------------------------------------------------------------------------
+# Libraries and corners
+# ------------------------------------------------------------------------------
+
+SRAM_MACROS = RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+
+# The SRAM Liberty comes from run-time copies in build/kit (flow.mk says why)
+SRAM_LIB_DIR := $(abspath build/kit)
+
+export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS  = $(foreach m,$(SRAM_MACROS),$(PLATFORM_DIR)/gds/$(m).gds)
+export ADDITIONAL_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_LIB_DIR)/$(m)_typ_1p20V_25C.lib)
+export LIB_FILES       = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_LIBS)
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(foreach m,$(SRAM_MACROS),$(SRAM_LIB_DIR)/$(m)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(foreach m,$(SRAM_MACROS),$(SRAM_LIB_DIR)/$(m)_fast_1p32V_m55C.lib)
+
+export NUM_CORES = 8
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+# The delay script of ABC leaves slow logic on this kit; the area script
+# maps for delay and met the period with fewer cells
+export ABC_AREA               = 1
+export ABC_CLOCK_PERIOD_IN_PS = 7520
+export SYNTH_HIERARCHICAL    ?= 0
+
+# The quick ABC pass of Yosys's own script took 24 minutes on a block of this
+# size, and the final mapping redoes its work, so it is skipped
+export SYNTH_ARGS = -noabc
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# Core 1.4:1 at 53% of standard cells after scan plus macros, from the
+# floorplan database by 'make -f flow/flow.mk outline'. Synthesis gave
+# 1,202,123 um2 of cells after buffer removal and scan, and the macros take
+# 611,460 um2, so the core needs about 3,421,900 um2. 4,564 sites by 414 rows
+# give 3,428,312 um2 (52.9%). The margins are whole sites and rows, and keep
+# the die at 1.4:1 as well.
+CORE_WIDTH  = 2190.72
+CORE_HEIGHT = 1564.92
+MARGIN_X    = 10.08
+MARGIN_Y    = 7.56
+
+export CORE_AREA := $(MARGIN_X) $(MARGIN_Y) $(shell echo "$(MARGIN_X) + $(CORE_WIDTH)" | bc) $(shell echo "$(MARGIN_Y) + $(CORE_HEIGHT)" | bc)
+export DIE_AREA  := 0 0 $(shell echo "2 * $(MARGIN_X) + $(CORE_WIDTH)" | bc) $(shell echo "2 * $(MARGIN_Y) + $(CORE_HEIGHT)" | bc)
+export TARGET_UTILIZATION = 53
+
+export REMOVE_ABC_BUFFERS  = 1
+export MAKE_TRACKS         = $(FLOW_SCRIPTS)/tracks.tcl
+export FASTROUTE_TCL       = $(FLOW_SCRIPTS)/fastroute.tcl
+export MIN_ROUTING_LAYER   = Metal2
+export MAX_ROUTING_LAYER   = Metal5
+
+export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
+export TAPCELL_TCL         = $(FLOW_SCRIPTS)/rows.tcl
+export PDN_TCL             = $(FLOW_SCRIPTS)/pdn.tcl
+
+# Halos of 20 um on the pin edge and 10 um elsewhere are drawn by macros.tcl
+export MACRO_PLACE_HALO = 10 10
+
+# ------------------------------------------------------------------------------
+# Placement and scan
+# ------------------------------------------------------------------------------
+
+export SCAN_CHAIN_MAX      = 400
+
+export PLACE_DENSITY       = 0.60
+export GPL_TIMING_DRIVEN   = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/connect.tcl
+export POST_DETAIL_PLACE_TCL  = $(FLOW_SCRIPTS)/connect.tcl
+export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
+export PLACE_PINS_ARGS     = -min_distance 4 -min_distance_in_tracks
+export IO_PLACER_H         = Metal3
+export IO_PLACER_V         = Metal2
+
+# ------------------------------------------------------------------------------
+# Clock tree and repair
+# ------------------------------------------------------------------------------
+
+# Liberty's fanout limit of 8 binds the tree's leaves too
+export CTS_CLUSTER_SIZE       = 8
+export CTS_CLUSTER_DIAMETER   = 60
+export CTS_BUF_DISTANCE       = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 0.05
+export SETUP_SLACK_MARGIN     = 0.0
+export TNS_END_PERCENT        = 100
+
+# ------------------------------------------------------------------------------
+# Routing and finishing
+# ------------------------------------------------------------------------------
+
+export FILL_CELLS          = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export SKIP_REPORT_METRICS = 0

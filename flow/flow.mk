@@ -1,0 +1,100 @@
+# ==============================================================================
+# flow.mk - flow stages, CI placement and floorplan checks
+# ==============================================================================
+
+FLOW_HOME ?= /opt/orfs/flow
+WORK      := build/flow
+KIT       := build/kit
+VARIANT   ?= base
+RESULTS   := $(WORK)/results/ihp-sg13g2/yorktona_hme/$(VARIANT)
+PLATFORM_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=$(VARIANT)
+
+.PHONY: kit synth floorplan place cts grt route finish ci synth-hierarchy outline \
+        check-floorplan check-floorplan-bad picture clean-flow
+
+# ------------------------------------------------------------------------------
+# Run-time copies of the SRAM Liberty
+# ------------------------------------------------------------------------------
+
+# The kit's SRAM views give A_DOUT a max_capacitance of 6.4e-14 in pF, which
+# is 64 fF written in farads, and the resizer stops on it (RSZ-0169). The
+# flow reads copies with 0.064 pF.
+SRAM_LIBS := $(foreach macro,RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist,\
+             $(foreach corner,slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C,$(KIT)/$(macro)_$(corner).lib))
+
+$(KIT)/%.lib: $(PLATFORM_LIB)/%.lib
+	@mkdir -p $(KIT)
+	sed -e 's/max_capacitance  : "6.4e-14"/max_capacitance  : 0.064/' $< > $@
+
+kit: $(SRAM_LIBS)
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+
+synth floorplan place cts route finish: kit
+	$(ORFS) $@
+
+# Through global routing, for congestion
+grt: kit
+	$(ORFS) $(RESULTS)/5_1_grt.odb
+
+# CI stops after global placement, then holds the result to the floorplan
+ci: kit
+	$(ORFS) $(RESULTS)/3_3_place_gp.odb
+	$(MAKE) -f flow/flow.mk check-floorplan PLACED=$(RESULTS)/3_3_place_gp.odb CHECK_STAGE=global
+
+# Cell counts by module, from a hierarchical synthesis of its own
+synth-hierarchy: kit
+	$(MAKE) -f flow/flow.mk synth VARIANT=hierarchy SYNTH_HIERARCHICAL=1
+	@cat $(WORK)/reports/ihp-sg13g2/yorktona_hme/hierarchy/synth_stat.txt
+
+# Core size for 53% from the floorplan database, to be set in config.mk
+outline:
+	OUTLINE_ODB=$(RESULTS)/2_1_floorplan.odb OUTLINE_UTILIZATION=53 \
+	    openroad -no_init -no_splash -exit flow/outline.tcl
+
+# ------------------------------------------------------------------------------
+# Floorplan checks
+# ------------------------------------------------------------------------------
+
+PLACED    ?= $(RESULTS)/3_place.odb
+FLOORPLAN ?= $(RESULTS)/2_floorplan.odb
+CHECK_STAGE ?= legal
+CHECK_ENV  = CHECK_STAGE=$(CHECK_STAGE) CHECK_PLACED=$(PLACED) CHECK_FLOORPLAN=$(FLOORPLAN) \
+             CHECK_SDC=$(RESULTS)/2_floorplan.sdc CHECK_CONFIG=flow/config.mk \
+             CHECK_LIBS="$(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(filter %slow_1p08V_125C.lib,$(SRAM_LIBS))"
+
+check-floorplan: kit
+	$(CHECK_ENV) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# The damaged copy of the placed design must fail, each listed miss reported
+check-floorplan-bad: kit
+	@mkdir -p build/tests
+	! $(CHECK_ENV) CHECK_DAMAGE=tests/cases/floorplan_damage.tcl \
+	    openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > build/tests/floorplan_damage.log 2>&1
+	grep -q "FAIL orientation" build/tests/floorplan_damage.log
+	grep -q "FAIL pin side" build/tests/floorplan_damage.log
+	grep -q "FAIL chain length" build/tests/floorplan_damage.log
+	grep -q "FAIL halo" build/tests/floorplan_damage.log
+	grep -q "FAIL routing layers" build/tests/floorplan_damage.log
+	@echo "check-floorplan-bad: the damaged design failed as expected"
+
+# ------------------------------------------------------------------------------
+# Layout picture
+# ------------------------------------------------------------------------------
+
+TECH_LEFS := $(addprefix $(FLOW_HOME)/platforms/ihp-sg13g2/lef/,sg13g2_tech.lef sg13g2_stdcell.lef \
+             RM_IHPSG13_1P_256x48_c2_bm_bist.lef RM_IHPSG13_1P_256x64_c2_bm_bist.lef)
+
+# The placed database as a DEF, drawn by KLayout
+picture:
+	@mkdir -p runs build/picture
+	PICTURE_ODB=$(PLACED) PICTURE_DEF=build/picture/placed.def openroad -no_init -no_splash -exit flow/picture.tcl
+	klayout -zz -r flow/picture.py -rd def_file=build/picture/placed.def -rd png=runs/placed.png -rd lefs="$(TECH_LEFS)"
+
+clean-flow:
+	rm -rf $(WORK)

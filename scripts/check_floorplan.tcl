@@ -1,0 +1,550 @@
+# ==============================================================================
+# check_floorplan.tcl - placed design against floorplan and scan targets
+# ==============================================================================
+
+# Reads the placed database (CHECK_PLACED), the floorplan database
+# (CHECK_FLOORPLAN) for the starting utilization, the flow's settings
+# (CHECK_CONFIG) and its constraints (CHECK_SDC). Every miss prints a FAIL
+# line, and the script exits 1 if there was one.
+set failures 0
+
+proc fail {what detail} {
+    puts "FAIL $what: $detail"
+    incr ::failures
+}
+
+proc pass {what detail} {
+    puts "PASS $what: $detail"
+}
+
+# Simple 'export NAME = value' settings of config.mk
+proc setting {name} {
+    set file [open $::env(CHECK_CONFIG)]
+    set text [read $file]
+    close $file
+    if {![regexp -line "^(?:export\\s+)?${name}\\s*\[:?\]?=\\s*(.*?)\\s*$" $text -> value]} {
+        error "check_floorplan.tcl: $name is not set in $::env(CHECK_CONFIG)"
+    }
+    return $value
+}
+
+set aspect_target      1.4
+set aspect_tolerance   0.01
+set utilization_target [setting TARGET_UTILIZATION]
+set utilization_band   1.0
+set chain_limit        [setting SCAN_CHAIN_MAX]
+set halo_pin_edge      20.0
+set halo_other_edges   10.0
+set signal_layers      {Metal1 Metal2 Metal3 Metal4 Metal5}
+set supply_layers      {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
+
+# ------------------------------------------------------------------------------
+# Starting utilization, from the floorplan database
+# ------------------------------------------------------------------------------
+
+foreach lib $::env(CHECK_LIBS) {
+    read_liberty $lib
+}
+
+set start [odb::dbDatabase_create]
+odb::read_db $start $::env(CHECK_FLOORPLAN)
+set start_block [[$start getChip] getBlock]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$start_block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master isCore]} {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set start_core [$start_block getCoreArea]
+set core_area  [expr {double([$start_core dx]) * [$start_core dy]}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+set units [expr {double([$start_block getDbUnitsPerMicron]) ** 2}]
+set detail [format "%.2f%% (cells %.0f um2, macros %.0f um2, core %.0f um2), target %s%%" \
+    $utilization [expr {$cell_area / $units}] [expr {$macro_area / $units}] [expr {$core_area / $units}] $utilization_target]
+if {abs($utilization - $utilization_target) > $utilization_band} {
+    fail "utilization" $detail
+} else {
+    pass "utilization" $detail
+}
+odb::dbDatabase_destroy $start
+
+# ------------------------------------------------------------------------------
+# Placed design
+# ------------------------------------------------------------------------------
+
+read_db $::env(CHECK_PLACED)
+read_sdc $::env(CHECK_SDC)
+if {[info exists ::env(CHECK_DAMAGE)]} {
+    source $::env(CHECK_DAMAGE)
+}
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set core  [$block getCoreArea]
+
+proc um {value} {
+    return [expr {double($value) / $::dbu}]
+}
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+foreach {name box} [list core $core die $die] {
+    set ratio [expr {double([$box dx]) / [$box dy]}]
+    set detail [format "%s %.2f x %.2f um, %.4f:1" $name [um [$box dx]] [um [$box dy]] $ratio]
+    if {abs($ratio - $aspect_target) > $aspect_tolerance * $aspect_target} {
+        fail "outline" $detail
+    } else {
+        pass "outline" $detail
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Macros: count, orientation, sandwiches
+# ------------------------------------------------------------------------------
+
+set macros {}
+set counts [dict create RM_IHPSG13_1P_256x48_c2_bm_bist 0 RM_IHPSG13_1P_256x64_c2_bm_bist 0]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    lappend macros $inst
+    dict incr counts [[$inst getMaster] getName]
+    set name [$inst getName]
+    if {[$inst getOrient] ni {R0 MX}} {
+        fail "orientation" "$name is [$inst getOrient]"
+    }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+        fail "macro status" "$name is [$inst getPlacementStatus]"
+    }
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        fail "macro outline" "$name leaves the core"
+    }
+}
+if {[dict get $counts RM_IHPSG13_1P_256x48_c2_bm_bist] != 6 || [dict get $counts RM_IHPSG13_1P_256x64_c2_bm_bist] != 2} {
+    fail "macros" "found $counts"
+} else {
+    pass "macros" "six 256x48 and two 256x64"
+}
+
+proc macro_named {pattern} {
+    foreach inst $::macros {
+        if {[regexp $pattern [$inst getName]]} {
+            return $inst
+        }
+    }
+    return "NULL"
+}
+
+# Upper macro at R0 above its pair at MX, same column, pins facing
+foreach {upper lower} {win0 win1 sv_re sv_im si_re si_im ep eq} {
+    set top    [macro_named "u_${upper}\[./\]u_macro\$"]
+    set bottom [macro_named "u_${lower}\[./\]u_macro\$"]
+    if {$top eq "NULL" || $bottom eq "NULL"} {
+        fail "sandwich" "u_$upper or u_$lower not found"
+        continue
+    }
+    set top_box    [$top getBBox]
+    set bottom_box [$bottom getBBox]
+    if {[$top getOrient] ne "R0" || [$bottom getOrient] ne "MX"} {
+        fail "orientation" "u_$upper [$top getOrient] over u_$lower [$bottom getOrient], want R0 over MX"
+    } elseif {[$top_box xMin] != [$bottom_box xMin] || [$top_box yMin] <= [$bottom_box yMax]} {
+        fail "sandwich" "u_$upper does not stand above u_$lower in one column"
+    } else {
+        pass "sandwich" [format "u_%s over u_%s, channel %.2f um" $upper $lower [um [expr {[$top_box yMin] - [$bottom_box yMax]}]]]
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Halos
+# ------------------------------------------------------------------------------
+
+# The halo is 20 um on the pin edge (bottom at R0, top at MX) and 10 um on
+# the others, clipped to the core. It must be blocked, and no cell may lie in it.
+set halos {}
+foreach inst $macros {
+    set box [$inst getBBox]
+    set side   [expr {round($halo_other_edges * $dbu)}]
+    set bottom $side
+    set top    $side
+    if {[$inst getOrient] eq "R0"} {
+        set bottom [expr {round($halo_pin_edge * $dbu)}]
+    } else {
+        set top [expr {round($halo_pin_edge * $dbu)}]
+    }
+    set halo [list [expr {max([$box xMin] - $side, [$core xMin])}] \
+                   [expr {max([$box yMin] - $bottom, [$core yMin])}] \
+                   [expr {min([$box xMax] + $side, [$core xMax])}] \
+                   [expr {min([$box yMax] + $top, [$core yMax])}]]
+    lappend halos [list $inst $halo]
+
+    set covered 0
+    foreach blockage [$block getBlockages] {
+        set area [$blockage getBBox]
+        if {[$area xMin] <= [lindex $halo 0] && [$area yMin] <= [lindex $halo 1] &&
+            [$area xMax] >= [lindex $halo 2] && [$area yMax] >= [lindex $halo 3] && ![$blockage isSoft]} {
+            set covered 1
+        }
+    }
+    if {!$covered} {
+        fail "halo" "[$inst getName] has no hard blockage over its halo"
+    }
+}
+
+# Global placement is not legal yet, so there only the blockages are judged
+set global_only [expr {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "global"}]
+set intruders 0
+foreach inst [expr {$global_only ? {} : [$block getInsts]}] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$inst isPlaced]} {
+        continue
+    }
+    set box [$inst getBBox]
+    foreach entry $halos {
+        lassign [lindex $entry 1] x0 y0 x1 y1
+        if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+            if {$intruders < 5} {
+                fail "halo" "[$inst getName] lies in the halo of [[lindex $entry 0] getName]"
+            }
+            incr intruders
+        }
+    }
+}
+if {$global_only} {
+    pass "halo" "hard blockages over the halos of [llength $macros] macros, cells not judged before legalization"
+} elseif {$intruders == 0} {
+    pass "halo" "no cell in the halos of [llength $macros] macros"
+} elseif {$intruders > 5} {
+    fail "halo" "[expr {$intruders - 5}] more cells in halos"
+}
+
+# ------------------------------------------------------------------------------
+# Pin sides and layers
+# ------------------------------------------------------------------------------
+
+proc expected_side {name} {
+    switch -regexp -- $name {
+        {^host_}                            { return north }
+        {^afe_(sample|channel|strobe)}      { return west }
+        {^trace_}                           { return east }
+        {^(clk|rst_n|afe_clk|afe_rst_n|scan_en|test_mode|scan_in|scan_out)} { return south }
+    }
+    return none
+}
+
+set pin_misses 0
+set layer_misses 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set want [expected_side $name]
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set layer [[$box getTechLayer] getName]
+            if {$layer ni $signal_layers} {
+                fail "routing layers" "port $name on $layer"
+                incr layer_misses
+            }
+            if {[$box yMin] <= [$die yMin]} {
+                set side south
+            } elseif {[$box yMax] >= [$die yMax]} {
+                set side north
+            } elseif {[$box xMin] <= [$die xMin]} {
+                set side west
+            } elseif {[$box xMax] >= [$die xMax]} {
+                set side east
+            } else {
+                set side inside
+            }
+            if {$side ne $want} {
+                fail "pin side" "$name is on the $side edge, wants $want"
+                incr pin_misses
+            }
+        }
+    }
+    if {[llength [$bterm getBPins]] == 0} {
+        fail "pin side" "$name is not placed"
+        incr pin_misses
+    }
+}
+if {$pin_misses == 0} {
+    pass "pin side" "[llength [$block getBTerms]] ports on their edges"
+}
+
+# ------------------------------------------------------------------------------
+# Routing layers: settings, wires and grid
+# ------------------------------------------------------------------------------
+
+foreach name {MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
+    set layer [setting $name]
+    if {$layer ni $signal_layers} {
+        fail "routing layers" "$name is $layer"
+        incr layer_misses
+    }
+}
+
+foreach net [$block getNets] {
+    set supply [expr {[$net getSigType] in {POWER GROUND}}]
+    set allowed [expr {$supply ? $supply_layers : $signal_layers}]
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                continue
+            }
+            set layer [[$box getTechLayer] getName]
+            if {$layer ni $allowed} {
+                fail "routing layers" "[$net getName] has a shape on $layer"
+                incr layer_misses
+                break
+            }
+        }
+    }
+    set wire [$net getWire]
+    if {!$supply && $wire ne "NULL"} {
+        foreach shape [$wire getShapes] {
+            if {![$shape isVia] && [[$shape getTechLayer] getName] ni $signal_layers} {
+                fail "routing layers" "[$net getName] is routed on [[$shape getTechLayer] getName]"
+                incr layer_misses
+                break
+            }
+        }
+    }
+}
+if {$layer_misses == 0} {
+    pass "routing layers" "signals on Metal1 to Metal5, grid up to TopMetal1"
+}
+
+# ------------------------------------------------------------------------------
+# Supply pins
+# ------------------------------------------------------------------------------
+
+set open_supplies 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            if {$open_supplies < 5} {
+                fail "supply" "[$inst getName]/[[$iterm getMTerm] getName] is open"
+            }
+            incr open_supplies
+        }
+    }
+}
+if {$open_supplies == 0} {
+    pass "supply" "every supply pin is on VDD or VSS"
+}
+
+# ------------------------------------------------------------------------------
+# Clock gates
+# ------------------------------------------------------------------------------
+
+set gates 0
+foreach inst [$block getInsts] {
+    if {[regexp {u_clock_gate[./]u_cell$} [$inst getName]]} {
+        if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+            fail "clock gate" "[$inst getName] is [[$inst getMaster] getName]"
+        }
+        incr gates
+    }
+}
+if {$gates != 2} {
+    fail "clock gate" "found $gates instances of the clock gate, want 2"
+} else {
+    pass "clock gate" "both gates are sg13g2_slgcp_1"
+}
+
+# ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+
+proc is_buffer {inst} {
+    return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+}
+
+# Loads of a net through buffers
+proc loads_of {net} {
+    set found {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets current]
+        foreach iterm [$current getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[is_buffer $inst]} {
+                set next [[$inst findITerm X] getNet]
+                if {$next ne "NULL"} {
+                    lappend nets $next
+                }
+            } else {
+                lappend found $iterm
+            }
+        }
+        foreach bterm [$current getBTerms] {
+            lappend found $bterm
+        }
+    }
+    return $found
+}
+
+proc driver_of {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver "NULL"
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+            }
+        }
+        if {$driver eq "NULL" || ![is_buffer $driver]} {
+            return $driver
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return "NULL"
+}
+
+set domain [dict create]
+foreach clock {clk afe_clk} {
+    foreach cell [all_registers -clock $clock -cells] {
+        dict set domain [[sta::sta_to_db_inst $cell] getName] $clock
+    }
+}
+
+# First stages of synchronizers: D from a register of the other clock or a tie
+set first_stages [dict create]
+foreach inst [$block getInsts] {
+    if {![dict exists $domain [$inst getName]] || [$inst findITerm D] eq "NULL"} {
+        continue
+    }
+    set driver [driver_of [$inst findITerm D]]
+    if {$driver eq "NULL"} {
+        continue
+    }
+    set source [$driver getName]
+    if {[string match sg13g2_tie* [[$driver getMaster] getName]] ||
+        ([dict exists $domain $source] && [dict get $domain $source] ne [dict get $domain [$inst getName]])} {
+        dict set first_stages [$inst getName] 1
+    }
+}
+
+set scan_flops [dict create]
+set enable_misses 0
+set scan_enable [[$block findBTerm scan_en] getNet]
+set enabled [dict create]
+foreach load [loads_of $scan_enable] {
+    if {[string match *ITerm* $load]} {
+        dict set enabled [[$load getInst] getName] 1
+    }
+}
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SCD] ne "NULL" && [[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+        dict set scan_flops [$inst getName] 0
+        if {![dict exists $enabled [$inst getName]]} {
+            incr enable_misses
+        }
+    }
+}
+if {$enable_misses} {
+    fail "scan enable" "$enable_misses scan flops are not on scan_en"
+}
+
+set chain_count 0
+foreach bterm [$block getBTerms] {
+    if {[string match {scan_in\[*\]} [$bterm getName]]} {
+        incr chain_count
+    }
+}
+
+set chains_found 0
+set longest 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set input [$block findBTerm "scan_in\[$chain\]"]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+        fail "chain" "scan_in\[$chain\] is missing or open"
+        continue
+    }
+    set net    [$input getNet]
+    set length 0
+    set clocks {}
+    set last   ""
+    set end    ""
+    while {1} {
+        set next ""
+        foreach load [loads_of $net] {
+            if {[string match *BTerm* $load]} {
+                set end [$load getName]
+            } elseif {[[$load getMTerm] getName] eq "SCD"} {
+                set next [$load getInst]
+            }
+        }
+        if {$next eq "" || $length > 4 * $chain_limit} {
+            break
+        }
+        set name [$next getName]
+        dict incr scan_flops $name
+        lappend clocks [expr {[dict exists $domain $name] ? [dict get $domain $name] : "none"}]
+        set last $name
+        incr length
+        set net [[$next findITerm Q] getNet]
+        if {$net eq "NULL"} {
+            break
+        }
+    }
+    incr chains_found
+    set longest [expr {max($longest, $length)}]
+    set want_clock [expr {$chain == $chain_count - 1 ? "afe_clk" : "clk"}]
+    set clocks [lsort -unique $clocks]
+    set detail "chain $chain: $length flops on $clocks, ends at $end"
+    if {$length > $chain_limit} {
+        fail "chain length" $detail
+    } elseif {$length == 0} {
+        fail "chain" $detail
+    } elseif {$end ne "scan_out\[$chain\]"} {
+        fail "chain end" $detail
+    } elseif {$clocks ne $want_clock} {
+        fail "chain clock" "$detail, wants $want_clock alone"
+    } elseif {[dict exists $first_stages $last]} {
+        fail "chain end" "$detail, last flop $last is a synchronizer's first stage"
+    } else {
+        pass "chain" $detail
+    }
+}
+
+set unchained 0
+set repeated 0
+dict for {name count} $scan_flops {
+    if {$count == 0} {
+        incr unchained
+    } elseif {$count > 1} {
+        incr repeated
+    }
+}
+pass "synchronizers" "[dict size $first_stages] first stages found: [lsort [dict keys $first_stages]]"
+
+if {$unchained || $repeated} {
+    fail "chain" "$unchained scan flops in no chain, $repeated in more than one"
+} else {
+    pass "chains" "[dict size $scan_flops] scan flops in $chains_found chains, longest $longest, limit $chain_limit"
+}
+
+# ------------------------------------------------------------------------------
+# Verdict
+# ------------------------------------------------------------------------------
+
+if {$failures} {
+    puts "check_floorplan: $failures misses"
+    exit 1
+}
+puts "check_floorplan: all targets met"

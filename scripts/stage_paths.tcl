@@ -1,0 +1,192 @@
+# ==============================================================================
+# stage_paths.tcl - worst setup path of every arithmetic stage
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Inputs
+# ------------------------------------------------------------------------------
+
+foreach name {STAGE_DB STAGE_TABLE STAGE_LIBS} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        puts "FAIL setup: $name is not set"
+        exit 2
+    }
+}
+set sdc [expr {[info exists ::env(STAGE_SDC)] ? $::env(STAGE_SDC) : "constraints/func.sdc"}]
+
+# The specification's limit on the spread, as a share of the clk period
+set spread_share 0.30
+
+# ------------------------------------------------------------------------------
+# Stages and their destination registers
+# ------------------------------------------------------------------------------
+
+# Each pattern is a regular expression on the flat instance name, with '.' or
+# '/' between levels, and must match at least one register.
+set lane {^u_lane_[vi][./]}
+set lane_mul {^u_lane_[vi][./]u_mul_(re|im)[./]}
+set result {^u_result[./]}
+set tail {([^A-Za-z0-9_]|$)}
+
+set stages [list \
+    "bin issue, Booth recode"     "${lane_mul}(multiplicand|one|two|neg)_(low|high)$tail" \
+    "bin M1, partial products"    "${lane_mul}m1_(sum|carry)$tail" \
+    "bin M2, product add"         "${lane_mul}product$tail" \
+    "bin A, 48-bit state add"     "${lane}sum_(re|im)$tail" \
+    "result operand, Booth recode" "${result}u_mul_\[pqvi\]\[./\](multiplicand|one|two|negative)_(low|high)$tail" \
+    "result multiplier stage 1"   "${result}u_mul_\[pqvi\]\[./\](sum|carry)_row$tail" \
+    "result multiplier stage 2"   "${result}(active_power|reactive_power|voltage_square|current_square)$tail" \
+    "result 64-bit energy add"    "${result}e\[pq\]_din$tail" \
+    "result 53-bit harmonic add"  "${result}u_root\[./\]harmonic$tail" \
+    "result divider, root step"   "${result}u_root\[./\](partial|operand|root|rms_value)$tail" \
+    "result squarer term"         "${result}u_square\[./\]term$tail" \
+    "result squarer step"         "${result}u_square\[./\]sums$tail" \
+]
+
+# A test case may edit the list
+if {[info exists ::env(STAGE_CASE)] && $::env(STAGE_CASE) ne ""} {
+    source $::env(STAGE_CASE)
+}
+
+# ------------------------------------------------------------------------------
+# Design, constraints and parasitics
+# ------------------------------------------------------------------------------
+
+foreach lib $::env(STAGE_LIBS) {
+    read_liberty $lib
+}
+read_db $::env(STAGE_DB)
+
+# A database after the clock tree is timed with propagated clocks, which the
+# SDC switches on through clock_tree_built
+set block [ord::get_db_block]
+set tree_buffers 0
+foreach inst [$block getInsts] {
+    if {[string match clkbuf_* [$inst getName]]} {
+        incr tree_buffers
+    }
+}
+set ::clock_tree_built [expr {$tree_buffers > 0}]
+source $sdc
+
+if {[info exists ::env(STAGE_SPEF)] && $::env(STAGE_SPEF) ne ""} {
+    read_spef $::env(STAGE_SPEF)
+    set parasitics "SPEF $::env(STAGE_SPEF)"
+} else {
+    source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+    estimate_parasitics -placement
+    set parasitics "placement estimate"
+}
+
+set period [get_property [get_clocks clk] period]
+set spread_limit [expr {$spread_share * $period}]
+
+# ------------------------------------------------------------------------------
+# Worst path per stage
+# ------------------------------------------------------------------------------
+
+set registers {}
+foreach cell [all_registers -cells] {
+    lappend registers [get_full_name $cell] $cell
+}
+
+set failures 0
+set misses {}
+set rows {}
+foreach {stage pattern} $stages {
+    set pins {}
+    set count 0
+    foreach {name cell} $registers {
+        if {[regexp -- $pattern $name]} {
+            incr count
+            lappend pins {*}[get_pins -of_objects $cell -filter "lib_pin_name == D"]
+        }
+    }
+    if {$count == 0} {
+        lappend misses "FAIL stage missing: $stage, no register matches $pattern"
+        incr failures
+        continue
+    }
+
+    set ends [find_timing_paths -to $pins -path_delay max -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $ends] == 0} {
+        lappend misses "FAIL stage unconstrained: $stage, $count registers and no setup path"
+        incr failures
+        continue
+    }
+    # One end comes back per path group, so the lowest slack is taken
+    set worst [lindex $ends 0]
+    foreach end $ends {
+        if {[$end slack] < [$worst slack]} {
+            set worst $end
+        }
+    }
+    set arrival [sta::time_sta_ui [$worst data_arrival_time]]
+    set slack [sta::time_sta_ui [$worst slack]]
+    set endpoint [get_full_name [$worst pin]]
+
+    # The path's pins run from the endpoint back to the clock port, so the
+    # launch clock pin follows the startpoint. With a built tree its arrival is
+    # taken off to give the data path delay. With ideal clocks the pin's own
+    # arrival carries the unbuffered clock net's wire delay, which the data
+    # path does not see, so nothing is taken off.
+    set path [$worst path]
+    set path_pins [lmap pin [$path pins] {get_full_name $pin}]
+    set startpoint [get_full_name [[$path start_path] pin]]
+    set launch_pin [lindex $path_pins [expr {[lsearch -exact $path_pins $startpoint] + 1}]]
+    if {$launch_pin eq "" || [file dirname $launch_pin] ne [file dirname $startpoint]} {
+        lappend misses "FAIL stage launch: $stage, no launch clock pin before $startpoint"
+        incr failures
+        continue
+    }
+    set launch 0.0
+    if {$::clock_tree_built} {
+        set launch [get_property [get_pins $launch_pin] arrival_max_rise]
+    }
+    lappend rows [list $stage $count $startpoint $endpoint $arrival [expr {$arrival - $launch}] $slack]
+}
+
+# ------------------------------------------------------------------------------
+# Table and spread
+# ------------------------------------------------------------------------------
+
+set lines {}
+lappend lines "Stage paths of [file tail $::env(STAGE_DB)], slow corner, $parasitics"
+lappend lines [format "Clock clk %.2f ns, clock tree %s" $period [expr {$::clock_tree_built ? "propagated" : "ideal"}]]
+lappend lines ""
+set columns "%-28s %6s  %-52s %-52s %8s %8s %8s"
+lappend lines [format $columns Stage Flops Startpoint Endpoint Arrival Path Slack]
+lappend lines [format $columns "" "" "" "" (ns) (ns) (ns)]
+foreach row $rows {
+    lassign $row stage count startpoint endpoint arrival delay slack
+    lappend lines [format "%-28s %6d  %-52s %-52s %8.3f %8.3f %8.3f" $stage $count $startpoint $endpoint $arrival $delay $slack]
+}
+lappend lines ""
+lappend lines {*}$misses
+
+if {[llength $rows] > 0} {
+    set delays [lsort -real [lmap row $rows {lindex $row 5}]]
+    set shortest [lindex $delays 0]
+    set longest [lindex $delays end]
+    set spread [expr {$longest - $shortest}]
+    lappend lines [format "Longest path   %6.3f ns" $longest]
+    lappend lines [format "Shortest path  %6.3f ns" $shortest]
+    lappend lines [format "Spread         %6.3f ns, limit %.3f ns (%.0f%% of the period)" \
+        $spread $spread_limit [expr {100 * $spread_share}]]
+    if {$spread > $spread_limit} {
+        lappend lines [format "FAIL spread: %.3f ns exceeds %.3f ns" $spread $spread_limit]
+        incr failures
+    }
+}
+if {$failures == 0} {
+    lappend lines "PASS stage paths: [llength $rows] stages"
+} else {
+    lappend lines "FAIL stage paths: $failures failures"
+}
+
+set output [open $::env(STAGE_TABLE) w]
+puts $output [join $lines "\n"]
+close $output
+puts [join $lines "\n"]
+
+exit [expr {$failures > 0}]
