@@ -207,14 +207,14 @@ Result packet and responses on       Arbitrated at packet boundaries. When both 
 ``host_tx``                          the result packet goes first.
 Result record and a packet           The record is discarded and ``OVERRUN`` is set.
 still in flight
-Register read and result update      Each word is sampled as it is loaded for
-                                     sending, so a read of several result registers
-                                     may span two records. The result packet is the
-                                     consistent view.
+Register read and result update      Each register is sampled two cycles before its
+                                     word is loaded for sending, so a read of several
+                                     result registers may span two records. The result
+                                     packet is the consistent view.
 ``READ`` and a later ``WRITE`` of    A response word held back by ``host_tx_ready``
-one register                         is sampled when it is loaded, so it can show
-                                     the later write. A host that needs the old
-                                     value waits for the response first.
+one register                         is sampled two cycles before it is loaded, so it
+                                     can show the later write. A host that needs the
+                                     old value waits for the response first.
 Status write 1 and a new event in    The event wins and the bit stays set.
 one cycle
 Sample during a sweep                Dropped in full with ``SAMPLE_DROP``. This does

@@ -93,26 +93,41 @@ module hme_host_if #(
   // Three-entry command buffer
   // --------------------------------------------------------------------------
 
-  logic [32:0] buffer_entry [3];
+  logic [23:0] buffer_data [3];
+  logic [5:0]  buffer_flags [3];
+  logic [5:0]  rx_flags;
   logic [1:0]  buffer_write;
-  logic [1:0]  buffer_read;
+  logic [2:0]  buffer_read;
   logic [1:0]  buffer_used;
   logic [1:0]  buffer_used_next;
+  logic [2:0]  buffer_total;
+  logic [5:0]  head_flags;
   logic        head_valid;
   logic        head_first;
-  logic [31:0] head_data;
+  logic [23:0] head_data;
   logic        head_pop;
 
+  // Header fields are decoded as a word enters the buffer, so that the
+  // parser's pop and the ready that follows from it see single bits.
+  assign rx_flags[0] = (rx_data_pin[31:24] == OP_WRITE);
+  assign rx_flags[1] = (rx_data_pin[31:24] == OP_READ);
+  assign rx_flags[2] = (rx_data_pin[31:24] == OP_ENERGY_READ);
+  assign rx_flags[3] = (rx_data_pin[31:24] == OP_ENERGY_CLEAR);
+  assign rx_flags[4] = (rx_data_pin[23:16] >= 8'd1) && (rx_data_pin[23:16] <= 8'd16);
+  assign rx_flags[5] = rx_first_pin;
+
   assign head_valid = (buffer_used != 2'd0);
-  assign head_first = buffer_entry[buffer_read][32];
-  assign head_data  = buffer_entry[buffer_read][31:0];
+  // One-hot read pointer, so that the head is one AND-OR level
+  assign head_flags = ({6{buffer_read[0]}} & buffer_flags[0]) | ({6{buffer_read[1]}} & buffer_flags[1]) | ({6{buffer_read[2]}} & buffer_flags[2]);
+  assign head_data  = ({24{buffer_read[0]}} & buffer_data[0]) | ({24{buffer_read[1]}} & buffer_data[1]) | ({24{buffer_read[2]}} & buffer_data[2]);
+  assign head_first = head_flags[5];
 
   assign buffer_used_next = buffer_used + {1'b0, rx_push} - {1'b0, head_pop};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       buffer_write <= 2'd0;
-      buffer_read  <= 2'd0;
+      buffer_read  <= 3'b001;
       buffer_used  <= 2'd0;
     end else begin
       buffer_used <= buffer_used_next;
@@ -120,24 +135,31 @@ module hme_host_if #(
         buffer_write <= (buffer_write == 2'd2) ? 2'd0 : buffer_write + 2'd1;
       end
       if (head_pop) begin
-        buffer_read <= (buffer_read == 2'd2) ? 2'd0 : buffer_read + 2'd1;
+        buffer_read <= {buffer_read[1:0], buffer_read[2]};
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (rx_push) begin
-      buffer_entry[buffer_write] <= {rx_first_pin, rx_data_pin};
+      buffer_data[buffer_write]  <= rx_data_pin[23:0];
+      buffer_flags[buffer_write] <= rx_flags;
     end
   end
 
   // Ready for the next cycle only if the entries in use after this edge, the
   // word the input register may still take now and one more word all fit.
+  // The parser's pop is the latest input, so it only picks between two
+  // limits on the count before it.
+  assign buffer_total = {1'b0, buffer_used} + {2'b00, rx_push} + {2'b00, host_rx_ready};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       host_rx_ready <= 1'b0;
+    end else if (head_pop) begin
+      host_rx_ready <= ready && (buffer_total <= 3'd3);
     end else begin
-      host_rx_ready <= ready && ({1'b0, buffer_used_next} + {2'b00, host_rx_ready} <= 3'd2);
+      host_rx_ready <= ready && (buffer_total <= 3'd2);
     end
   end
 
@@ -152,7 +174,6 @@ module hme_host_if #(
   } parse_state_t;
 
   parse_state_t parse_state;
-  logic [7:0]   head_op;
   logic [7:0]   head_count;
   logic [15:0]  head_addr;
   logic         head_count_ok;
@@ -177,15 +198,14 @@ module hme_host_if #(
   logic [63:0]  energy_q;
   logic         resp_done;
 
-  assign head_op       = head_data[31:24];
-  assign head_count    = head_data[23:16];
-  assign head_addr     = head_data[15:0];
-  assign head_count_ok = (head_count >= 8'd1) && (head_count <= 8'd16);
+  assign head_count = head_data[23:16];
+  assign head_addr  = head_data[15:0];
 
-  assign head_is_write        = (head_op == OP_WRITE);
-  assign head_is_read         = (head_op == OP_READ);
-  assign head_is_energy_read  = (head_op == OP_ENERGY_READ);
-  assign head_is_energy_clear = (head_op == OP_ENERGY_CLEAR);
+  assign head_is_write        = head_flags[0];
+  assign head_is_read         = head_flags[1];
+  assign head_is_energy_read  = head_flags[2];
+  assign head_is_energy_clear = head_flags[3];
+  assign head_count_ok        = head_flags[4];
 
   // Commands run strictly in order, so a command waits until the words of
   // an earlier response have been sampled for sending. An energy read also
@@ -340,32 +360,39 @@ module hme_host_if #(
   end
 
   // --------------------------------------------------------------------------
-  // Register read
+  // Register read sources
   // --------------------------------------------------------------------------
 
-  function automatic logic [31:0] read_register(input logic [15:0] address);
-    logic [2:0] channel;
-    channel = address[2:0];
-    read_register = 32'd0;
+  // One-hot read select: entries 0 to 8 are addresses 0x00 to 0x08, entries
+  // 9 to 16 are RMS[0] to RMS[7] and 17 to 24 are THD[0] to THD[7]. Any
+  // other address has no entry and reads as zero.
+  localparam int READ_ENTRIES = 25;
+
+  logic [READ_ENTRIES-1:0][31:0] register_value;
+
+  assign register_value[0] = ID_VALUE;
+  assign register_value[1] = {30'd0, result_en, fll_en};
+  assign register_value[2] = {26'd0, status_flag, ready};
+  assign register_value[3] = {8'd0, nco_step};
+  assign register_value[4] = {8'd0, nco_acc};
+  assign register_value[5] = {9'd0, zcd_hyst};
+  assign register_value[6] = {20'd0, zcd_period};
+  assign register_value[7] = rec_line;
+  assign register_value[8] = {24'd0, 8'(H)};
+
+  for (genvar channel = 0; channel < 8; channel++) begin : g_record
+    assign register_value[9 + channel]  = {8'd0, rec_rms[24*channel +: 24]};
+    assign register_value[17 + channel] = {8'd0, rec_thd[24*channel +: 24]};
+  end
+
+  function automatic logic [READ_ENTRIES-1:0] read_decode(input logic [15:0] address);
+    read_decode = '0;
     if (address[15:5] == 11'd0) begin
-      case (address[4:0])
-        5'h00:   read_register = ID_VALUE;
-        5'h01:   read_register = {30'd0, result_en, fll_en};
-        5'h02:   read_register = {26'd0, status_flag, ready};
-        5'h03:   read_register = {8'd0, nco_step};
-        5'h04:   read_register = {8'd0, nco_acc};
-        5'h05:   read_register = {9'd0, zcd_hyst};
-        5'h06:   read_register = {20'd0, zcd_period};
-        5'h07:   read_register = rec_line;
-        5'h08:   read_register = {24'd0, 8'(H)};
-        default: begin
-          if (address[4:3] == 2'b10) begin
-            read_register = {8'd0, rec_rms[24*channel +: 24]};
-          end else if (address[4:3] == 2'b11) begin
-            read_register = {8'd0, rec_thd[24*channel +: 24]};
-          end
-        end
-      endcase
+      if (address[4]) begin
+        read_decode[5'd9 + {1'b0, address[3:0]}] = 1'b1;
+      end else if (address[3:0] <= 4'd8) begin
+        read_decode[{1'b0, address[3:0]}] = 1'b1;
+      end
     end
   endfunction
 
@@ -380,6 +407,7 @@ module hme_host_if #(
   } send_kind_t;
 
   logic        rec_pending;
+  logic        send_prime;
   logic        send_busy;
   send_kind_t  send_kind;
   logic [4:0]  send_index;
@@ -388,44 +416,35 @@ module hme_host_if #(
   logic        send_space;
   logic        send_first;
   logic        send_result;
-  logic        send_start;
-  logic [31:0] start_header;
-  logic [15:0] read_addr;
-  logic [15:0] read_addr_next;
-  logic        read_advance;
-  logic [2:0]  energy_index;
-  logic [31:0] energy_word;
+  logic [31:0] send_header;
   logic [31:0] stage_word;
-  logic [31:0] stage_next;
+  logic        read_space;
+  logic        read_push;
 
   assign send_push   = send_busy & send_space;
   assign send_first  = (send_index == 5'd0);
   assign send_result = (send_kind == SEND_RESULT);
   assign resp_done   = send_push && (send_index == send_last) && !send_result;
-  assign send_start  = (rec_pending && result_en) || resp_pending;
 
   always_comb begin
-    if (rec_pending && result_en) begin
-      start_header = {OP_RESULT, 8'd17, 16'd0};
-    end else if (resp_energy) begin
-      start_header = {OP_ENERGY_RESP, 8'd4, resp_addr};
-    end else begin
-      start_header = {OP_READ_RESP, resp_count, resp_addr};
-    end
+    case (send_kind)
+      SEND_RESULT: send_header = {OP_RESULT, 8'd17, 16'd0};
+      SEND_READ:   send_header = {OP_READ_RESP, resp_count, resp_addr};
+      default:     send_header = {OP_ENERGY_RESP, 8'd4, resp_addr};
+    endcase
   end
 
-  // Packets start only at a boundary, and a waiting result goes first.
-  // read_addr holds the address of the data word at send_index, or of the
-  // first data word while the header waits, and read_addr_next the one after.
+  // Packets start only at a boundary, and a waiting result goes first. A
+  // packet spends one cycle in send_prime before its header can leave, so
+  // that the read pipeline holds its first data word by then.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rec_pending    <= 1'b0;
-      send_busy      <= 1'b0;
-      send_kind      <= SEND_RESULT;
-      send_index     <= 5'd0;
-      send_last      <= 5'd0;
-      read_addr      <= 16'd0;
-      read_addr_next <= 16'd0;
+      rec_pending <= 1'b0;
+      send_prime  <= 1'b0;
+      send_busy   <= 1'b0;
+      send_kind   <= SEND_RESULT;
+      send_index  <= 5'd0;
+      send_last   <= 5'd0;
     end else begin
       if (!result_en) begin
         rec_pending <= 1'b0;
@@ -433,37 +452,102 @@ module hme_host_if #(
         rec_pending <= 1'b1;
       end
 
-      if (!send_busy) begin
+      if (send_prime) begin
+        send_prime <= 1'b0;
+        send_busy  <= 1'b1;
+      end else if (!send_busy) begin
         send_index <= 5'd0;
         if (rec_pending && result_en) begin
-          rec_pending    <= 1'b0;
-          send_busy      <= 1'b1;
-          send_kind      <= SEND_RESULT;
-          send_last      <= 5'd17;
-          read_addr      <= ADDR_LINE;
-          read_addr_next <= ADDR_RMS0;
+          rec_pending <= 1'b0;
+          send_prime  <= 1'b1;
+          send_kind   <= SEND_RESULT;
+          send_last   <= 5'd17;
         end else if (resp_pending && resp_energy) begin
-          send_busy <= 1'b1;
-          send_kind <= SEND_ENERGY;
-          send_last <= 5'd4;
+          send_prime <= 1'b1;
+          send_kind  <= SEND_ENERGY;
+          send_last  <= 5'd4;
         end else if (resp_pending) begin
-          send_busy      <= 1'b1;
-          send_kind      <= SEND_READ;
-          send_last      <= resp_count[4:0];
-          read_addr      <= resp_addr;
-          read_addr_next <= resp_addr + 16'd1;
+          send_prime <= 1'b1;
+          send_kind  <= SEND_READ;
+          send_last  <= resp_count[4:0];
         end
       end else if (send_push) begin
         send_index <= send_index + 5'd1;
         if (send_index == send_last) begin
           send_busy <= 1'b0;
         end
-        if (read_advance) begin
-          read_addr      <= read_addr_next;
-          read_addr_next <= read_addr_next + 16'd1;
-        end
       end
     end
+  end
+
+  // --------------------------------------------------------------------------
+  // Read pipeline
+  // --------------------------------------------------------------------------
+
+  // read_select[j] holds the one-hot entry of the word at send_index + j,
+  // and read_addr the address of the word at send_index + 3. Word 0 of a
+  // packet is its header, which has no entry and selects nothing.
+  logic [2:0][READ_ENTRIES-1:0] read_select;
+  logic [15:0]                  read_addr;
+  logic [READ_ENTRIES-1:0]      start_select_1;
+  logic [READ_ENTRIES-1:0]      start_select_2;
+  logic [15:0]                  start_addr;
+  logic [2:0][31:0]             read_value;
+  logic [31:0]                  read_word_now;
+  logic [31:0]                  read_word_after;
+
+  always_comb begin
+    if (rec_pending && result_en) begin
+      start_select_1 = read_decode(ADDR_LINE);
+      start_select_2 = read_decode(ADDR_RMS0);
+      start_addr     = ADDR_RMS0 + 16'd1;
+    end else begin
+      start_select_1 = read_decode(resp_addr);
+      start_select_2 = read_decode(resp_addr + 16'd1);
+      start_addr     = resp_addr + 16'd2;
+    end
+  end
+
+  // Loaded from the packet that would start while idle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_select <= '0;
+      read_addr   <= 16'd0;
+    end else if (!send_busy && !send_prime) begin
+      read_select[0] <= '0;
+      read_select[1] <= start_select_1;
+      read_select[2] <= start_select_2;
+      read_addr      <= start_addr;
+    end else if (read_push) begin
+      read_select[0] <= read_select[1];
+      read_select[1] <= read_select[2];
+      read_select[2] <= read_decode(read_addr);
+      read_addr      <= read_addr + 16'd1;
+    end
+  end
+
+  // read_value[j] is the word at send_index + j, and the push picks which
+  // two of them are sampled. read_word_now then holds the word at
+  // send_index and read_word_after the word after it.
+  for (genvar offset = 0; offset < 3; offset++) begin : g_read_value
+    logic [READ_ENTRIES-1:0] select;
+    logic [31:0]             value;
+
+    assign select = read_select[offset];
+
+    always_comb begin
+      value = 32'd0;
+      for (int entry = 0; entry < READ_ENTRIES; entry++) begin
+        value = value | (register_value[entry] & {32{select[entry]}});
+      end
+    end
+
+    assign read_value[offset] = value;
+  end
+
+  always_ff @(posedge clk) begin
+    read_word_now   <= read_push ? read_value[1] : read_value[0];
+    read_word_after <= read_push ? read_value[2] : read_value[1];
   end
 
   // --------------------------------------------------------------------------
@@ -471,39 +555,45 @@ module hme_host_if #(
   // --------------------------------------------------------------------------
 
   // The stage holds the word at send_index, so that the output and side
-  // registers load only from registers. A register is therefore read one
-  // cycle before its word is loaded for sending. A data word that leaves
-  // this cycle makes the stage read the word after it.
-  assign read_advance = send_push & ~send_first;
-  assign energy_index = send_index[2:0] + {2'd0, send_push};
+  // registers load only from registers. A register is therefore sampled
+  // exactly two cycles before its word is loaded for sending.
+  logic [31:0] energy_now;
+  logic [31:0] energy_after;
+  logic [31:0] word_now;
+  logic [31:0] word_after;
+  logic [31:0] stage_hold;
+  logic [31:0] stage_next;
 
   always_comb begin
-    case (energy_index)
-      3'd1:    energy_word = energy_p[63:32];
-      3'd2:    energy_word = energy_p[31:0];
-      3'd3:    energy_word = energy_q[63:32];
-      default: energy_word = energy_q[31:0];
+    case (send_index[2:0])
+      3'd0:    energy_after = energy_p[63:32];
+      3'd1:    energy_after = energy_p[31:0];
+      3'd2:    energy_after = energy_q[63:32];
+      default: energy_after = energy_q[31:0];
     endcase
   end
 
   always_comb begin
-    if (!send_busy) begin
-      stage_next = start_header;
-    end else if (send_first && !send_push) begin
-      stage_next = stage_word;
-    end else if (send_kind == SEND_ENERGY) begin
-      stage_next = energy_word;
-    end else if (read_advance) begin
-      stage_next = read_register(read_addr_next);
-    end else begin
-      stage_next = read_register(read_addr);
-    end
+    case (send_index[2:0])
+      3'd1:    energy_now = energy_p[63:32];
+      3'd2:    energy_now = energy_p[31:0];
+      3'd3:    energy_now = energy_q[63:32];
+      default: energy_now = energy_q[31:0];
+    endcase
   end
+
+  assign word_now   = (send_kind == SEND_ENERGY) ? energy_now : read_word_now;
+  assign word_after = (send_kind == SEND_ENERGY) ? energy_after : read_word_after;
+
+  // The header is reloaded rather than held, and the push is the last
+  // select, so that neither reaches the stage through an enable.
+  assign stage_hold = (send_prime || send_first) ? send_header : word_now;
+  assign stage_next = send_push ? word_after : stage_hold;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_word <= 32'd0;
-    end else if (send_busy || send_start) begin
+    end else begin
       stage_word <= stage_next;
     end
   end
@@ -558,7 +648,10 @@ module hme_host_if #(
     end
   end
 
-  // Room for one word in the next cycle whatever the host does
+  // Room for one word in the next cycle whatever the host does. This and
+  // read_space both carry keep, because Yosys merges a copy into a register
+  // that lacks it.
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       send_space <= 1'b0;
@@ -567,7 +660,20 @@ module hme_host_if #(
     end
   end
 
+  // The read pipeline has its own copy of send_space, so that its push does
+  // not share one buffer tree with the stage and the sequencer.
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_space <= 1'b0;
+    end else begin
+      read_space <= out_load ? ~(side_valid & send_push) : ~(side_valid | send_push);
+    end
+  end
+
+  assign read_push = send_busy & read_space;
+
   // A result packet is busy until its last word has left the pins
-  assign rec_busy = (rec_pending & result_en) | (send_busy & send_result) | (host_tx_valid & out_result) | (side_valid & side_result);
+  assign rec_busy = (rec_pending & result_en) | ((send_prime | send_busy) & send_result) | (host_tx_valid & out_result) | (side_valid & side_result);
 
 endmodule
