@@ -17,43 +17,60 @@ plusargs (``+case=NAME``), and flow runs by their record in ``runs/``.
 
 The findings on the first plan are listed in the following table.
 
-=====  =======================================  ========  ==========================================  ====================
-No.    Failing case                             Severity  Fix                                         Covered by
-=====  =======================================  ========  ==========================================  ====================
-R1     A registered ``host_tx_ready`` is seen   high      Raw ready loads the output register and     ``registers``
-       one cycle late. With W0 to W3 queued              its side register through a buffer tree,
-       and ready 0, 1, 1, 1, 0 the host takes            budgeted at 2.39 ns. Only the arbiter sees
-       W0 twice and W2 is lost.                          a registered copy.
-R2     An input register and a two-entry        medium    Three entries, and ready is set only when   ``workload``
-       buffer behind a registered ready lose             the entries in use plus the word that the
-       a word when the parser stalls for an              input register can still take leave room
-       energy read during the tap.                       for one more.
-R3     After an odd number of words an AFE      high      Both ends reset by either reset, the AFE    ``afe_resets``
-       reset clears the request toggle, and              end's reset state blocks the change
-       the core takes the cleared hold                   detector through a synchronizer one stage
-       register as a VA sample of 0.                     shorter than the toggle path.
-R4     Packets framed by length alone: a core   high      ``first`` flags on both streams. After a    ``core_resets``,
-       reset between header and data makes               reset the parser drops words until one has  ``registers``
-       the data decode as a header, and a cut            ``first`` set. A cut result packet is never
-       result packet runs into the next one.             resumed.
-R5     A channel at -8,388,608 for a line       medium    54-bit sums, 24-bit unsigned RMS.           ``signal``
-       cycle sums to 2^53 and wraps a 53-bit
-       register, so RMS reads 0.
-R6     A step of 0.5 frames gives a sample      medium    Step clamped to 1.923 to 2.778 frames from  ``registers``, ``nco``
-       every 260 cycles against a 400-cycle              both sources, read back clamped. A sample
-       sweep, and the sliding DFT later                  that finds the engine busy is dropped in
-       removes a term it never added.                    full.
-R7     The lane channels of the first           high      A 505 um bottom band with 267 um channels   placement run
-       floorplan fill 90% with the lane                  and a 124 um column for the table and
-       logic, and the twiddle table does not             sequencer.
-       fit its 40 um gap.
-R8     SRAM address and data need up to         medium    Macros clocked about 0.6 ns ahead of their  clock tree run
-       0.85 ns of hold at the slow corner,               pin registers, delay cells as fallback.
-       which a pin register misses by 0.6 ns.
-R9     The kit's Liberty fanout of 8 binds      medium    Per-lane twiddle registers, copies per row  placement run
-       every net, and each twiddle select or             group, clusters of 8 in the clock tree and
-       difference bit feeds 16 to 52 cells.              a buffered ``scan_en`` tree.
-=====  =======================================  ========  ==========================================  ====================
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 14
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A registered ``host_tx_ready`` is seen one cycle late. With W0 to W3 queued and ready 0, 1, 1, 1, 0 the host takes W0 twice and W2 is lost.
+     - high
+     - Raw ready loads the output register and its side register through a buffer tree, budgeted at 2.39 ns. Only the arbiter sees a registered copy.
+     - ``registers``
+   * - R2
+     - An input register and a two-entry buffer behind a registered ready lose a word when the parser stalls for an energy read during the tap.
+     - medium
+     - Three entries, and ready is set only when the entries in use plus the word that the input register can still take leave room for one more.
+     - ``workload``
+   * - R3
+     - After an odd number of words an AFE reset clears the request toggle, and the core takes the cleared hold register as a VA sample of 0.
+     - high
+     - Both ends reset by either reset, the AFE end's reset state blocks the change detector through a synchronizer one stage shorter than the toggle path.
+     - ``afe_resets``
+   * - R4
+     - Packets framed by length alone: a core reset between header and data makes the data decode as a header, and a cut result packet runs into the next one.
+     - high
+     - ``first`` flags on both streams. After a reset the parser drops words until one has ``first`` set. A cut result packet is never resumed.
+     - ``core_resets``, ``registers``
+   * - R5
+     - A channel at -8,388,608 for a line cycle sums to 2^53 and wraps a 53-bit register, so RMS reads 0.
+     - medium
+     - 54-bit sums, 24-bit unsigned RMS.
+     - ``signal``
+   * - R6
+     - A step of 0.5 frames gives a sample every 260 cycles against a 400-cycle sweep, and the sliding DFT later removes a term it never added.
+     - medium
+     - Step clamped to 1.923 to 2.778 frames from both sources, read back clamped. A sample that finds the engine busy is dropped in full.
+     - ``registers``, ``nco``
+   * - R7
+     - The lane channels of the first floorplan fill 90% with the lane logic, and the twiddle table does not fit its 40 um gap.
+     - high
+     - A 505 um bottom band with 267 um channels and a 124 um column for the table and sequencer.
+     - placement run
+   * - R8
+     - SRAM address and data need up to 0.85 ns of hold at the slow corner, which a pin register misses by 0.6 ns.
+     - medium
+     - Macros clocked about 0.6 ns ahead of their pin registers, delay cells as fallback.
+     - clock tree run
+   * - R9
+     - The kit's Liberty fanout of 8 binds every net, and each twiddle select or difference bit feeds 16 to 52 cells.
+     - medium
+     - Per-lane twiddle registers, copies per row group, clusters of 8 in the clock tree and a buffered ``scan_en`` tree.
+     - placement run
 
 2. Later findings
 =================
@@ -61,36 +78,62 @@ R9     The kit's Liberty fanout of 8 binds      medium    Per-lane twiddle regis
 A second reading of the plan and the requirements gave the following cases.
 Each was worked through on the plan, and the specification now settles it.
 
-=====  =======================================  ========  ==========================================  ====================
-No.    Failing case                             Severity  Fix                                         Covered by
-=====  =======================================  ========  ==========================================  ====================
-C1     Cubic interpolation overshoots. Frames   high      Round at full internal width, then          ``signal``
-       0.5M, M, M, M at mu = 0.5 give 1.03M,             saturate to 24 bits, in the RTL and the
-       and keeping 24 bits gives a full-scale            model. Clipped inputs of both signs are
-       sample of the wrong sign.                         tested.
-C2     A host energy clear that runs over       high      The clear is a flag that takes effect at    ``workload``
-       256 cycles overlaps a tap and leaves              the next tap for every bin at once. Reads
-       some bins with the line cycle's                   return zero while it is pending.
-       energy and others without it.
-C3     An asynchronous AFE reset clears the     high      The core side of the crossing is reset by   ``afe_resets``
-       core's last synchronizer stage and its            the core reset alone. The AFE reset
-       history flop at slightly different                reaches it only through a synchronizer,
-       times, and their XOR creates a false              as a block of the change detector.
-       word.
-C4     The host stalls a result packet for      medium    The packet is held until its last word.     ``signal``
-       more than one line cycle. Updating the            A new record that finds it in flight is
-       record mixes two line cycles, and                 discarded in full and sets ``OVERRUN``.
-       waiting loses a tap.                              The tap never waits.
-C5     A frame cut by a reset, or a word out    medium    Channel 0 starts a frame, a frame is        ``frames``,
-       of order, issues a frame with stale               complete only with channels 0 to 7 in       ``afe_resets``
-       channels or shifts every later frame.             order, and any break discards it.
-C6     Samples can fall in adjacent frames,     medium    The squares are copied at n = 127 before    ``signal``
-       519 cycles apart, not 998. The square             the next sample accumulates, and every
-       sums of the next line cycle then start            unit is budgeted against 519 cycles.
-       before RMS has read them.
-C7     At H = 63 a sweep takes 504 cycles,      medium    H stays at 50, where frame to last          ``workload``
-       which with the window and resampler               write-back takes under 480 cycles.
-       exceeds the 519-cycle minimum spacing,
-       so samples would be dropped at the
-       maximum bus rate.
-=====  =======================================  ========  ==========================================  ====================
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 14
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Cubic interpolation overshoots. Frames 0.5M, M, M, M at mu = 0.5 give 1.03M, and keeping 24 bits gives a full-scale sample of the wrong sign.
+     - high
+     - Round at full internal width, then saturate to 24 bits, in the RTL and the model. Clipped inputs of both signs are tested.
+     - ``signal``
+   * - C2
+     - A host energy clear that runs over 256 cycles overlaps a tap and leaves some bins with the line cycle's energy and others without it.
+     - high
+     - The clear is a flag that takes effect at the next tap for every bin at once. Reads return zero while it is pending.
+     - ``workload``
+   * - C3
+     - An asynchronous AFE reset clears the core's last synchronizer stage and its history flop at slightly different times, and their XOR creates a false word.
+     - high
+     - The core side of the crossing is reset by the core reset alone. The AFE reset reaches it only through a synchronizer, as a block of the change detector.
+     - ``afe_resets``
+   * - C4
+     - The host stalls a result packet for more than one line cycle. Updating the record mixes two line cycles, and waiting loses a tap.
+     - medium
+     - The packet is held until its last word. A new record that finds it in flight is discarded in full and sets ``OVERRUN``. The tap never waits.
+     - ``signal``
+   * - C5
+     - A frame cut by a reset, or a word out of order, issues a frame with stale channels or shifts every later frame.
+     - medium
+     - Channel 0 starts a frame, a frame is complete only with channels 0 to 7 in order, and any break discards it.
+     - ``frames``, ``afe_resets``
+   * - C6
+     - Samples can fall in adjacent frames, 519 cycles apart, not 998. The square sums of the next line cycle then start before RMS has read them.
+     - medium
+     - The squares are copied at n = 127 before the next sample accumulates, and every unit is budgeted against 519 cycles.
+     - ``signal``
+   * - C7
+     - At H = 63 a sweep takes 504 cycles, which with the window and resampler exceeds the 519-cycle minimum spacing, so samples would be dropped at the maximum bus rate.
+     - medium
+     - H stays at 50, where frame to last write-back takes under 480 cycles.
+     - ``workload``
+   * - C8
+     - The plan budgets 31,000 cells and 5,420 flops. The kit has no adder cell, so every adder bit maps to four or five gates, and the first synthesis gives about 44,000 cells and 7,700 flops. A 1,810 by 1,293 um core would run at 64%, and 16 chains would exceed 400 flops.
+     - high
+     - The outline is derived from synthesis at 53% starting utilization, and the scan ports grow to 32 chains. The logic that timing closure added takes the block past the locked ceiling of 62,000 cells, which the size check still allows (1.5 times).
+     - trial synthesis, placement run
+   * - C9
+     - A lane with its scan flops takes about 125,000 um2, which fills a 267 um channel to over 80%.
+     - medium
+     - The lane channels are 357.5 um high between their macros.
+     - placement run
+   * - C10
+     - Select and enable nets of 100 to 190 loads in front of wide datapaths (result operands, squarer and root control, resampler channel, register read) cost up to 5 ns at placement.
+     - high
+     - Selects and enables are registered one cycle ahead and copied per group of loads, multiplier operands come from their own registers, and the resampler and the register read run over more stages.
+     - placement run

@@ -48,27 +48,30 @@ Data moves from the west edge to the north edge. Every unit is one module in
 one file, and SRAMs, clock gates and synchronizers sit behind wrappers. The
 units are listed in the following table.
 
-=====================  ==============  =====================================
-Module                 Instance        Function
-=====================  ==============  =====================================
-``hme_afe_if``         ``u_afe``       Bus capture, toggle crossing, frames
-``hme_zcd``            ``u_zcd``       Phase-A rising crossings, period
-``hme_nco``            ``u_nco``       Step, phase accumulator, mu
-``hme_resampler``      ``u_resampler`` Farrow filter, squarer feed
-``hme_window``         ``u_window``    Window macros, differences d
-``hme_bin_seq``        ``u_bin_seq``   Bin order, twiddle index, cadence
-``hme_twiddle``        ``u_twiddle``   128-entry twiddle table
-``hme_bin_lane``       ``u_lane_v``,   State macros, multipliers, adders
-                       ``u_lane_i``
-``hme_mul25x16``       in each lane    Signed 25x16 multiplier, two stages
-``hme_result``         ``u_result``    Tap, P, Q, energy, RMS, THD
-``hme_host_if``        ``u_host``      Packets, registers, arbitration
-``hme_sram_256x48``    six             RM_IHPSG13_1P_256x48_c2_bm_bist
-``hme_sram_256x64``    two             RM_IHPSG13_1P_256x64_c2_bm_bist
-``hme_clock_gate``     two             sg13g2_slgcp_1, test enable ``scan_en``
-``hme_sync``           several         Synchronizer, parameter ``STAGES``
-``hme_reset_sync``     two             Reset synchronizer, ``test_mode`` bypass
-=====================  ==============  =====================================
+======================  ===============  ========================================
+Module                  Instance         Function
+======================  ===============  ========================================
+``hme_afe_if``          ``u_afe``        Bus capture, toggle crossing, frames
+``hme_zcd``             ``u_zcd``        Phase-A rising crossings, period
+``hme_nco``             ``u_nco``        Step, phase accumulator, mu
+``hme_resampler``       ``u_resampler``  Farrow filter, squarer feed
+``hme_window``          ``u_window``     Window macros, differences d
+``hme_bin_seq``         ``u_bin_seq``    Bin order, twiddle index, cadence
+``hme_twiddle``         ``u_twiddle``    128-entry twiddle table
+``hme_bin_lane``        ``u_lane_v``,    State macros, multipliers, adders
+                        ``u_lane_i``
+``hme_mul25x16``        in each lane     Signed 25x16 multiplier, two stages
+``hme_result``          ``u_result``     Tap, P, Q, energy, record
+``hme_result_mul``      in the result    24x24 multiply-add, two stages
+``hme_result_square``   in the result    Squarer and the eight square sums
+``hme_result_root``     in the result    F and G sums, divider, square root
+``hme_host_if``         ``u_host``       Packets, registers, arbitration
+``hme_sram_256x48``     six              RM_IHPSG13_1P_256x48_c2_bm_bist
+``hme_sram_256x64``     two              RM_IHPSG13_1P_256x64_c2_bm_bist
+``hme_clock_gate``      two              sg13g2_slgcp_1, test enable ``scan_en``
+``hme_sync``            several          Synchronizer, parameter ``STAGES``
+``hme_reset_sync``      two              Reset synchronizer, ``test_mode`` bypass
+======================  ===============  ========================================
 
 3. Arithmetic
 =============
@@ -533,14 +536,16 @@ Signals                                  Dir  Use
 ``nco_step[23:0], nco_acc[23:0]``        in   NCO readback
 ``zcd_period[11:0]``                     in   ``ZCD_PERIOD``
 ``ready``                                in   Clear sweep done
-``frame_drop, sample_drop, overrun,      in   Status event pulses
-clamped``
+``frame_drop, sample_drop``              in   Status event pulses
+``overrun, clamped``                     in   Status event pulses
 ``eread_req, eread_addr[7:0]``           out  Energy read request, held until
                                               ``eread_ack``
-``eread_ack, eread_ep[63:0],             in   Energy read data, valid with the
-eread_eq[63:0]``                              ack pulse
-``rec_valid, rec_line[31:0],             in   Result record, updated with the
-rec_rms[191:0], rec_thd[191:0]``              ``rec_valid`` pulse
+``eread_ack``                             in   Energy read acknowledge pulse
+``eread_ep[63:0], eread_eq[63:0]``       in   Energy read data, valid with the
+                                              acknowledge
+``rec_valid, rec_line[31:0]``            in   Result record, updated with the
+                                              ``rec_valid`` pulse
+``rec_rms[191:0], rec_thd[191:0]``       in   RMS and THD of the record
 ``rec_busy``                             out  A result packet is queued or in
                                               flight
 =======================================  ===  ================================

@@ -2,9 +2,9 @@
 .. trial_synthesis.rst : trial synthesis at H = 40, 50 and 63
 .. ===========================================================================
 
-=================================
+===================================
 Trial synthesis for the choice of H
-=================================
+===================================
 
 1. Run
 ======
