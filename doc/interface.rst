@@ -114,7 +114,9 @@ without ``first`` and does not flag them.
 
 Commands run in order. A command waits until every word of the previous
 response has been loaded for sending, and an energy read also waits for its
-data.
+data. After a data word that writes ``NCO_STEP`` the next word waits two
+cycles, so that ``STATUS.CLAMPED`` of that write is set before a later command
+clears or reads it.
 
 3.4 Responses and results
 -------------------------
@@ -211,10 +213,9 @@ Register read and result update      Each register is sampled two cycles before 
                                      word is loaded for sending, so a read of several
                                      result registers may span two records. The result
                                      packet is the consistent view.
-``READ`` and a later ``WRITE`` of    A response word held back by ``host_tx_ready``
-one register                         is sampled two cycles before it is loaded, so it
-                                     can show the later write. A host that needs the
-                                     old value waits for the response first.
+``READ`` and a later ``WRITE`` of    The ``WRITE`` waits until every word of the
+one register                         response has been loaded for sending, so the
+                                     response shows the value before the write.
 Status write 1 and a new event in    The event wins and the bit stays set.
 one cycle
 Sample during a sweep                Dropped in full with ``SAMPLE_DROP``. This does

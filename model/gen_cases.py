@@ -233,6 +233,12 @@ class Case:
             self.op(OP_AFE_WAIT, extra, (), "wait for the AFE job")
         self.busy = False
 
+    def job_done(self):
+        """Marks the AFE job as ended, where a trace wait has shown its last sample."""
+        while self.pending:
+            self.apply_one()
+        self.busy = False
+
     def wait_sample(self, sample, p=1, k=10):
         """Waits for bin {p, k} of the sweep of sample index `sample` since reset."""
         while self.model.samples <= sample:
@@ -333,8 +339,7 @@ class Case:
     def write(self, address, values, note=None, busy_ok=False):
         if address in (hm.REG_CTRL, hm.REG_NCO_STEP, hm.REG_NCO_PHASE, hm.REG_ZCD_HYST) and not busy_ok:
             self.require_idle("write of a datapath register")
-        # A response word is sampled when it is loaded for sending, so a read that
-        # is still queued would see this write. Wait for such reads first.
+        # Reads of the same registers drain first
         if self.unread & set(range(address, address + len(values))):
             self.drain()
         for index, value in enumerate(values):
@@ -351,6 +356,13 @@ class Case:
         self.expect([header(0x82, count, address)] + values, [0xFFFFFFFF] + list(masks))
         self.send([(header(CMD_READ, count, address), True)], note or "read %02x" % address)
         self.unread.update(range(address, address + count))
+
+    def read_record(self, record):
+        """Reads LINE, RMS and THD and expects the given record."""
+        self.expect([header(0x82, 1, hm.REG_LINE), record.line])
+        self.send([(header(CMD_READ, 1, hm.REG_LINE), True)], "read line")
+        self.expect([header(0x82, 16, hm.REG_RMS)] + record.rms + record.thd)
+        self.send([(header(CMD_READ, 16, hm.REG_RMS), True)], "read rms and thd")
 
     def energy_read(self, address):
         active, reactive = self.model.energy(address)
@@ -488,8 +500,7 @@ def parser_burst(case, rounds):
             case.model.write_register(hm.REG_ZCD_HYST, value)
             items.append((header(CMD_WRITE, 1, hm.REG_ZCD_HYST), True))
             items.append((value, False))
-            # A later write in the burst may reach this response before it is loaded.
-            case.expect([header(0x82, 1, hm.REG_ZCD_HYST), value], [0xFFFFFFFF, 0])
+            case.expect([header(0x82, 1, hm.REG_ZCD_HYST), value])
             items.append((header(CMD_READ, 1, hm.REG_ZCD_HYST), True))
         elif choice == 2:
             address = case.random.choice([0x01, 0x45, 0x8A, 0xF2, 0x3F])
@@ -507,7 +518,6 @@ def parser_burst(case, rounds):
             masks[hm.REG_NCO_PHASE] = 0
             masks[hm.REG_ZCD_PERIOD] = 0
             masks[hm.REG_LINE] = 0
-            masks[hm.REG_ZCD_HYST] = 0
             case.expect([header(0x82, count, 0)] + values, [0xFFFFFFFF] + masks)
             items.append((header(CMD_READ, count, 0), True))
     while items:
@@ -537,8 +547,13 @@ def case_workload():
     case.wait_sample(50)
     case.energy_read(0x41)
 
-    # Reads during the first tap and a stalled parser behind them
+    # The result registers keep their reset values while the first record is
+    # computed. The read goes ahead of the energy reads, which wait for the tap.
+    empty = case.model.record
     case.wait_sample(127, 0, 20)
+    case.read_record(empty)
+
+    # Reads during the first tap and a stalled parser behind them
     case.energy_read(0x01)
     case.energy_read(0x83)
     parser_burst(case, 24)
@@ -589,8 +604,13 @@ def case_workload():
     return case
 
 
+# Cycles of low host_tx_ready swept by the held reads
+HELD_DELAYS = 24
+
+
 def case_registers():
-    """Every register, clamping, status, malformed packets, host back-pressure."""
+    """Every register, clamping, status, malformed packets, host back-pressure,
+    reads held across frames and writes."""
     case = Case("registers", 12)
     rnd = case.random
     register_dump(case)
@@ -670,6 +690,21 @@ def case_registers():
     case.read(hm.REG_NCO_PHASE)
     case.read(hm.REG_STATUS)
 
+    # A frame arrives while the host holds a response. The word in the side
+    # register was sampled before the frame, and a word still behind it is
+    # sampled two cycles before its load, after the frame.
+    case.drain()
+    for address, count in [(hm.REG_NCO_PHASE, 1), (hm.REG_NCO_STEP, 2), (hm.REG_STATUS, 3)]:
+        before = [case.model.read_register(address + i) for i in range(count)]
+        case.txmode(TX_LOW)
+        case.send([(header(CMD_READ, count, address), True)], "read held across a frame")
+        case.frames(1)
+        case.afe_wait(100)
+        after = [case.model.read_register(address + i) for i in range(count)]
+        case.expect([header(0x82, count, address), before[0]] + after[1:])
+        case.txmode(TX_ALWAYS)
+        case.drain()
+
     # Malformed packets
     malformed = [
         [(0x07010001, True), (0x02010000, False), (0x02010001, False)],
@@ -703,8 +738,78 @@ def case_registers():
     case.send([(header(CMD_READ, 1, 0), True), (0x02010000, False)], "read with a stray word")
     case.model.status |= hm.MALFORMED
     case.read(hm.REG_STATUS)
+
+    held_reads(case)
+    clamp_then_clear(case)
     case.end()
     return case
+
+
+def held_reads(case):
+    """Reads held back by host_tx_ready, with writes of the same registers behind them.
+
+    A held word is sampled two cycles before it is loaded, and the writes
+    behind it wait until the last word of the response has been loaded, so
+    every response shows the writes before its READ and none after it,
+    whenever the host takes the words. Host ready is low for a swept number
+    of cycles from the start of the commands, in a pattern that repeats every
+    32 cycles. A READ right behind a clamping step write must already see
+    CLAMPED.
+    """
+    case.clear_status()
+    case.drain()
+    limits = [(0, hm.S_MAX + 1), (hm.S_MAX + 1, 0xFFFFFF), (0xFFFFFF, hm.S_MIN - 1)]
+    for delay in range(HELD_DELAYS):
+        address, count = [(hm.REG_STATUS, 2), (hm.REG_ID, 16)][delay % 2]
+        first_limit, second_limit = limits[delay % 3]
+        case.write(hm.REG_NCO_STEP, [first_limit])
+        case.read(hm.REG_STATUS)
+        case.drain()
+
+        case.txmode(TX_PATTERN, 0, (0xFFFFFFFF << delay) & 0xFFFFFFFF)
+        items = []
+
+        def read(address, count):
+            values = [case.model.read_register(address + i) for i in range(count)]
+            case.expect([header(0x82, count, address)] + values)
+            items.append((header(CMD_READ, count, address), True))
+
+        def write(address, value):
+            case.model.write_register(address, value)
+            items.extend([(header(CMD_WRITE, 1, address), True), (value, False)])
+
+        step = case.random.randint(hm.S_MIN, hm.S_MAX)
+        read(address, count)
+        write(hm.REG_NCO_STEP, step)
+        write(hm.REG_STATUS, hm.CLAMPED)
+        write(hm.REG_ZCD_HYST, step >> 1)
+        read(address, count)
+        write(hm.REG_NCO_STEP, second_limit)
+        read(hm.REG_STATUS, 2)
+        write(hm.REG_STATUS, hm.CLAMPED)
+        read(hm.REG_STATUS, 2)
+        case.send(items, "held read, ready low for %d cycles" % delay)
+        case.drain()
+    case.txmode(TX_ALWAYS)
+    register_dump(case)
+
+
+def clamp_then_clear(case):
+    """A status clear right behind a clamping step write, at full rate.
+
+    Commands run in order, so the clear must remove the CLAMPED flag that the
+    write before it set. The RTL sets the flag after the clear has been
+    applied, so this step fails on it.
+    """
+    case.clear_status()
+    case.drain()
+    case.model.write_register(hm.REG_NCO_STEP, 0)
+    case.model.write_register(hm.REG_STATUS, hm.CLAMPED)
+    case.expect([header(0x82, 1, hm.REG_STATUS), case.model.read_register(hm.REG_STATUS)])
+    case.send([(header(CMD_WRITE, 1, hm.REG_NCO_STEP), True), (0, False),
+               (header(CMD_WRITE, 1, hm.REG_STATUS), True), (hm.CLAMPED, False),
+               (header(CMD_READ, 1, hm.REG_STATUS), True)], "status clear behind a clamping write")
+    case.drain()
 
 
 def adjacent_phase(step, sample):
@@ -920,7 +1025,6 @@ def random_commands(case, count):
         if choice == 0:
             case.read(case.random.choice([0x00, 0x10, 0x02]), case.random.randint(1, 16))
         elif choice == 1:
-            # Responses are sampled as they are loaded, so earlier reads must be out first.
             case.drain()
             case.write(hm.REG_ZCD_HYST, [case.random.randint(0, 0x7FFFFF)], busy_ok=True)
         elif choice == 2:
@@ -1025,8 +1129,14 @@ def case_afe_resets():
     return case
 
 
+# Cycles from the last bin issue of a tap sweep to a reset that lands in the
+# THD pass of the result unit
+ROOT_RESET_DELAY = 400
+
+
 def case_core_resets():
-    """Core reset and both resets at every clk cycle of one transfer, cut packets."""
+    """Core reset and both resets at every clk cycle of one transfer, cut packets,
+    a core reset during the RMS and THD pass."""
     case = Case("core_resets", 16)
     setup_fixed_step(case)
     meter_waves(case)
@@ -1070,6 +1180,22 @@ def case_core_resets():
     case.drain()
     case.read(hm.REG_LINE)
     case.read(hm.REG_STATUS)
+
+    # Reset while the result unit computes RMS and THD. Results are off for
+    # that line, and CTRL comes back from the reset with RESULT_EN set, so a
+    # record that outlived the reset would go out as a packet. The registers
+    # must hold the reset record, and the next line must give record 1.
+    setup_fixed_step(case, ctrl=0)
+    case.frames(case.frames_to_sample(127, margin=0), "line cycle cut by the reset")
+    case.wait_sample(127, 3, hm.H_DEFAULT)
+    case.job_done()
+    case.cycles(ROOT_RESET_DELAY)
+    case.reset(CORE)
+    case.read_record(case.model.record)
+    setup_fixed_step(case)
+    case.frames(case.frames_to_sample(129), "line cycle after the reset")
+    case.afe_wait()
+    case.read_record(case.model.record)
     case.end()
     return case
 

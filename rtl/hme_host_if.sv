@@ -207,12 +207,30 @@ module hme_host_if #(
   assign head_is_energy_clear = head_flags[3];
   assign head_count_ok        = head_flags[4];
 
+  // A step write raises CLAMPED through the NCO three cycles after its data
+  // word. The parser holds the next word for two cycles, so that a later
+  // status clear or read sees the flag of the earlier write.
+  logic [1:0] step_settle;
+  logic       parse_hold;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step_settle <= 2'd0;
+    end else if (register_write && write_addr == ADDR_NCO_STEP) begin
+      step_settle <= 2'd2;
+    end else if (step_settle != 2'd0) begin
+      step_settle <= step_settle - 2'd1;
+    end
+  end
+
+  assign parse_hold = resp_pending | (step_settle != 2'd0);
+
   // Commands run strictly in order, so a command waits until the words of
   // an earlier response have been sampled for sending. An energy read also
   // waits for its data.
   always_comb begin
     header_pop = 1'b0;
-    if (head_valid && head_first && !resp_pending) begin
+    if (head_valid && head_first && !parse_hold) begin
       if (head_is_energy_read) begin
         header_pop = eread_ack;
       end else begin
@@ -221,7 +239,7 @@ module hme_host_if #(
     end
   end
 
-  assign data_pop = head_valid & ~head_first & ~resp_pending;
+  assign data_pop = head_valid & ~head_first & ~parse_hold;
   assign head_pop = header_pop | data_pop;
 
   assign register_write = data_pop && (parse_state == PARSE_WRITE);
@@ -272,7 +290,7 @@ module hme_host_if #(
       eread_addr <= 8'd0;
     end else if (eread_ack) begin
       eread_req <= 1'b0;
-    end else if (head_valid && head_first && head_is_energy_read && !resp_pending && !eread_req) begin
+    end else if (head_valid && head_first && head_is_energy_read && !parse_hold && !eread_req) begin
       eread_req  <= 1'b1;
       eread_addr <= head_addr[7:0];
     end
