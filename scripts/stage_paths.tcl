@@ -28,19 +28,22 @@ set lane_mul {^u_lane_[vi][./]u_mul_(re|im)[./]}
 set result {^u_result[./]}
 set tail {([^A-Za-z0-9_]|$)}
 
+# The bin-update pipeline and the tap pipeline of the result unit are judged
+# for the spread. The squarer and the shared divider and root are iterative
+# units beside the pipelines, so their stages are reported only.
 set stages [list \
-    "bin issue, Booth recode"     "${lane_mul}(multiplicand|one|two|neg)_(low|high)$tail" \
-    "bin M1, partial products"    "${lane_mul}m1_(sum|carry)$tail" \
-    "bin M2, product add"         "${lane_mul}product$tail" \
-    "bin A, 48-bit state add"     "${lane}sum_(re|im)$tail" \
-    "result operand, Booth recode" "${result}u_mul_\[pqvi\]\[./\](multiplicand|one|two|negative)_(low|high)$tail" \
-    "result multiplier stage 1"   "${result}u_mul_\[pqvi\]\[./\](sum|carry)_row$tail" \
-    "result multiplier stage 2"   "${result}(active_power|reactive_power|voltage_square|current_square)$tail" \
-    "result 64-bit energy add"    "${result}e\[pq\]_din$tail" \
-    "result 53-bit harmonic add"  "${result}u_root\[./\]harmonic$tail" \
-    "result divider, root step"   "${result}u_root\[./\](partial|operand|root|rms_value)$tail" \
-    "result squarer term"         "${result}u_square\[./\]term$tail" \
-    "result squarer step"         "${result}u_square\[./\]sums$tail" \
+    "bin issue, Booth recode"       "${lane_mul}(multiplicand|one|two|neg)_(low|high)$tail"  pipeline \
+    "bin M1, partial products"      "${lane_mul}m1_(sum|carry)$tail"                         pipeline \
+    "bin M2, product add"           "${lane_mul}product$tail"                                pipeline \
+    "bin A, 48-bit state add"       "${lane}sum_(re|im)$tail"                                pipeline \
+    "tap operand, Booth recode"     "${result}u_mul_\[pqvi\]\[./\](multiplicand|one|two|negative)_(low|high)$tail" pipeline \
+    "tap multiplier stage 1"        "${result}u_mul_\[pqvi\]\[./\](sum|carry)_row$tail"     pipeline \
+    "tap multiplier stage 2"        "${result}(active_power|reactive_power|voltage_square|current_square)$tail" pipeline \
+    "tap 64-bit energy add"         "${result}e\[pq\]_din$tail"                              pipeline \
+    "tap 53-bit harmonic add"       "${result}u_root\[./\]harmonic$tail"                      pipeline \
+    "divider and root step"         "${result}u_root\[./\](partial|operand|root|rms_value)$tail" iterative \
+    "squarer term"                  "${result}u_square\[./\]term$tail"                        iterative \
+    "squarer step"                  "${result}u_square\[./\]sums$tail"                        iterative \
 ]
 
 # A test case may edit the list
@@ -93,7 +96,7 @@ foreach cell [all_registers -cells] {
 set failures 0
 set misses {}
 set rows {}
-foreach {stage pattern} $stages {
+foreach {stage pattern kind} $stages {
     set pins {}
     set count 0
     foreach {name cell} $registers {
@@ -143,7 +146,7 @@ foreach {stage pattern} $stages {
     if {$::clock_tree_built} {
         set launch [get_property [get_pins $launch_pin] arrival_max_rise]
     }
-    lappend rows [list $stage $count $startpoint $endpoint $arrival [expr {$arrival - $launch}] $slack]
+    lappend rows [list $stage $count $startpoint $endpoint $arrival [expr {$arrival - $launch}] $slack $kind]
 }
 
 # ------------------------------------------------------------------------------
@@ -154,21 +157,23 @@ set lines {}
 lappend lines "Stage paths of [file tail $::env(STAGE_DB)], slow corner, $parasitics"
 lappend lines [format "Clock clk %.2f ns, clock tree %s" $period [expr {$::clock_tree_built ? "propagated" : "ideal"}]]
 lappend lines ""
-set columns "%-28s %6s  %-52s %-52s %8s %8s %8s"
-lappend lines [format $columns Stage Flops Startpoint Endpoint Arrival Path Slack]
-lappend lines [format $columns "" "" "" "" (ns) (ns) (ns)]
+set columns "%-28s %-9s %6s  %-52s %-52s %8s %8s %8s"
+lappend lines [format $columns Stage Kind Flops Startpoint Endpoint Arrival Path Slack]
+lappend lines [format $columns "" "" "" "" "" (ns) (ns) (ns)]
 foreach row $rows {
-    lassign $row stage count startpoint endpoint arrival delay slack
-    lappend lines [format "%-28s %6d  %-52s %-52s %8.3f %8.3f %8.3f" $stage $count $startpoint $endpoint $arrival $delay $slack]
+    lassign $row stage count startpoint endpoint arrival delay slack kind
+    lappend lines [format "%-28s %-9s %6d  %-52s %-52s %8.3f %8.3f %8.3f" $stage $kind $count $startpoint $endpoint $arrival $delay $slack]
 }
 lappend lines ""
 lappend lines {*}$misses
 
-if {[llength $rows] > 0} {
-    set delays [lsort -real [lmap row $rows {lindex $row 5}]]
+set judged [lmap row $rows {expr {[lindex $row 7] eq "pipeline" ? $row : [continue]}}]
+if {[llength $judged] > 0} {
+    set delays [lsort -real [lmap row $judged {lindex $row 5}]]
     set shortest [lindex $delays 0]
     set longest [lindex $delays end]
     set spread [expr {$longest - $shortest}]
+    lappend lines "Spread over the pipeline stages"
     lappend lines [format "Longest path   %6.3f ns" $longest]
     lappend lines [format "Shortest path  %6.3f ns" $shortest]
     lappend lines [format "Spread         %6.3f ns, limit %.3f ns (%.0f%% of the period)" \
