@@ -20,14 +20,17 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Mode
 # ------------------------------------------------------------------------------
 
-# The flow sets FLOW_SCAN_FREE and leaves both pins free, so that hold repair
+# The flow sets FLOW_SCAN_FREE and leaves scan_en free, so that hold repair
 # also sees the shift paths. Sign-off reads this file without it.
 if {![info exists ::env(FLOW_SCAN_FREE)]} {
     # Functional mode: scan shift off
     set_case_analysis 0 [get_ports scan_en]
-    # Functional mode: reset synchronizers in use
-    set_case_analysis 0 [get_ports test_mode]
 }
+
+# Functional mode: reset synchronizers in use. The flow holds test_mode too,
+# because the bypass would put rst_n under the 5 ns reset bound below on its
+# way to every register, a path that only shift mode has (bound 20 ns there).
+set_case_analysis 0 [get_ports test_mode]
 
 # ------------------------------------------------------------------------------
 # Electrical environment

@@ -62,13 +62,13 @@ export SYNTH_ARGS = -noabc
 # ------------------------------------------------------------------------------
 
 # Core 1.4:1 at 53% of standard cells after scan plus macros, from the
-# floorplan database by 'make -f flow/flow.mk outline'. Synthesis gave
-# 1,202,123 um2 of cells after buffer removal and scan, and the macros take
-# 611,460 um2, so the core needs about 3,421,900 um2. 4,564 sites by 414 rows
-# give 3,428,312 um2 (52.9%). The margins are whole sites and rows, and keep
-# the die at 1.4:1 as well.
-CORE_WIDTH  = 2190.72
-CORE_HEIGHT = 1564.92
+# floorplan database by 'make -f flow/flow.mk outline'. Synthesis of RTL
+# 439019e gave 1,222,763 um2 of cells after buffer removal and scan, and the
+# macros take 611,460 um2, so the core needs about 3,460,800 um2. 4,586 sites
+# by 416 rows give 3,461,469 um2 (53.0%). The margins are whole sites and
+# rows, and keep the die at 1.4:1 as well.
+CORE_WIDTH  = 2201.28
+CORE_HEIGHT = 1572.48
 MARGIN_X    = 10.08
 MARGIN_Y    = 7.56
 
@@ -101,7 +101,7 @@ export GPL_TIMING_DRIVEN   = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/connect.tcl
-export POST_DETAIL_PLACE_TCL  = $(FLOW_SCRIPTS)/connect.tcl
+export POST_DETAIL_PLACE_TCL  = $(FLOW_SCRIPTS)/place_repair.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
 export PLACE_PINS_ARGS     = -min_distance 4 -min_distance_in_tracks
 export IO_PLACER_H         = Metal3
@@ -116,6 +116,7 @@ export CTS_CLUSTER_SIZE       = 8
 export CTS_CLUSTER_DIAMETER   = 60
 export CTS_BUF_DISTANCE       = 100
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/pre_cts.tcl
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 0.05
 export SETUP_SLACK_MARGIN     = 0.0

@@ -12,7 +12,7 @@ PLATFORM_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=$(VARIANT)
 
-.PHONY: kit synth floorplan place cts grt route finish ci synth-hierarchy outline \
+.PHONY: kit synth floorplan place clone cts grt route route-repair finish ci synth-hierarchy outline \
         check-floorplan check-floorplan-bad picture clean-flow
 
 # ------------------------------------------------------------------------------
@@ -35,11 +35,39 @@ kit: $(SRAM_LIBS)
 # Stages
 # ------------------------------------------------------------------------------
 
-synth floorplan place cts route finish: kit
+synth floorplan place: kit
+	$(ORFS) $@
+
+# Register cloning on the repaired placement. The cloned database replaces
+# 3_place.odb, which the clock tree stage reads.
+CLONE_RECORD ?= runs/clones.txt
+
+$(RESULTS)/3_6_place_clone.odb: $(RESULTS)/3_5_place_dp.odb
+	@mkdir -p $(dir $(CLONE_RECORD))
+	CLONE_INPUT=3_5_place_dp.odb CLONE_OUTPUT=3_6_place_clone.odb CLONE_RECORD=$(abspath $(CLONE_RECORD)) \
+	    $(ORFS) run RUN_SCRIPT=$(abspath flow/clone.tcl) RUN_LOG_NAME_STEM=3_6_place_clone
+	test -f $@
+	cp $@ $(RESULTS)/3_place.odb
+
+clone: kit $(RESULTS)/3_6_place_clone.odb
+
+cts route: kit clone
+	$(ORFS) $@
+
+# Timing repair on the routed design with extracted parasitics. The repaired
+# database replaces 5_route.odb, which the final stage reads.
+$(RESULTS)/5_4_route_repair.odb: $(RESULTS)/5_3_fillcell.odb
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/route_repair.tcl) RUN_LOG_NAME_STEM=5_4_route_repair
+	test -f $@
+	cp $@ $(RESULTS)/5_route.odb
+
+route-repair: kit clone $(RESULTS)/5_4_route_repair.odb
+
+finish: kit route-repair
 	$(ORFS) $@
 
 # Through global routing, for congestion
-grt: kit
+grt: kit clone
 	$(ORFS) $(RESULTS)/5_1_grt.odb
 
 # CI stops after global placement, then holds the result to the floorplan
@@ -90,11 +118,13 @@ check-floorplan-bad: kit
 TECH_LEFS := $(addprefix $(FLOW_HOME)/platforms/ihp-sg13g2/lef/,sg13g2_tech.lef sg13g2_stdcell.lef \
              RM_IHPSG13_1P_256x48_c2_bm_bist.lef RM_IHPSG13_1P_256x64_c2_bm_bist.lef)
 
+PICTURE ?= runs/layout.png
+
 # The placed database as a DEF, drawn by KLayout
 picture:
-	@mkdir -p runs build/picture
+	@mkdir -p $(dir $(PICTURE)) build/picture
 	PICTURE_ODB=$(PLACED) PICTURE_DEF=build/picture/placed.def openroad -no_init -no_splash -exit flow/picture.tcl
-	klayout -zz -r flow/picture.py -rd def_file=build/picture/placed.def -rd png=runs/placed.png -rd lefs="$(TECH_LEFS)"
+	klayout -zz -r flow/picture.py -rd def_file=build/picture/placed.def -rd png=$(PICTURE) -rd lefs="$(TECH_LEFS)"
 
 clean-flow:
 	rm -rf $(WORK)

@@ -5,6 +5,11 @@
 # The port budgets count from the tree's mean arrival, so the constraints are
 # read again now that the tree exists, and only then is timing repaired.
 set ::clock_tree_built 1
+
+if {[info exists ::sram_clock_pins]} {
+    source [file join [file dirname [info script]] sram_clock.tcl]
+}
+
 source $::env(FLOW_SDC)
 
 estimate_parasitics -placement
@@ -18,3 +23,47 @@ report_tns
 report_wns
 report_worst_slack -max
 report_worst_slack -min
+
+# ------------------------------------------------------------------------------
+# Hold buffers at the SRAM inputs
+# ------------------------------------------------------------------------------
+
+set hold_total 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match hold* [$inst getName]]} {
+        incr hold_total
+    }
+}
+
+set hold_sram 0
+set hold_pins 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![$inst isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set chain 0
+        set net [$iterm getNet]
+        while {$net ne "NULL"} {
+            set driver ""
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} {
+                    set driver [$other getInst]
+                }
+            }
+            if {$driver eq "" || ![string match hold* [$driver getName]]} {
+                break
+            }
+            incr chain
+            set net [[$driver findITerm A] getNet]
+        }
+        incr hold_sram $chain
+        if {$chain} {
+            incr hold_pins
+        }
+    }
+}
+puts "post_cts.tcl: $hold_total hold buffers, $hold_sram of them on $hold_pins SRAM input pins"

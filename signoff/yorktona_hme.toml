@@ -5,10 +5,18 @@
 include = "signoff/yorktona_hme.limits.toml"
 design  = "design.json"
 
+# The flat block has about 75,000 cells and 9,200 flops, so every tool gets
+# four times its default time
+patience = 4
+
+# The flow variant under judgment: signoff run ... -D variant=NAME
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/yorktona_hme/base/1_2_yosys.v"
-odb   = "build/flow/results/ihp-sg13g2/yorktona_hme/base/6_final.odb"
-gds   = "build/flow/results/ihp-sg13g2/yorktona_hme/base/6_final.gds"
+synth = "build/flow/results/ihp-sg13g2/yorktona_hme/$variant/1_2_yosys.v"
+odb   = "build/flow/results/ihp-sg13g2/yorktona_hme/$variant/6_final.odb"
+gds   = "build/flow/results/ihp-sg13g2/yorktona_hme/$variant/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes

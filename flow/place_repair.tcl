@@ -1,0 +1,54 @@
+# ==============================================================================
+# place_repair.tcl - setup repair on the legal placement
+# ==============================================================================
+
+# Repair cells come without supply connections until the end of the flow
+global_connect
+
+# ------------------------------------------------------------------------------
+# Setup repair
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+
+repair_timing_helper -setup
+
+# ------------------------------------------------------------------------------
+# Legalization
+# ------------------------------------------------------------------------------
+
+detailed_placement
+optimize_mirroring
+
+# The first pass can stall on its worst endpoint. On the v53 placement a
+# second pass from the legal placement took it from -0.35 ns to 0.00 ns.
+estimate_parasitics -placement
+if {[worst_slack -max] < 0} {
+    repair_timing_helper -setup
+    detailed_placement
+    optimize_mirroring
+}
+check_placement -verbose
+global_connect
+
+# ------------------------------------------------------------------------------
+# Placed timing
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+
+set report [open $::env(REPORTS_DIR)/3_place_repair.rpt w]
+puts $report "placed timing after setup repair, slow and fast corners"
+puts $report [format "%-20s %10.3f ns" "setup wns" [worst_slack -max]]
+puts $report [format "%-20s %10.3f ns" "setup tns" [total_negative_slack -max]]
+puts $report [format "%-20s %10.3f ns" "hold wns" [worst_slack -min]]
+puts $report [format "%-20s %10.3f ns" "hold tns" [total_negative_slack -min]]
+close $report
+
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 5 -format end
