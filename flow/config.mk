@@ -119,7 +119,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/pre_cts.tcl
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 0.05
-export SETUP_SLACK_MARGIN     = 0.0
+# Repair leaves 0.5 ns of setup slack, so that the longest arithmetic stage
+# stays within 2.26 ns (30% of the period) of the shortest one, bin M1 at
+# about 4.1 ns
+export SETUP_SLACK_MARGIN     = 0.5
 export TNS_END_PERCENT        = 100
 
 # ------------------------------------------------------------------------------
