@@ -13,7 +13,11 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_tns
 
-repair_timing_helper -setup
+# The flow hands SETUP_SLACK_MARGIN only to the later stages, so the
+# placement repair takes the same margin here
+set setup_margin 0.5
+
+repair_timing_helper -setup -setup_margin $setup_margin
 
 # ------------------------------------------------------------------------------
 # Legalization
@@ -26,7 +30,7 @@ optimize_mirroring
 # second pass from the legal placement took it from -0.35 ns to 0.00 ns.
 estimate_parasitics -placement
 if {[worst_slack -max] < 0} {
-    repair_timing_helper -setup
+    repair_timing_helper -setup -setup_margin $setup_margin
     detailed_placement
     optimize_mirroring
 }
