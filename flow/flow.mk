@@ -49,7 +49,7 @@ $(RESULTS)/3_6_place_clone.odb: $(RESULTS)/3_5_place_dp.odb
 	test -f $@
 	cp $@ $(RESULTS)/3_place.odb
 
-clone: kit $(RESULTS)/3_6_place_clone.odb
+clone: kit place $(RESULTS)/3_6_place_clone.odb
 
 cts route: kit clone
 	$(ORFS) $@
@@ -61,7 +61,7 @@ $(RESULTS)/5_4_route_repair.odb: $(RESULTS)/5_3_fillcell.odb
 	test -f $@
 	cp $@ $(RESULTS)/5_route.odb
 
-route-repair: kit clone $(RESULTS)/5_4_route_repair.odb
+route-repair: kit route $(RESULTS)/5_4_route_repair.odb
 
 finish: kit route-repair
 	$(ORFS) $@
