@@ -137,3 +137,8 @@ Each was worked through on the plan, and the specification now settles it.
      - high
      - Selects and enables are registered one cycle ahead and copied per group of loads, multiplier operands come from their own registers, and the resampler and the register read run over more stages.
      - placement run
+   * - C11
+     - Nets of the host interface and the lane operands have pins on both sides of a macro sandwich. No signal layer crosses a macro vertically, so they detour around it (841 um routed for a 247 um span), and the Metal5 estimate before routing reads a quarter of the extracted capacitance. The routed base layout misses setup by 2.28 ns that global route did not show.
+     - high
+     - Open. Keep the logic of one unit on one side of a sandwich (fences or placement blockages across the channel mouths), and give the estimate the extracted Metal5 capacitance so that repair before routing sees these nets.
+     - sign-off run on the base layout

@@ -435,40 +435,43 @@ The block is a 1.4:1 rectangle at 53% starting utilization, with the core's
 south-west corner at the origin. The macros form three sandwiches, each with
 one macro at R0 above a channel and one at MX below it, so that both face
 their pins into the channel and bit i of both macros and of the datapath
-share one column. The first floorplan is sketched below in um.
+share one column. The floorplan is sketched below in um.
 
 ::
 
-    1293 +--------------------+-------------+-----------------------------+
-         | u_win0 (R0)        | host_if     | u_ep (R0)                   |
-         |  window channel    | (north pins)|  energy adders              |
-         | u_win1 (MX)        |             | u_eq (MX)                   |
-     860 +--------------------+-------------+-----------------------------+
-         | afe_if (west pins), ZCD, NCO,    result unit: tap registers,   |
-         | resampler                        multipliers, RMS, THD         |
-     505 +---------------------+------+---------------------+-------------+
+    1572 +--------------------+---------------+---------------------------+
+         | u_win0 (R0)        | host_if       | u_ep (R0)                 |
+         |  window channel    | (north pins)  |  energy adders            |
+         | u_win1 (MX)        |               | u_eq (MX)                 |
+    1138 +--------------------+---------------+---------------------------+
+         | afe_if (west pins), ZCD, NCO,      result unit: tap registers, |
+         | resampler                          multipliers, RMS, THD       |
+     595 +---------------------+------+---------------------+-------------+
          | u_sv_re (R0)        |      | u_si_re (R0)        | tap path,   |
          |  lane V channel     | twid.|  lane I channel     | clock root, |
          | u_sv_im (MX)        | seq. | u_si_im (MX)        | scan, trace |
        0 +---------------------+------+---------------------+-------------+
-         0                    596    720                  1316          1810
+         0                    597    720                  1317          2201
 
-The halo is 20 um on a macro's pin edge and 10 um elsewhere. Host pins are
-on the north edge, the AFE bus on the west edge, the trace port on the east
-edge, and clock, reset and scan pins on the south edge. Signals route on
-Metal1 to Metal5. The grid uses Metal5 and TopMetal1, with Metal5 stripes
-across the macros' Metal4 supply pins, and the block's supply pins are its
-TopMetal1 straps. TopMetal2 is left to the SoC.
+The energy sandwich spans x = 1,416 to 2,201 um. The halo is 20 um on a
+macro's pin edge and 10 um elsewhere. Host pins are on the north edge, the
+AFE bus on the west edge, the trace port on the east edge, and clock, reset
+and scan pins on the south edge. Signals route on Metal1 to Metal5. The grid
+uses Metal5 and TopMetal1, with Metal5 stripes across the macros' Metal4
+supply pins, and the block's supply pins are its TopMetal1 straps.
+TopMetal2 is left to the SoC.
 
 8.1 Sizes
 ---------
 
 The macros take 611,460 um2 (six of 596.48 x 118.78 um and two of
-784.48 x 118.78 um). With the planned 0.63 mm2 of standard cells, 53%
-utilization gives a core of about 2.34 mm2, which is 1,810 x 1,293 um at
-1.4:1. A lane channel is 505 - 2 x 118.78 = 267 um high between its macros,
-and about 227 um inside the halos. The final sizes come from the first
-synthesis and are recorded with the RTL freeze.
+784.48 x 118.78 um). Synthesis gives about 1,223,000 um2 of standard cells
+after scan insertion, so 53% utilization needs a core of about 3,461,000
+um2. The core is 4,586 sites by 416 rows, 2,201.28 x 1,572.48 um (1.3999:1),
+inside a die with 10.08 um at the sides and 7.56 um at top and bottom. A
+lane with its scan flops takes about 125,000 um2, so each lane channel is
+357.5 um high between its macros, and the window and energy channels are
+195 um high.
 
 9. Unit connections
 ===================

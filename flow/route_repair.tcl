@@ -32,26 +32,6 @@ report_worst_slack -min
 report_tns
 
 # ------------------------------------------------------------------------------
-# Placement before repair
-# ------------------------------------------------------------------------------
-
-proc signal_nets {inst} {
-    set names {}
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            lappend names [$net getName]
-        }
-    }
-    return $names
-}
-
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [signal_nets $inst]]
-}
-
-# ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 
@@ -61,7 +41,6 @@ global_route -start_incremental
 # A few registers hang straight on trunk nets of the tree, up to 250 um from
 # the driver, and their clock pins saw 350 ps of slew at the typical corner.
 # Each moves to the nearest leaf buffer on the same trunk.
-set rewired {}
 foreach inst [$block getInsts] {
     set clock_pin [$inst findITerm CLK]
     if {[$inst isBlock] || $clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
@@ -103,7 +82,6 @@ foreach inst [$block getInsts] {
     set leaf_net [[$nearest findITerm X] getNet]
     $clock_pin disconnect
     $clock_pin connect $leaf_net
-    lappend rewired [$trunk getName] [$leaf_net getName]
     puts "route_repair.tcl: [$inst getName] moved from [$trunk getName] to [$leaf_net getName]"
 }
 
@@ -113,58 +91,23 @@ detailed_placement
 check_placement -verbose
 
 # ------------------------------------------------------------------------------
-# Wires of every touched net
+# Wires
 # ------------------------------------------------------------------------------
 
-# Nets of new, resized, moved or pin-swapped cells lose their wires and are
-# routed again. Nets of removed cells are found by their names from before.
-set touched [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name]} {
-        set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [signal_nets $inst]]
-        if {$now eq [dict get $before $name]} {
-            continue
-        }
-    }
-    foreach net_name [signal_nets $inst] {
-        dict set touched $net_name 1
-    }
-}
-dict for {name record} $before {
-    if {[$block findInst $name] eq "NULL"} {
-        foreach net_name [lindex $record 3] {
-            dict set touched $net_name 1
-        }
-    }
-}
-
-foreach net_name $rewired {
-    dict set touched $net_name 1
-}
-
-# The router reads the pin jogs of port nets back from the database as
-# non-orthogonal wires (DRT-1010) and stops, so port nets are routed again
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] 1
-    }
-}
-
-set rerouted 0
-foreach net_name [dict keys $touched] {
-    set net [$block findNet $net_name]
-    if {$net eq "NULL"} {
+# The router stopped on the wires that it read back from the database: pin
+# jogs of port nets came in as non-orthogonal wires (DRT-1010), and kept
+# wires beside rerouted nets gave 537,000 violations in the first pass. Every
+# signal wire is therefore removed and the design is routed again on the
+# updated guides.
+set removed 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
         continue
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-    incr rerouted
+    odb::dbWire_destroy [$net getWire]
+    incr removed
 }
-puts "route_repair.tcl: [dict size $touched] nets touched, $rerouted routed again"
+puts "route_repair.tcl: wires of $removed nets removed"
 
 global_route -end_incremental
 

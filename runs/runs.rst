@@ -1,0 +1,72 @@
+.. ===========================================================================
+.. runs.rst : flow runs of the block
+.. ===========================================================================
+
+=========
+Flow runs
+=========
+
+1. Runs
+=======
+
+Every run is flat, on IHP SG13G2 with the flow of ``flow/`` and
+``constraints/func.sdc``. Timing is the flow's own, at the slow and fast
+corners with 5% derates, placement or global-route parasitics, and 0.23 ns
+of setup and 0.05 ns of hold uncertainty. Hold before the tree is read with
+ideal clocks. The runs that decided something are listed in the following
+table.
+
+====  ==============  ============  ========  =========  =========  ========  ===  =========  =====  ======
+Run   RTL             Stage         WNS       TNS        Hold       Overflow  DRC  Cell area  Util.  Cells
+====  ==============  ============  ========  =========  =========  ========  ===  =========  =====  ======
+r3    before db7be93  place         -2.20 ns  -1,894 ns  -0.71 ns   n/a       n/r  1,249,882  57.9%  83,739
+r3    before db7be93  CTS           -0.39 ns  -1.32 ns   +0.05 ns   n/a       n/r  1,387,385  62.1%  88,326
+r3    before db7be93  GRT           -0.24 ns  -0.24 ns   n/r        0         n/r  1,389,856  62.2%  88,576
+v53   before db7be93  place         -3.68 ns  -3,749 ns  -0.71 ns   n/a       n/r  1,266,899  54.8%  85,481
+v53r  before db7be93  place         -0.35 ns  -2.57 ns   -0.71 ns   n/a       n/r  1,267,475  54.8%  85,500
+v53r  before db7be93  clone         0.00 ns   0.00 ns    -0.71 ns   n/a       n/r  1,268,433  54.8%  85,518
+v53r  before db7be93  CTS           -0.00 ns  0.00 ns    +0.05 ns   n/a       n/r  1,386,260  58.3%  89,042
+base  439019e         place         +0.06 ns  0.00 ns    -0.70 ns   n/a       n/r  1,272,909  54.4%  84,892
+base  439019e         clone         +0.04 ns  0.00 ns    -0.70 ns   n/a       n/r  1,273,741  54.5%  84,914
+base  439019e         CTS           -0.01 ns  -0.01 ns   +0.05 ns   n/a       n/r  1,393,131  57.9%  88,418
+base  439019e         GRT           -0.04 ns  -0.09 ns   +0.04 ns   0         n/r  1,396,192  58.0%  88,780
+base  439019e         route         -1.53 ns  -46.30 ns  n/r        n/a       0    1,396,344  58.0%  88,808
+base  439019e         sign-off      -2.28 ns  -100.2 ns  -0.004 ns  n/a       0    1,396,344  58.0%  88,808
+c27e  c27e6f7         place         +0.20 ns  0.00 ns    -0.70 ns   n/a       n/r  1,266,820  54.3%  84,931
+eco   439019e         route repair  -2.45 ns  -187.7 ns  +0.06 ns   n/a       0    1,398,158  58.1%  88,943
+====  ==============  ============  ========  =========  =========  ========  ===  =========  =====  ======
+
+Cell area is in um2 and excludes the eight macros (611,460 um2) and the
+fill cells. The route row is the flow's final report with the kit's
+nominal extraction, and the sign-off row is the sign-off run at the slow
+corner with 1.12 times that capacitance (setup) and at the fast corner
+(hold). The DRC count of the route row is the router's own, and that of
+the sign-off row the kit's deck.
+Utilization counts cells and macros over the core. ``n/a`` marks a figure
+that the stage does not have and ``n/r`` one that was not read.
+
+2. Notes on the runs
+====================
+
+r3 (run 3) used a core of 2,122.08 by 1,515.78 um and the stock tree,
+which balanced the SRAMs with the registers. Its hold repair placed 1,734
+buffers (``runs/clock_tree.rst``).
+
+v53 is the stock placement of the RTL before db7be93 (24 chains) at a core
+of 2,190.72 by 1,564.92 um. Its placed figures end with ``repair_design``
+and include the reset bypass paths that ``runs/placement.rst`` describes.
+v53r is the same placement with ``test_mode`` held, the setup repair hook,
+the clone stage and the SRAM clock advance, and was used to develop them.
+
+c27e is the placement of RTL commit c27e6f7 with the flow of commit
+687b690, which repairs placement with a 0.8 ns setup margin. Its figures
+come from ``3_place_repair.rpt``, and its per-stage table is
+``runs/stage_paths_placed.txt`` (spread 1.74 ns). Its clone stage found no
+register below the 0.6 ns limit.
+
+base is the final run at RTL commit 439019e, from a clean variant, with the
+outline re-derived at 53% (core 2,201.28 by 1,572.48 um). Its placement,
+clone, tree and global route are described in ``runs/placement.rst``,
+``runs/clock_tree.rst`` and ``runs/route.rst``. The row eco is the route
+repair of ``flow/route_repair.tcl`` on a copy of the routed base database,
+which ended worse than it started (``runs/route.rst``, section 4).
