@@ -33,6 +33,8 @@ Closed:
   against 2.26 at placement (run c27e, `runs/stage_paths_placed.txt`).
 - Routing of the base layout: no router or KLayout DRC marker, LVS clean, no
   antenna violation (`runs/route.rst`).
+- RTL freeze at commit c27e6f7, with the outline fixed at 2,201.28 x
+  1,572.48 um (`runs/rtl_freeze.rst`).
 
 Open:
 
@@ -50,7 +52,6 @@ Open:
 - The cell count is about 78,000 standard cells at the floorplan, against
   the planned 31,000 and the 62,000 ceiling of the locked limits
   (design review C8). The size check allows it.
-- RTL freeze is not declared.
 
 The figures above come from commit 687b690 of this repository unless a run
 names another RTL commit.
@@ -74,7 +75,7 @@ in the following table. "base" is the routed run of RTL 439019e, and
 | Hold, fast corner | 0 | -0.004 ns (2 SRAM pins) | base |
 | Stage spread | at most 2.26 ns | 1.74 ns placed, 2.42 ns routed | c27e, base |
 | Scan | chains of at most 400 | 32 chains, longest 291 | CI placement |
-| Outline | 1.4:1 at 53% | 2,201.28 x 1,572.48 um, 53.0% | c27e |
+| Outline | 1.4:1 at 53% | 2,201.28 x 1,572.48 um, 52.8% | c27e |
 | Layers | signals Metal1 to Metal5 | Metal2 to Metal5 used, TopMetal2 empty | base |
 | Static IR drop | 3% per rail | pass (fed over TopMetal1 pins) | base |
 | Maximum fanout | 24 (kit Liberty 8) | electrical check fails on slew and capacitance, not fanout | base |
