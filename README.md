@@ -44,7 +44,8 @@ Open:
   estimated capacitance. A repair on the routed database made it worse
   (-2.45 ns). The cause and the next step are in `runs/signoff_base.rst`.
 - Clock slew at 2 pins and a 4 ps hold miss at two SRAM inputs (base layout).
-- The stage spread on the routed base layout is 2.42 ns.
+- The stage spread on the routed base layout is 3.99 ns with its extracted
+  parasitics (`runs/stage_paths.txt`), from the same detours.
 - gatesim and rtl wait for a layout of the current RTL, and
   `runs/signoff.csv` for its first whole run.
 - IR drop was judged with the supply fed over the block's TopMetal1 pins,
@@ -73,7 +74,7 @@ in the following table. "base" is the routed run of RTL 439019e, and
 | Core clock, placed | 7.52 ns, slow corner, OCV | WNS +0.20 ns, TNS 0 | c27e |
 | Core clock, routed | 7.52 ns | WNS -2.28 ns (116 endpoints) | base |
 | Hold, fast corner | 0 | -0.004 ns (2 SRAM pins) | base |
-| Stage spread | at most 2.26 ns | 1.74 ns placed, 2.42 ns routed | c27e, base |
+| Stage spread | at most 2.26 ns | 1.74 ns placed, 3.99 ns routed | c27e, base |
 | Scan | chains of at most 400 | 32 chains, longest 291 | CI placement |
 | Outline | 1.4:1 at 53% | 2,201.28 x 1,572.48 um, 52.8% | c27e |
 | Layers | signals Metal1 to Metal5 | Metal2 to Metal5 used, TopMetal2 empty | base |
@@ -101,7 +102,7 @@ signoff/yorktona_hme.toml --only lock,design,bench,coverage,mutants`, takes
 the flow through global placement, holds the placed design to the floorplan
 and scan targets (and shows that check failing on a damaged copy), runs
 `signoff run --early` on the placed database, and runs the four-state and
-scan-shift simulations with their failing inputs. It takes about 11 minutes
+scan-shift simulations with their failing inputs. It takes about 15 minutes
 on 8 cores.
 
 Other targets:
