@@ -9,7 +9,7 @@ JOBS    ?= 8
 RESULTS := build/flow/results/ihp-sg13g2/yorktona_hme/base
 PLACED_GP := $(RESULTS)/3_3_place_gp.odb
 
-.PHONY: ci model cases bench mutants coverage early signoff views clean
+.PHONY: ci model cases bench mutants coverage early signoff views feed-points clean
 
 # -----------------------------------------------------------------------------
 # Continuous integration
@@ -57,6 +57,15 @@ signoff:
 	$(MAKE) -f flow/flow.mk finish
 	signoff run $(CONFIG) -j $(JOBS)
 	$(MAKE) -f scripts/checks.mk checks
+
+# Hand-off views into build/views
+views:
+	$(MAKE) -f flow/flow.mk views
+
+# Supply feed points at the SoC strap crossings, from the routed layout
+feed-points:
+	FEED_DB=$(RESULTS)/6_final.odb FEED_TOML=signoff/feed_points.toml \
+	    openroad -exit -no_splash -no_init scripts/feed_points.tcl
 
 clean:
 	rm -rf build/*

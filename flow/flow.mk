@@ -12,7 +12,7 @@ PLATFORM_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=$(VARIANT)
 
-.PHONY: kit synth floorplan place clone cts grt route route-repair finish ci synth-hierarchy outline \
+.PHONY: kit synth floorplan place clone cts grt route route-repair finish views ci synth-hierarchy outline \
         check-floorplan check-floorplan-bad picture clean-flow
 
 # ------------------------------------------------------------------------------
@@ -107,6 +107,25 @@ check-floorplan-bad: kit
 	grep -q "FAIL halo" build/tests/floorplan_damage.log
 	grep -q "FAIL routing layers" build/tests/floorplan_damage.log
 	@echo "check-floorplan-bad: the damaged design failed as expected"
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# GDS, LEF, netlist, SPEF and the SDC of both modes, and Liberty at the slow
+# and fast corners. Each Liberty view is written in a session with its corner
+# alone, since with both loaded the fast view takes the slow clock-to-output.
+VIEWS := build/views
+
+views: kit
+	test -f $(RESULTS)/6_final.gds
+	@mkdir -p $(VIEWS)
+	$(ORFS) do-generate_abstract CORNERS=slow
+	cp $(RESULTS)/yorktona_hme_slow.lib $(VIEWS)/
+	$(ORFS) do-generate_abstract CORNERS=fast
+	cp $(RESULTS)/yorktona_hme_fast.lib $(VIEWS)/
+	cp $(RESULTS)/yorktona_hme.lef $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(VIEWS)/
+	cp constraints/func.sdc constraints/shift.sdc $(VIEWS)/
 
 # ------------------------------------------------------------------------------
 # Layout picture

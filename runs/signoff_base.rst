@@ -81,7 +81,11 @@ the flag, which commit c27e6f7 added to the host interface.
 4. Not run or not checked
 =========================
 
-IR drop was fed over the block's TopMetal1 pins, not at the TopMetal2 strap
-crossings that the integration notes give. DRC density was not checked. The
+The whole run fed IR drop over the block's TopMetal1 pins. A later run of
+power and ir alone (``signoff run --only power,ir``) on the same layout fed
+each net at the 290 crossings of the SoC's TopMetal2 straps that the
+integration notes give (``signoff/feed_points.toml``, written by
+``scripts/feed_points.tcl``) and read 0.11% (1.31 mV) at 63.2 mW. DRC
+density was not checked. The
 project's own checks (stage paths, four-state netlist run, scan shift) were
 not run on this layout.

@@ -2,7 +2,7 @@
 # yorktona_hme.toml - sign-off configuration of the block
 # ==============================================================================
 
-include = "signoff/yorktona_hme.limits.toml"
+include = ["signoff/yorktona_hme.limits.toml", "signoff/feed_points.toml"]
 design  = "design.json"
 
 # The flat block has about 75,000 cells and 9,200 flops, so every tool gets

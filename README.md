@@ -19,7 +19,8 @@ The block is **not signed off**. The RTL, reference model, testbench,
 constraints and flow are complete at full size (H = 50). The last whole
 `signoff run` (on the routed `base` layout of RTL 439019e, record in
 `runs/signoff_base.rst`) passed 24 checks, DRC, LVS, IR drop and
-equivalence among them, and failed slack, electrical, clocks, gatesim, rtl
+equivalence among them (IR drop then judged again with the supply fed at the
+SoC strap crossings: 0.11%), and failed slack, electrical, clocks, gatesim, rtl
 and record. Every miss stands in `signoff/pending` with its figure.
 
 Closed:
@@ -48,8 +49,6 @@ Open:
   parasitics (`runs/stage_paths.txt`), from the same detours.
 - gatesim and rtl wait for a layout of the current RTL, and
   `runs/signoff.csv` for its first whole run.
-- IR drop was judged with the supply fed over the block's TopMetal1 pins,
-  not at the TopMetal2 strap crossings of the integration notes.
 - The cell count is about 78,000 standard cells at the floorplan, against
   the planned 31,000 and the 62,000 ceiling of the locked limits
   (design review C8). The size check allows it.
@@ -78,7 +77,7 @@ in the following table. "base" is the routed run of RTL 439019e, and
 | Scan | chains of at most 400 | 32 chains, longest 291 | CI placement |
 | Outline | 1.4:1 at 53% | 2,201.28 x 1,572.48 um, 52.8% | c27e |
 | Layers | signals Metal1 to Metal5 | Metal2 to Metal5 used, TopMetal2 empty | base |
-| Static IR drop | 3% per rail | pass (fed over TopMetal1 pins) | base |
+| Static IR drop | 3% per rail | 0.11% (1.3 mV), fed at 290 TopMetal2 strap crossings per net, 63.2 mW | base, `signoff --only power,ir` |
 | Maximum fanout | 24 (kit Liberty 8) | electrical check fails on slew and capacitance, not fanout | base |
 | DRC, LVS | clean | clean | base |
 | Memories | eight single-port macros | six 256x48, two 256x64, 611,460 um2 | base |
@@ -102,8 +101,8 @@ signoff/yorktona_hme.toml --only lock,design,bench,coverage,mutants`, takes
 the flow through global placement, holds the placed design to the floorplan
 and scan targets (and shows that check failing on a damaged copy), runs
 `signoff run --early` on the placed database, and runs the four-state and
-scan-shift simulations with their failing inputs. It takes about 15 minutes
-on 8 cores.
+scan-shift simulations with their failing inputs. It took under 9 minutes on a
+clean clone at commit 7ccbec1.
 
 Other targets:
 
@@ -114,6 +113,8 @@ Other targets:
 | `make -f flow/flow.mk synth floorplan place cts grt route finish` | Flow stages into `build/flow` |
 | `make -f scripts/checks.mk checks` | Stage paths, four-state and scan-shift checks on the latest database |
 | `make signoff` | Whole flow to GDS, the full sign-off run and the project's own checks |
+| `make views` | Hand-off views in `build/views`: GDS, LEF, Liberty (slow, fast), netlist, SPEF, SDC |
+| `make feed-points` | Regenerates `signoff/feed_points.toml`, the supply feed points at the SoC strap crossings |
 | `make model` | Reference model self-test and comparison with the committed cases |
 
 `build/` is a work area. It can be a link to a folder elsewhere, and every
