@@ -11,11 +11,11 @@ CHECKS_LIB     := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 CHECKS_DB := $(firstword $(wildcard $(addprefix $(CHECKS_RESULTS)/,6_final.odb 5_route.odb 4_cts.odb)) \
                          $(CHECKS_RESULTS)/3_place.odb)
 
-.PHONY: checks checks-bad stage-paths stage-paths-bad fourstate fourstate-netlist \
+.PHONY: checks checks-bad stage-paths stage-paths-bad fourstate fourstate-netlist tm2-spacing tm2-spacing-bad \
         fourstate-bad scan-shift scan-shift-bad
 
-checks: stage-paths fourstate fourstate-netlist scan-shift
-checks-bad: stage-paths-bad fourstate-bad scan-shift-bad
+checks: stage-paths fourstate fourstate-netlist scan-shift tm2-spacing
+checks-bad: stage-paths-bad fourstate-bad scan-shift-bad tm2-spacing-bad
 
 # ------------------------------------------------------------------------------
 # Worst path of every arithmetic stage
@@ -84,3 +84,21 @@ scan-shift-bad:
 	    --out $(CHECKS)/scan_shift_bad > $(CHECKS)/scan_shift_bad.log 2>&1
 	grep -qE "^SCAN chain 3 clock clk listed [0-9]+ measured [0-9]+ errors [1-9]" $(CHECKS)/scan_shift_bad.log
 	@echo "scan-shift-bad: the changed chain length failed as expected"
+
+# ------------------------------------------------------------------------------
+# TopMetal2 wide-line spacing
+# ------------------------------------------------------------------------------
+
+TM2_GDS ?= $(CHECKS_RESULTS)/6_final.gds
+
+tm2-spacing:
+	@mkdir -p $(CHECKS)
+	klayout -b -r scripts/tm2_spacing.py -rd gds=$(TM2_GDS) -rd report=$(CHECKS)/tm2_spacing.txt
+
+# Two 6 um straps 3 um apart over 100 um must fail
+tm2-spacing-bad:
+	@mkdir -p $(CHECKS)
+	klayout -b -r tests/cases/tm2_close_lines.py -rd gds=$(CHECKS)/tm2_close_lines.gds
+	! klayout -b -r scripts/tm2_spacing.py -rd gds=$(CHECKS)/tm2_close_lines.gds -rd report=$(CHECKS)/tm2_bad.txt
+	grep -q "^FAIL TM2.bR: 1 markers" $(CHECKS)/tm2_bad.txt
+	@echo "tm2-spacing-bad: the close straps failed as expected"

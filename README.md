@@ -76,7 +76,7 @@ in the following table. "base" is the routed run of RTL 439019e, and
 | Stage spread | at most 2.26 ns | 1.74 ns placed, 3.99 ns routed | c27e, base |
 | Scan | chains of at most 400 | 32 chains, longest 291 | CI placement |
 | Outline | 1.4:1 at 53% | 2,201.28 x 1,572.48 um, 52.8% | c27e |
-| Layers | signals Metal1 to Metal5 | Metal2 to Metal5 used, TopMetal2 empty | base |
+| Layers | signals Metal1 to Metal5 | Metal2 to Metal5 used, TopMetal2 empty (TM2.bR check: 0 shapes, 0 markers) | base |
 | Static IR drop | 3% per rail | 0.11% (1.3 mV), fed at 290 TopMetal2 strap crossings per net, 63.2 mW | base, `signoff --only power,ir` |
 | Maximum fanout | 24 (kit Liberty 8) | electrical check fails on slew and capacitance, not fanout | base |
 | DRC, LVS | clean | clean | base |
@@ -111,7 +111,7 @@ Other targets:
 | `make bench` | Testbench runs on the RTL through `signoff` |
 | `make mutants`, `make coverage` | Mutant and coverage checks |
 | `make -f flow/flow.mk synth floorplan place cts grt route finish` | Flow stages into `build/flow` |
-| `make -f scripts/checks.mk checks` | Stage paths, four-state and scan-shift checks on the latest database |
+| `make -f scripts/checks.mk checks` | Stage paths, four-state, scan-shift and TopMetal2 spacing checks on the latest database |
 | `make signoff` | Whole flow to GDS, the full sign-off run and the project's own checks |
 | `make views` | Hand-off views in `build/views`: GDS, LEF, Liberty (slow, fast), netlist, SPEF, SDC |
 | `make feed-points` | Regenerates `signoff/feed_points.toml`, the supply feed points at the SoC strap crossings |
