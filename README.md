@@ -47,6 +47,10 @@ Open:
 - Clock slew at 2 pins and a 4 ps hold miss at two SRAM inputs (base layout).
 - The stage spread on the routed base layout is 3.99 ns with its extracted
   parasitics (`runs/stage_paths.txt`), from the same detours.
+- The four-state run of the routed netlist shows `scan_out` unknown after
+  reset, because every chain ends on a register without reset (the RTL
+  and the synthesized netlist pass). The scan-shift simulation passes all
+  32 chains of the routed netlist.
 - gatesim and rtl wait for a layout of the current RTL, and
   `runs/signoff.csv` for its first whole run.
 - The cell count is about 78,000 standard cells at the floorplan, against
