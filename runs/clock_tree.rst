@@ -15,7 +15,7 @@ own and balanced it to the registers with 34 delay buffers, so every pin
 register launched into a macro that was clocked with it. Hold repair then
 inserted 1,734 buffers, 894 of them in chains on 424 SRAM input pins. The
 plan clocks the macros about 0.6 ns ahead of their pin registers instead
-(architecture, section 4, and design review finding R8). The tree builder
+(Yorktona-HME block specification, section 7.1, and design review finding R8). The tree builder
 ignores ``set_clock_latency`` on pins, so the advance is built by hand.
 
 2. Method
