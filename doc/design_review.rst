@@ -140,5 +140,41 @@ Each was worked through on the plan, and the specification now settles it.
    * - C11
      - Nets of the host interface and the lane operands have pins on both sides of a macro sandwich. No signal layer crosses a macro vertically, so they detour around it (841 um routed for a 247 um span), and the Metal5 estimate before routing reads a quarter of the extracted capacitance. The routed base layout misses setup by 2.28 ns that global route did not show.
      - high
-     - Open. Keep the logic of one unit on one side of a sandwich (fences or placement blockages across the channel mouths), and give the estimate the extracted Metal5 capacitance so that repair before routing sees these nets.
-     - sign-off run on the base layout
+     - The floorplan changed (section 8 of the specification, reviewed below): six macros in rows on the north and south edges with nothing behind them, and the window pair back to back with both ends open. Fences that held each lane in its sandwich channel were tried first and dropped, because the placer did not converge with them.
+     - routed run ``rows`` (runs/floorplan.rst)
+
+3. Floorplan change
+===================
+
+The floorplan change of C11 was reviewed on the requirements and the
+specification alone. The review gave the following cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 14
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The clock enters on the south edge and the host pins are on the north edge. A tree that reaches the north-west lane I registers, 2.74 mm from the clock pin, has about 2.7 ns of insertion delay, and a host output path of 2.7 + 0.35 + 0.1 ns misses the 2.39 ns left inside the block.
+     - high
+     - None needed. The port budgets count from the mean clock arrival at the registers (``at_mean_arrival`` in the constraints), so the insertion delay is not part of the 2.39 ns. The registers on port paths must arrive within 3% of the period of that mean, which sign-off's clock check holds.
+     - sign-off timing of the host ports, run ``rows``
+   * - F2
+     - VDD! of a macro covers only the 38.8 um next to its pin edge. At the 75.6 um pitch of the block's straps no offset places a stripe over that band on all four macro heights, so a macro's VDD! would be left open.
+     - medium
+     - None needed. The Metal5 stripes over the macros belong to a macro grid of their own with a 20 um pitch, drawn over each macro, so every 38.8 um band holds at least one VDD stripe. The TopMetal1 straps only take those stripes.
+     - supply check in CI, LVS and IR drop of run ``rows``
+   * - F3
+     - The specification said that the whole result unit runs on the gated clock from the ``n = 127`` sweep to the record. The squarer would then add no square, an energy read at ``n = 40`` would never be answered, and the clear sweep could not write ``u_ep`` and ``u_eq``.
+     - high
+     - Specification section 6.3 corrected. The RTL already keeps the squarer, the energy path and the host energy reads on ``clk`` and gates only the tap multipliers, the square root and divider and the record registers.
+     - ``signal`` (RMS), ``workload`` (energy reads and clear)
+   * - F4
+     - The floorplan sketch put ``u_win1`` at y = 801 um, the text at 793.80 um.
+     - low
+     - Sketch corrected.
+     - none

@@ -356,10 +356,14 @@ record. The tap and the energy accumulation never wait for the host.
 6.3 Clock gating
 ----------------
 
-The resampler and the result unit run on clocks gated by ``hme_clock_gate``.
-The resampler clock runs from a complete frame until its sample has been
-handed on. The result clock runs from the start of the ``n = 127`` sweep
-until the result record has been offered. Scan enable forces both gates open.
+The resampler and the line-cycle part of the result unit run on clocks
+gated by ``hme_clock_gate``. The resampler clock runs from a complete frame
+until its sample has been handed on. In the result unit, the tap operand
+registers, the four 24x24 multipliers, the square root and divider and the
+record registers run on the gated clock, which runs from the start of the
+``n = 127`` sweep until the result record has been offered. The squarer,
+the energy read-add-write with ``u_ep`` and ``u_eq``, the clear sweep and
+the host energy reads stay on ``clk``. Scan enable forces both gates open.
 
 7. Clocks, resets and test
 ==========================
@@ -432,34 +436,54 @@ scan ports exist in the RTL, and the chains are stitched after synthesis.
 ============
 
 The block is a 1.4:1 rectangle at 53% starting utilization, with the core's
-south-west corner at the origin. The macros form three sandwiches, each with
-one macro at R0 above a channel and one at MX below it, so that both face
-their pins into the channel and bit i of both macros and of the datapath
-share one column. The floorplan is sketched below in um.
+south-west corner at the origin. The macros block Metal1 to Metal4, and
+Metal5 runs east to west, so no signal crosses a macro from north to south:
+a net with pins on both sides of a macro goes round one of its ends. Each
+macro is therefore placed so that its logic lies on one side of it. Six
+macros stand in single rows on the north and south edges with their pins
+toward the core and nothing behind them, and each state macro's datapath
+(multiplier, 48-bit adder and pin registers) lies in front of its own pin
+row. The two window macros stand back to back in the west half of the core,
+so that each has its own side, and both ends of the pair are open. The
+floorplan is sketched below in um.
 
 ::
 
-    1572 +--------------------+---------------+---------------------------+
-         | u_win0 (R0)        | host_if       | u_ep (R0)                 |
-         |  window channel    | (north pins)  |  energy adders            |
-         | u_win1 (MX)        |               | u_eq (MX)                 |
-    1138 +--------------------+---------------+---------------------------+
-         | afe_if (west pins), ZCD, NCO,      result unit: tap registers, |
-         | resampler                          multipliers, RMS, THD       |
-     595 +---------------------+------+---------------------+-------------+
-         | u_sv_re (R0)        |      | u_si_re (R0)        | tap path,   |
-         |  lane V channel     | twid.|  lane I channel     | clock root, |
-         | u_sv_im (MX)        | seq. | u_si_im (MX)        | scan, trace |
-       0 +---------------------+------+---------------------+-------------+
-         0                    597    720                  1317          2201
+    1572 +--------------+--------------+--------+---------------------+
+         | u_si_re (R0) | u_si_im (R0) | host   | u_ep (R0)           |
+    1452 +--------------+--------------+ pins   +---------------------+
+         |  lane I datapath              host_if   energy P path      |
+         |            +--------------+                                |
+     794 |  afe_if    | u_win1 (MX)  |  twiddle, bin sequencer,       |
+         |  (west     +--------------+  result unit: tap,             |
+     654 |  pins),    | u_win0 (R0)  |  multipliers, RMS, THD         |
+         |  ZCD, NCO, +--------------+  (trace pins, east)            |
+         |  resampler                                                 |
+         |  lane V datapath                          energy Q path    |
+     119 +--------------+--------------+--------+---------------------+
+         | u_sv_re (MX) | u_sv_im (MX) | clock, | u_eq (MX)           |
+       0 +--------------+--------------+--------+---------------------+
+         0             596  616       1213    1416                 2201
 
-The energy sandwich spans x = 1,416 to 2,201 um. The halo is 20 um on a
-macro's pin edge and 10 um elsewhere. Host pins are on the north edge, the
-AFE bus on the west edge, the trace port on the east edge, and clock, reset
-and scan pins on the south edge. Signals route on Metal1 to Metal5. The grid
-uses Metal5 and TopMetal1, with Metal5 stripes across the macros' Metal4
-supply pins, and the block's supply pins are its TopMetal1 straps.
-TopMetal2 is left to the SoC.
+The lane V macros stand on the south edge at x = 0 and 616.32 um and
+``u_eq`` at x = 1,416.48 um, all at MX. The lane I macros stand on the north
+edge at x = 0 and 616.32 um and ``u_ep`` at x = 1,416.48 um, all at R0 and
+y = 1,451.52 um. ``u_win0`` (R0) stands at x = 399.84 um, y = 653.94 um, and
+``u_win1`` (MX) above it at y = 793.80 um, with 21.08 um between the two
+macros. The halo is 20 um on a macro's pin edge and 10 um elsewhere. Host
+pins are on the north edge between ``u_si_im`` and ``u_ep`` (203.68 um), the
+AFE bus on the west edge between the two macro rows, and the trace port on
+the east edge between ``u_eq`` and ``u_ep``. Clock, reset and scan pins are
+on the south edge between ``u_sv_im`` and ``u_eq`` (203.68 um for 70 pins).
+Signals route on Metal1 to Metal5. The grid uses Metal5 and TopMetal1, with
+Metal5 stripes across the macros' Metal4 supply pins, and the block's supply
+pins are its TopMetal1 straps. TopMetal2 is left to the SoC.
+
+The only paths that cross a macro are those between the two window sides,
+which meet at the registered differences that the window keeps for the
+lanes (section 4.3), and they go round the nearer end of the 596 um pair.
+The lanes take d and the twiddle from registers, so no lane path runs from
+one side of a macro to the other within a cycle.
 
 8.1 Sizes
 ---------
@@ -469,9 +493,8 @@ The macros take 611,460 um2 (six of 596.48 x 118.78 um and two of
 after scan insertion, so 53% utilization needs a core of about 3,461,000
 um2. The core is 4,586 sites by 416 rows, 2,201.28 x 1,572.48 um (1.3999:1),
 inside a die with 10.08 um at the sides and 7.56 um at top and bottom. A
-lane with its scan flops takes about 125,000 um2, so each lane channel is
-357.5 um high between its macros, and the window and energy channels are
-195 um high.
+lane with its scan flops takes about 119,000 um2, which fills 33% of the
+band of 1,213 by 300 um in front of its two macros.
 
 9. Unit connections
 ===================

@@ -1,16 +1,23 @@
 # ==============================================================================
-# macros.tcl - SRAM sandwiches and their halos
+# macros.tcl - SRAM placement and halos
 # ==============================================================================
 
-# Each sandwich has its upper macro at R0 and its lower macro at MX, so that
-# both pin rows face the channel between them and bit i of both macros shares
-# a column with bit i of the datapath. A lane came out of the first synthesis
-# at about 125,000 um2 with scan, so its channel is 360 um high: 65% dense
-# inside the 20 um halos.
-set lane_channel     360.0
-set twiddle_column   124.0
-set window_channel   195.0
-set energy_channel   195.0
+# The macros block Metal1 to Metal4 and Metal5 runs east to west, so no
+# signal crosses a macro from north to south. A macro is therefore placed so
+# that its logic lies on one side of it only. Six macros stand in one row on
+# each of the north and south edges, pins toward the core and nothing behind
+# them: the lane I state macros and u_ep on the north edge at R0, the lane V
+# state macros and u_eq on the south edge at MX. Each state macro's datapath
+# (multiplier, adder, pin registers) lies in front of its pin row. The window
+# macros stand back to back in the west half of the core, u_win0 at R0 facing
+# south and u_win1 at MX facing north, so that each has its own side and a
+# path between the two sides goes round an end of the 596 um pair.
+#
+# The first routed layout had all eight macros as pin-facing sandwiches, and
+# global placement put the logic of one path on both sides of a sandwich's
+# inner macro, which the router took round the macro's end (runs/route.rst).
+set macro_gap        20.0
+set window_x         400.0
 set halo_pin_edge    20.0
 set halo_other_edges 10.0
 
@@ -83,31 +90,25 @@ proc place_sram {inst x y orient} {
     puts [format "macros.tcl: %-40s %-2s at %8.2f %8.2f" [$inst getName] $orient $x $y]
 }
 
-# Lane sandwiches along the south edge, V at the west, I east of the twiddle
-# column
-set lane_v_x $core_x0
-set lane_i_x [expr {$core_x0 + $narrow_width + $twiddle_column}]
-set lane_re_y [expr {$core_y0 + $narrow_height + $lane_channel}]
+# South row: lane V state macros from the west corner, u_eq at the east
+# corner. The south pins enter in the gap between u_sv_im and u_eq.
+place_sram $sv_re $core_x0 $core_y0 MX
+place_sram $sv_im [expr {$core_x0 + $narrow_width + $macro_gap}] $core_y0 MX
+place_sram $eq [expr {$core_x1 - $wide_width}] $core_y0 MX
 
-place_sram $sv_im $lane_v_x $core_y0   MX
-place_sram $sv_re $lane_v_x $lane_re_y R0
-place_sram $si_im $lane_i_x $core_y0   MX
-place_sram $si_re $lane_i_x $lane_re_y R0
+# North row: lane I state macros from the west corner, u_ep at the east
+# corner. The host pins enter in the gap between u_si_im and u_ep.
+set north_y [expr {$core_y1 - $narrow_height}]
+place_sram $si_re $core_x0 $north_y R0
+place_sram $si_im [expr {$core_x0 + $narrow_width + $macro_gap}] $north_y R0
+place_sram $ep [expr {$core_x1 - $wide_width}] [expr {$core_y1 - $wide_height}] R0
 
-# Window sandwich in the north-west corner
-set win0_y [expr {$core_y1 - $narrow_height}]
-set win1_y [expr {$win0_y - $window_channel - $narrow_height}]
-
-place_sram $win0 $core_x0 $win0_y R0
-place_sram $win1 $core_x0 $win1_y MX
-
-# Energy sandwich in the north-east corner
-set energy_x [expr {$core_x1 - $wide_width}]
-set ep_y     [expr {$core_y1 - $wide_height}]
-set eq_y     [expr {$ep_y - $energy_channel - $wide_height}]
-
-place_sram $ep $energy_x $ep_y R0
-place_sram $eq $energy_x $eq_y MX
+# Window pair back to back at the middle height, window_x from the west edge
+# so that both ends are open and the AFE interface and resampler lie west of it
+set pair_height [expr {2 * $narrow_height + $macro_gap}]
+set pair_y [expr {($core_y0 + $core_y1 - $pair_height) / 2}]
+place_sram $win0 [expr {$core_x0 + $window_x}] $pair_y R0
+place_sram $win1 [expr {$core_x0 + $window_x}] [expr {$pair_y + $narrow_height + $macro_gap}] MX
 
 # ------------------------------------------------------------------------------
 # Halos

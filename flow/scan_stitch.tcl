@@ -122,18 +122,30 @@ proc strip_order {flops} {
     return [lmap item [concat $west $east] {lindex $item 2}]
 }
 
-# A chain that would end on a first stage ends on the nearest ordinary flop
-# before it instead, which moves to the end
+# A register whose reset pin is tied off holds an unknown value after reset.
+proc has_reset {inst} {
+    set reset [$inst findITerm RESET_B]
+    if {$reset eq "NULL"} {
+        return 0
+    }
+    set driver [driver_through_buffers $reset]
+    return [expr {$driver ne "NULL" && ![string match sg13g2_tie* [[$driver getMaster] getName]]}]
+}
+
+# A chain ends on the last flop before its end that has a reset and is no
+# synchronizer first stage, which moves to the end. The scan output then
+# reads a known value once reset has been applied, and never loads a
+# synchronizer.
 proc fix_chain_end {chain first} {
     for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
-        if {![dict exists $first [[lindex $chain $index] getName]]} {
-            set last  [lindex $chain $index]
+        set inst [lindex $chain $index]
+        if {![dict exists $first [$inst getName]] && [has_reset $inst]} {
             set chain [lreplace $chain $index $index]
-            lappend chain $last
+            lappend chain $inst
             return $chain
         }
     }
-    utl::error FLW 913 "scan_stitch.tcl: a chain holds only synchronizer first stages"
+    utl::error FLW 913 "scan_stitch.tcl: a chain holds no flop with a reset that is not a synchronizer first stage"
 }
 
 # Strips of equal flop count, west to east

@@ -145,22 +145,50 @@ proc macro_named {pattern} {
     return "NULL"
 }
 
-# Upper macro at R0 above its pair at MX, same column, pins facing
-foreach {upper lower} {win0 win1 sv_re sv_im si_re si_im ep eq} {
-    set top    [macro_named "u_${upper}\[./\]u_macro\$"]
-    set bottom [macro_named "u_${lower}\[./\]u_macro\$"]
-    if {$top eq "NULL" || $bottom eq "NULL"} {
-        fail "sandwich" "u_$upper or u_$lower not found"
+# Edge rows: pins toward the core and nothing behind, so that no logic lies
+# on both sides of a macro. The lower-left corner snaps down to the rows, so
+# a north macro may stand up to one row below the edge.
+set row [expr {round(3.78 * $dbu)}]
+foreach {name orient edge} {si_re R0 north si_im R0 north ep R0 north sv_re MX south sv_im MX south eq MX south} {
+    set inst [macro_named "u_${name}\[./\]u_macro\$"]
+    if {$inst eq "NULL"} {
+        fail "edge row" "u_$name not found"
         continue
     }
-    set top_box    [$top getBBox]
-    set bottom_box [$bottom getBBox]
-    if {[$top getOrient] ne "R0" || [$bottom getOrient] ne "MX"} {
-        fail "orientation" "u_$upper [$top getOrient] over u_$lower [$bottom getOrient], want R0 over MX"
-    } elseif {[$top_box xMin] != [$bottom_box xMin] || [$top_box yMin] <= [$bottom_box yMax]} {
-        fail "sandwich" "u_$upper does not stand above u_$lower in one column"
+    set box [$inst getBBox]
+    if {$edge eq "north"} {
+        set on_edge [expr {[$core yMax] - [$box yMax] < $row}]
     } else {
-        pass "sandwich" [format "u_%s over u_%s, channel %.2f um" $upper $lower [um [expr {[$top_box yMin] - [$bottom_box yMax]}]]]
+        set on_edge [expr {[$box yMin] - [$core yMin] < $row}]
+    }
+    if {[$inst getOrient] ne $orient} {
+        fail "orientation" "u_$name is [$inst getOrient], want $orient on the $edge edge"
+    } elseif {!$on_edge} {
+        fail "edge row" "u_$name does not stand on the $edge edge"
+    } else {
+        pass "edge row" "u_$name $orient on the $edge edge"
+    }
+}
+
+# Window pair back to back, u_win0 at R0 below u_win1 at MX in one column,
+# both ends open
+set lower [macro_named "u_win0\[./\]u_macro\$"]
+set upper [macro_named "u_win1\[./\]u_macro\$"]
+if {$lower eq "NULL" || $upper eq "NULL"} {
+    fail "window pair" "u_win0 or u_win1 not found"
+} else {
+    set lower_box [$lower getBBox]
+    set upper_box [$upper getBBox]
+    if {[$lower getOrient] ne "R0" || [$upper getOrient] ne "MX"} {
+        fail "orientation" "u_win0 [$lower getOrient] below u_win1 [$upper getOrient], want R0 below MX"
+    } elseif {[$lower_box xMin] != [$upper_box xMin] || [$upper_box yMin] < [$lower_box yMax] ||
+              [$upper_box yMin] - [$lower_box yMax] > round(2 * $halo_other_edges * $dbu) + $row} {
+        fail "window pair" "u_win1 does not stand on u_win0 within their two halos"
+    } elseif {[$lower_box xMin] <= [$core xMin] || [$lower_box xMax] >= [$core xMax]} {
+        fail "window pair" "an end of the pair meets the core edge"
+    } else {
+        pass "window pair" [format "back to back at x = %.2f um, gap %.2f um" [um [expr {[$lower_box xMin] - [$core xMin]}]] \
+            [um [expr {[$upper_box yMin] - [$lower_box yMax]}]]]
     }
 }
 

@@ -65,3 +65,17 @@ foreach inst [$block getInsts] {
         break
     }
 }
+
+# The halo blockage of u_eq removed
+foreach inst [$block getInsts] {
+    if {[regexp {u_eq[./]u_macro$} [$inst getName]]} {
+        set macro_box [$inst getBBox]
+        foreach blockage [$block getBlockages] {
+            set area [$blockage getBBox]
+            if {[$area xMin] <= [$macro_box xMin] && [$area xMax] >= [$macro_box xMax] &&
+                [$area yMin] <= [$macro_box yMin] && [$area yMax] >= [$macro_box yMax]} {
+                odb::dbBlockage_destroy $blockage
+            }
+        }
+    }
+}
