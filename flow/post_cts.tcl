@@ -12,6 +12,8 @@ if {[info exists ::sram_clock_pins]} {
 
 source $::env(FLOW_SDC)
 
+source [file join [file dirname [info script]] clock_leaves.tcl]
+
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
