@@ -51,17 +51,21 @@ $(RESULTS)/3_6_place_clone.odb: $(RESULTS)/3_5_place_dp.odb
 
 clone: kit place $(RESULTS)/3_6_place_clone.odb
 
-cts route finish: kit clone
+cts route: kit clone
 	$(ORFS) $@
 
-# Timing repair on the routed design with extracted parasitics, then a new
-# detailed route. It writes 5_4_route_repair.odb and leaves 5_route.odb to
-# the final stage, because on RTL 439019e it ended at -2.45 ns from -2.28 ns.
+# ECO repair on the routed design with extracted parasitics (route_repair.tcl).
+# Its database becomes 5_route.odb, which the final stage reads; the routed
+# database before the repair stays as 5_3_fillcell.odb.
 $(RESULTS)/5_4_route_repair.odb: $(RESULTS)/5_3_fillcell.odb
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/route_repair.tcl) RUN_LOG_NAME_STEM=5_4_route_repair
 	test -f $@
+	cp $@ $(RESULTS)/5_route.odb
 
 route-repair: kit route $(RESULTS)/5_4_route_repair.odb
+
+finish: kit route-repair
+	$(ORFS) $@
 
 # Through global routing, for congestion
 grt: kit clone
