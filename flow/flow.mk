@@ -54,17 +54,17 @@ clone: kit place $(RESULTS)/3_6_place_clone.odb
 cts route: kit clone
 	$(ORFS) $@
 
-# ECO repair on the routed design with extracted parasitics (route_repair.tcl).
-# Its database becomes 5_route.odb, which the final stage reads; the routed
-# database before the repair stays as 5_3_fillcell.odb.
+# ECO repair on the routed design with extracted parasitics (route_repair.tcl)
+# into 5_4_route_repair.odb. It stays out of the finish chain: on run rows it
+# took setup from -0.47 ns to -2.17 ns after its new detailed route
+# (runs/route_rows.rst).
 $(RESULTS)/5_4_route_repair.odb: $(RESULTS)/5_3_fillcell.odb
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/route_repair.tcl) RUN_LOG_NAME_STEM=5_4_route_repair
 	test -f $@
-	cp $@ $(RESULTS)/5_route.odb
 
 route-repair: kit route $(RESULTS)/5_4_route_repair.odb
 
-finish: kit route-repair
+finish: kit route
 	$(ORFS) $@
 
 # Through global routing, for congestion
