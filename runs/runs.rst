@@ -34,6 +34,15 @@ base  439019e         route         -1.53 ns  -46.30 ns  n/r        n/a       0 
 base  439019e         sign-off      -2.28 ns  -100.2 ns  -0.004 ns  n/a       0    1,396,344  58.0%  88,808
 c27e  c27e6f7         place         +0.20 ns  0.00 ns    -0.70 ns   n/a       n/r  1,266,820  54.3%  84,931
 eco   439019e         route repair  -2.45 ns  -187.7 ns  +0.06 ns   n/a       0    1,398,158  58.1%  88,943
+rows  c27e6f7         place         +0.07 ns  0.00 ns    -0.70 ns   n/a       n/r  1,267,550  54.3%  84,986
+rows  c27e6f7         clone         +0.07 ns  0.00 ns    -0.70 ns   n/a       n/r  n/r        n/r    n/r
+rows  c27e6f7         CTS           -0.26 ns  -7.11 ns   +0.05 ns   n/a       n/r  1,377,840  57.5%  87,912
+rows  c27e6f7         GRT           -0.14 ns  -2.35 ns   +0.04 ns   0         n/r  1,394,400  58.0%  89,047
+rows  c27e6f7         route         -0.02 ns  -0.03 ns   n/r        n/a       0    1,394,620  58.0%  89,087
+rows  c27e6f7         sign-off      -0.47 ns  -3.95 ns   -0.014 ns  n/a       0    1,394,620  58.0%  89,087
+rows  c27e6f7         route repair  -2.17 ns  -294.1 ns  +0.03 ns   n/a       0    n/r        n/r    n/r
+rows2 c27e6f7         CTS           -0.30 ns  n/r        +0.10 ns   n/a       n/r  n/r        n/r    n/r
+rows2 c27e6f7         GRT           -0.19 ns  -4.59 ns   n/r        0         n/r  1,405,106  58.3%  n/r
 ====  ==============  ============  ========  =========  =========  ========  ===  =========  =====  ======
 
 Cell area is in um2 and excludes the eight macros (611,460 um2) and the
@@ -70,3 +79,19 @@ clone, tree and global route are described in ``runs/placement.rst``,
 ``runs/clock_tree.rst`` and ``runs/route.rst``. The row eco is the route
 repair of ``flow/route_repair.tcl`` on a copy of the routed base database,
 which ended worse than it started (``runs/route.rst``, section 4).
+
+rows is RTL c27e6f7 on the macro-row floorplan (``runs/floorplan.rst``)
+with the flow of commit 04f3e2e. It was built stage by stage in a variant
+of its own, which then became ``base``. ``make signoff`` in a clean clone
+(synthesis to detailed route at commit 692031a, then finish and sign-off
+at 04f3e2e, whose only change is the finish target) gave the same routed
+netlist, byte for byte, and the same sign-off slack. Its route
+and the ECO rows are described in ``runs/route_rows.rst`` and its whole
+sign-off run in ``runs/signoff_rows.rst``. The route row is the flow's
+final report with nominal extraction, the sign-off row the whole run. The
+route repair row is the ECO stage on a copy, which is out of the finish
+chain.
+
+rows2 is run rows with a hold margin of 0.1 ns and sizing free to change a
+cell's footprint, stopped after global route (``runs/route_rows.rst``,
+section 4).
