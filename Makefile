@@ -53,10 +53,14 @@ coverage:
 early:
 	signoff run $(CONFIG) --early $(RESULTS)/3_place.odb --out build/signoff-early -j $(JOBS)
 
+# The project's own checks run whatever the verdict, and the target fails
+# if either does
 signoff:
 	$(MAKE) -f flow/flow.mk finish
-	signoff run $(CONFIG) -j $(JOBS)
-	$(MAKE) -f scripts/checks.mk checks
+	status=0; \
+	signoff run $(CONFIG) -j $(JOBS) || status=1; \
+	$(MAKE) -k -f scripts/checks.mk checks || status=1; \
+	exit $$status
 
 # Hand-off views into build/views
 views:

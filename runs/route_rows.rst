@@ -56,6 +56,19 @@ base layout to 0.33 ns.
   non-orthogonal pin jog of an SRAM pin net (DRT-1010). With the nets of
   ports and macro pins rerouted as well, its first pass found 544,934
   violations and the next two did not reduce them, so the run was stopped.
+  The first pass of that run reported, by type and layer::
+
+      Viol/Layer      Metal1 Metal2 Metal3   Via3 Metal4   Via4 Metal5
+      Metal Spacing       63  24471   1837      0   2636      0    169
+      Min Area             0 185694  25181      0   7468      0     94
+      Short                0  21968 200757      1  42242      4  31645
+
+  The same database with the fill removed, the incremental global route
+  opened and closed, and the locked legalization, but without the repair,
+  reached 97 violations in its first pass, and so did a plain detailed
+  route of the routed database. The kept wires are therefore read back
+  correctly, and it is the repair's changes in the same session that
+  upset them. Which command does so was not found.
 - With every signal wire removed and routed again, the route was clean (0
   violations, one antenna net left), but setup came out at -2.17 ns (TNS
   -294 ns). ``repair_design`` had put a one-size buffer on a net that spans

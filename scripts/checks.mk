@@ -23,7 +23,8 @@ checks-bad: stage-paths-bad fourstate-bad scan-shift-bad tm2-spacing-bad
 
 # For the record: make stage-paths STAGE_DB=... STAGE_TABLE=runs/stage_paths.txt
 STAGE_DB    ?= $(CHECKS_DB)
-STAGE_SPEF  ?=
+# The routed database is read with its extracted parasitics
+STAGE_SPEF  ?= $(if $(filter %/6_final.odb,$(STAGE_DB)),$(STAGE_DB:.odb=.spef))
 STAGE_TABLE ?= $(CHECKS)/stage_paths.txt
 STAGE_LIBS   = $(CHECKS_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
                $(CHECKS_LIB)/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib \
