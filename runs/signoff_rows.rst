@@ -53,7 +53,12 @@ electrical          open    slew on 62 pins, capacitance on 26 (slow),
                             15 (typical) and 4 SRAM DOUT pins (fast)
 ==================  ======  ===============================================
 
-The second run's verdict is given in section 4.
+The second run, with the rewritten pending list, ended::
+
+    SIGNOFF OPEN yorktona_hme (not signed off): 27 passed; open: slack,
+    electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+Its figures equal the first run's.
 
 3. Diagnosis
 ============

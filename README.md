@@ -16,82 +16,83 @@ packet and register, the integration notes and the design review are in
 ## Status
 
 The block is **not signed off**. The RTL, reference model, testbench,
-constraints and flow are complete at full size (H = 50). The last whole
-`signoff run` (on the routed `base` layout of RTL 439019e, record in
-`runs/signoff_base.rst`) passed 24 checks, DRC, LVS, IR drop and
-equivalence among them (IR drop then judged again with the supply fed at the
-SoC strap crossings: 0.11%), and failed slack, electrical, clocks, gatesim, rtl
-and record. Every miss stands in `signoff/pending` with its figure.
+constraints and flow are complete at full size (H = 50). `make signoff` in
+a clean clone built the routed GDS and gave the same routed netlist, byte
+for byte, and the same sign-off slack as run `rows`. The last whole `signoff run`
+(run `rows`, RTL c27e6f7 on the macro-row floorplan, record in
+`runs/signoff_rows.rst`, figures in `runs/signoff.csv`) ends SIGNOFF OPEN:
+27 checks pass, and slack and electrical stay open.
+Every miss stands in `signoff/pending` with its figure.
 
 Closed:
 
 - Function: the testbench passes its 8 runs bit-exact against the model,
   with 400 cycles per resampled sample and a bin latency of 6 for every bin.
-  Mutants and coverage pass in CI.
-- Placement on the designed floorplan at 7.52 ns: setup WNS +0.20 ns, TNS 0,
-  slow and fast corners (run c27e of RTL c27e6f7, `runs/runs.rst`).
-- Per-stage worst paths of the bin-update and tap pipelines: spread 1.74 ns
-  against 2.26 at placement (run c27e, `runs/stage_paths_placed.txt`).
-- Routing of the base layout: no router or KLayout DRC marker, LVS clean, no
-  antenna violation (`runs/route.rst`).
+  Mutants and coverage pass in CI and in the whole run.
+- Floorplan: six macros in rows on the north and south edges and the window
+  pair back to back, so that no logic lies behind a macro. The detours of
+  the first routed layout are gone: 11 nets routed more than twice their
+  span, against 197 (`runs/floorplan.rst`, `runs/route_rows.rst`).
+- Routing without router or KLayout DRC markers, LVS, antenna, equivalence,
+  crossings, gate-level simulation, RTL comparison, IR drop and power pass in
+  the whole run.
+- Clock tree: clock-pin slew within 150 ps at every pin after the trunk fix.
+- Per-stage worst paths of the bin-update and tap pipelines on the routed
+  layout with its SPEF: spread 1.61 ns against 2.26 (`runs/stage_paths.txt`).
+- The four-state simulation of the routed netlist passes (no control output
+  and no `scan_out` unknown after reset), and the scan-shift simulation
+  passes all 32 chains of the routed netlist.
 - RTL freeze at commit c27e6f7, with the outline fixed at 2,201.28 x
   1,572.48 um (`runs/rtl_freeze.rst`).
 
 Open:
 
-- Setup and electrical misses after detailed routing: -2.28 ns on 116
-  endpoints and 168 slew misses on the base layout. Nets with pins on both
-  sides of a macro sandwich detour around it and see about four times the
-  estimated capacitance. A repair on the routed database made it worse
-  (-2.45 ns). The cause and the next step are in `runs/signoff_base.rst`.
-- Clock slew at 2 pins and a 4 ps hold miss at two SRAM inputs (base layout).
-- The stage spread on the routed base layout is 3.99 ns with its extracted
-  parasitics (`runs/stage_paths.txt`), from the same detours.
-- The four-state run of the routed netlist shows `scan_out` unknown after
-  reset, because every chain ends on a register without reset (the RTL
-  and the synthesized netlist pass). The scan-shift simulation passes all
-  32 chains of the routed netlist.
-- gatesim and rtl wait for a layout of the current RTL, and
-  `runs/signoff.csv` for its first whole run.
-- The cell count is about 78,000 standard cells at the floorplan, against
-  the planned 31,000 and the 62,000 ceiling of the locked limits
-  (design review C8). The size check allows it.
+- Setup after detailed routing: -0.47 ns on 26 of 18,871 endpoints at the
+  slow corner (TNS -3.95 ns), in the squarer, the tap multipliers and the
+  host interface. Global routing read -0.14 ns.
+- Hold: -0.014 ns at the slow corner and -0.003 ns at the typical corner on
+  two SRAM `A_DIN` pins of `u_sv_re`.
+- Electrical: 62 pins over the slow-corner slew limit (worst 3.23 ns against
+  2.51), 26 over 300 fF at the slow corner and four SRAM `A_DOUT` pins over
+  64 fF at the fast corner.
+- The ECO stage (`make -f flow/flow.mk route-repair`) repairs these misses
+  before routing again, but its new route came out at -2.17 ns, and with the
+  unchanged wires kept the router did not converge. It is out of the finish
+  chain (`runs/route_rows.rst`).
+- The cell count is about 78,000 standard cells at the floorplan and 89,087
+  routed, against the planned 31,000 and the 62,000 ceiling of the locked
+  limits (design review C8). The size check allows it.
 
-The figures above come from commit 687b690 of this repository unless a run
-names another RTL commit.
+The figures above come from commit 04f3e2e of this repository.
 
 ## Targets and results
 
 The targets of the specification are compared with the measured figures
-in the following table. "base" is the routed run of RTL 439019e, and
-"c27e" the placement of RTL c27e6f7 with the flow of 687b690 (both in
-`runs/runs.rst`).
+in the following table. "rows" is the routed run of RTL c27e6f7 on the
+macro-row floorplan (`runs/runs.rst`).
 
 | Item | Target | Measured | Run |
 | --- | --- | --- | --- |
-| Function | bit-exact against the model | 8 of 8 bench runs pass | signoff bench, c27e6f7 |
+| Function | bit-exact against the model | 8 of 8 bench runs pass | whole sign-off run, rows |
 | Cycles per resampled sample | 400 at H = 50 | 400 | bench `FIGURE sample_cycles` |
 | Bin latency | at most 7, identical | 6 for every bin | bench `FIGURE bin_latency_cycles` |
-| Mutants | 26 of 30, 14 of 20 | pass (default draw) | whole sign-off run on base, RTL c27e6f7 |
+| Mutants | 26 of 30, 14 of 20 | pass (default draw) | whole sign-off run, rows |
 | Coverage | 90% lines and branches | 100%, 99.8% | CI |
-| Core clock, placed | 7.52 ns, slow corner, OCV | WNS +0.20 ns, TNS 0 | c27e |
-| Core clock, routed | 7.52 ns | WNS -2.28 ns (116 endpoints) | base |
-| Hold, fast corner | 0 | -0.004 ns (2 SRAM pins) | base |
-| Stage spread | at most 2.26 ns | 1.74 ns placed, 3.99 ns routed | c27e, base |
-| Scan | chains of at most 400 | 32 chains, longest 291 | CI placement |
-| Outline | 1.4:1 at 53% | 2,201.28 x 1,572.48 um, 52.8% | c27e |
-| Layers | signals Metal1 to Metal5 | Metal2 to Metal5 used, TopMetal2 empty (TM2.bR check: 0 shapes, 0 markers) | base |
-| Static IR drop | 3% per rail | 0.11% (1.3 mV), fed at 290 TopMetal2 strap crossings per net, 63.2 mW | base, `signoff --only power,ir` |
-| Maximum fanout | 24 (kit Liberty 8) | electrical check fails on slew and capacitance, not fanout | base |
-| DRC, LVS | clean | clean | base |
-| Memories | eight single-port macros | six 256x48, two 256x64, 611,460 um2 | base |
-| Cells | about 31,000 | 78,423 at the floorplan, 84,931 placed | c27e |
+| Core clock, placed | 7.52 ns, slow corner, OCV | WNS +0.07 ns, TNS 0 | rows |
+| Core clock, routed | 7.52 ns | WNS -0.47 ns (26 endpoints, TNS -3.95 ns) | rows, sign-off |
+| Hold | 0 | -0.014 ns slow, -0.003 ns typical (two SRAM pins), fast corner met | rows, sign-off |
+| Clock-pin slew | 150 ps at typical | 86.7 ps | rows, sign-off |
+| Stage spread | at most 2.26 ns | 1.61 ns routed with SPEF | rows |
+| Scan | chains of at most 400 | 32 chains, longest 295 | rows |
+| Outline | 1.4:1 at 53% | 2,201.28 x 1,572.48 um, 54.3% placed | rows |
+| Layers | signals Metal1 to Metal5 | Metal2 to Metal5 used, TopMetal2 empty (TM2.bR check: 0 markers) | rows |
+| Static IR drop | 3% per rail | 0.129% (1.55 mV), fed at 290 TopMetal2 strap crossings per net, 63.2 mW | rows, sign-off |
+| Maximum fanout | 24 (kit Liberty 8) | fanout met; 62 slew and 26 capacitance misses | rows, sign-off |
+| DRC, LVS | clean | clean (862 KLayout rules, density not checked) | rows, sign-off |
+| Memories | eight single-port macros | six 256x48, two 256x64, 611,460 um2 | rows |
+| Cells | about 31,000 | 78,423 at the floorplan, 89,087 routed | rows |
 
-The clone record is `runs/clones.txt` (base run: 4 registers, 11 clones, worst
-sink slack 0.164 ns before and 0.383 ns after). With the 0.8 ns placement
-repair margin of the later flow, the clone stage of run c27e found no
-register below its 0.6 ns limit and cloned nothing.
-
+The clone record is `runs/clones.txt` (run rows: one register, one clone).
 The block is flat, so flat timing across a hierarchy does not apply.
 
 ## Building and testing
@@ -105,8 +106,8 @@ signoff/yorktona_hme.toml --only lock,design,bench,coverage,mutants`, takes
 the flow through global placement, holds the placed design to the floorplan
 and scan targets (and shows that check failing on a damaged copy), runs
 `signoff run --early` on the placed database, and runs the four-state and
-scan-shift simulations with their failing inputs. It took under 9 minutes on a
-clean clone at commit 7ccbec1.
+scan-shift simulations with their failing inputs. It took 9 minutes on a
+clean clone at commit b3b03b8, with an empty `HOME`.
 
 Other targets:
 
@@ -114,7 +115,8 @@ Other targets:
 | --- | --- |
 | `make bench` | Testbench runs on the RTL through `signoff` |
 | `make mutants`, `make coverage` | Mutant and coverage checks |
-| `make -f flow/flow.mk synth floorplan place cts grt route finish` | Flow stages into `build/flow` |
+| `make -f flow/flow.mk synth floorplan place clone cts grt route finish` | Flow stages into `build/flow` |
+| `make -f flow/flow.mk route-repair` | ECO repair of the routed database into `5_4_route_repair.odb`, outside the finish chain |
 | `make -f scripts/checks.mk checks` | Stage paths, four-state, scan-shift and TopMetal2 spacing checks on the latest database |
 | `make signoff` | Whole flow to GDS, the full sign-off run and the project's own checks |
 | `make views` | Hand-off views in `build/views`: GDS, LEF, Liberty (slow, fast), netlist, SPEF, SDC |
