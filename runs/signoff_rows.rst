@@ -63,8 +63,9 @@ Its figures equal the first run's.
 3. Diagnosis
 ============
 
-The setup misses are in the squarer of the result unit, the tap
-multiplier operands and the host interface. The worst starts at the NCO
+The setup misses are in the squarer of the result unit, the resampler,
+the window's d registers and the host interface, as the ECO stage listed
+them from the same extraction. The worst starts at the NCO
 step register of the window and ends in the squarer's pick register::
 
     fail setup/func/slow_1p08V_125C: -0.47066 ns (at least 0),

@@ -48,8 +48,9 @@ Closed:
 Open:
 
 - Setup after detailed routing: -0.47 ns on 26 of 18,871 endpoints at the
-  slow corner (TNS -3.95 ns), in the squarer, the tap multipliers and the
-  host interface. Global routing read -0.14 ns.
+  slow corner (TNS -3.95 ns), in the squarer of the result unit, the
+  resampler, the window's d registers and the host interface. Global
+  routing read -0.14 ns.
 - Hold: -0.014 ns at the slow corner and -0.003 ns at the typical corner on
   two SRAM `A_DIN` pins of `u_sv_re`.
 - Electrical: 62 pins over the slow-corner slew limit (worst 3.23 ns against
