@@ -106,6 +106,13 @@ TNS, GRT            -2.35 ns    -4.59 ns
 The free footprint gained nothing at the tree stage, and the 487 further
 hold buffers cost setup at global route. Neither setting was kept.
 
+A last try inserted one delay cell (``sg13g2_dlygate4sd3_1``) by odb on the
+net into ``u_sv_re`` ``A_DIN[6]``, the worst hold miss, with the same
+session steps and the unchanged wires kept. The router's first pass then
+found 97 violations, as on the untouched database. The kept wires survive an
+edit made by odb, so the next ECO can take its changes from a repair run in
+a separate session and apply them by odb. It was not routed to the end.
+
 5. Next steps
 ==============
 
