@@ -43,6 +43,9 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 
 export NUM_CORES = 8
 
+# Wire capacitance for each corner as sign-off extracts it (rc.tcl says why)
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/rc.tcl
+
 # ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
@@ -124,6 +127,17 @@ export HOLD_SLACK_MARGIN      = 0.05
 # about 4.1 ns
 export SETUP_SLACK_MARGIN     = 0.5
 export TNS_END_PERCENT        = 100
+# Routing lengthens nets beyond their placed and global-route estimates.
+# With no margin, run rows kept nets up to the limits and 62 pins broke the
+# slow-corner slew limit and 26 the capacitance limit after routing, by up
+# to 29% and 22% (runs/route_rows.rst). repair_design leaves this much
+# headroom below both limits, in percent. The slew margin is wider: the
+# worst paths of run rows ran through single-drive buffers at 1 to 3 ns of
+# slew, and with 50% in place of 20% the tree stage ended at -0.29 ns in
+# place of -0.31 ns and global route at -0.27 ns and TNS -6.6 ns in place of
+# -0.42 ns and -13.6 ns, for 0.3% more cell area (runs rcs and rc).
+export SLEW_MARGIN            ?= 50
+export CAP_MARGIN             ?= 20
 
 # ------------------------------------------------------------------------------
 # Routing and finishing

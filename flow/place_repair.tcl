@@ -5,6 +5,10 @@
 # Repair cells come without supply connections until the end of the flow
 global_connect
 
+# The detailed placement step sourced the platform's nominal wire values
+# again; the repair works with those of each corner (rc.tcl)
+source $::env(LAYER_PARASITICS_FILE)
+
 # ------------------------------------------------------------------------------
 # Setup repair
 # ------------------------------------------------------------------------------
