@@ -14,6 +14,14 @@ source $::env(FLOW_SDC)
 
 source [file join [file dirname [info script]] clock_leaves.tcl]
 
+# Registers that capture from input ports and are clocked well ahead of the
+# mean lose that lead from their port budget. On run rows the tree stage's
+# repair stalled for 690 iterations at -0.26 ns on u_host.send_space, from
+# host_tx_ready, clocked 0.27 ns ahead of the mean. Such registers get a
+# clock buffer of their own before the repair (port_skew.tcl).
+estimate_parasitics -placement
+source [file join [file dirname [info script]] port_skew.tcl]
+
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
