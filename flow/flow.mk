@@ -12,7 +12,7 @@ PLATFORM_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=$(VARIANT)
 
-.PHONY: kit synth floorplan place clone cts grt route route-repair finish views ci synth-hierarchy outline \
+.PHONY: kit synth floorplan place clone cts grt route eco finish views ci synth-hierarchy outline \
         check-floorplan check-floorplan-bad picture clean-flow
 
 # ------------------------------------------------------------------------------
@@ -54,17 +54,24 @@ clone: kit place $(RESULTS)/3_6_place_clone.odb
 cts route: kit clone
 	$(ORFS) $@
 
-# ECO repair on the routed design with extracted parasitics (route_repair.tcl)
-# into 5_4_route_repair.odb. It stays out of the finish chain: on run rows it
-# took setup from -0.47 ns to -2.17 ns after its new detailed route
-# (runs/route_rows.rst).
-$(RESULTS)/5_4_route_repair.odb: $(RESULTS)/5_3_fillcell.odb
-	$(ORFS) run RUN_SCRIPT=$(abspath flow/route_repair.tcl) RUN_LOG_NAME_STEM=5_4_route_repair
+# ECO on the routed design in two sessions: eco_plan.tcl repairs with
+# extracted parasitics and writes the edits, eco_apply.tcl makes them by odb,
+# keeps the untouched wires and routes the rest. Its database replaces
+# 5_route.odb, which the final stage reads.
+ECO_ENV = ECO_INPUT=5_3_fillcell.odb ECO_EDITS=$(abspath $(RESULTS))/5_4_eco_edits.tcl
+
+$(RESULTS)/5_4_eco_edits.tcl: $(RESULTS)/5_3_fillcell.odb
+	$(ECO_ENV) $(ORFS) run RUN_SCRIPT=$(abspath flow/eco_plan.tcl) RUN_LOG_NAME_STEM=5_4_eco_plan
 	test -f $@
 
-route-repair: kit route $(RESULTS)/5_4_route_repair.odb
+$(RESULTS)/5_5_eco.odb: $(RESULTS)/5_4_eco_edits.tcl
+	$(ECO_ENV) ECO_OUTPUT=5_5_eco.odb $(ORFS) run RUN_SCRIPT=$(abspath flow/eco_apply.tcl) RUN_LOG_NAME_STEM=5_5_eco_apply
+	test -f $@
+	cp $@ $(RESULTS)/5_route.odb
 
-finish: kit route
+eco: kit route $(RESULTS)/5_5_eco.odb
+
+finish: kit eco
 	$(ORFS) $@
 
 # Through global routing, for congestion
