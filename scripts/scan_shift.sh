@@ -93,9 +93,11 @@ awk -v limit="$chain_limit" -v table="$out/chains.txt" '
 # Netlist
 # ------------------------------------------------------------------------------
 
-# Icarus runs the kit's flops without delay, so behind a clock tree a flop may
-# take its neighbour's new value. That shows as a shorter chain and fails the
-# run. The placed database has no tree.
+# Icarus runs the kit's flops without delay, so a flop whose clock passes more
+# buffers than its neighbour's may take the neighbour's new value, which shows
+# as a shorter chain. The simulation therefore reads a copy of the netlist
+# with 0.1 ns from clock to Q on every flop (q_delay.py); the chain and
+# full-scan checks below read the netlist itself.
 if [ -z "$netlist" ]; then
     [ -f "$odb" ] || fail "missing database $odb"
     netlist="$out/netlist.v"
@@ -137,8 +139,11 @@ models=(
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
 )
 
+python3 scripts/q_delay.py "$netlist" "$out/netlist_q.v" > "$out/q_delay.log" 2>&1 \
+    || { cat "$out/q_delay.log"; fail "clock-to-Q copy of $netlist"; }
+
 iverilog -g2012 -DFUNCTIONAL -s scan_shift_tb -o "$out/scan_shift.vvp" \
-    tests/scan_shift_tb.sv "$netlist" "${models[@]}" > "$out/compile.log" 2>&1 \
+    tests/scan_shift_tb.sv "$out/netlist_q.v" "${models[@]}" > "$out/compile.log" 2>&1 \
     || { grep -v "sorry: ifnone" "$out/compile.log" | head -20; fail "compile"; }
 
 status=0
