@@ -384,8 +384,12 @@ foreach item $records cloned $cloned_slack {
     set worst_after  [expr {min($worst_after, $after)}]
     puts $record [format "  %-58s %6d %-12s %8.3f %8.3f %8.3f" $name $fanout [join $fanouts /] $slack $cloned $after]
 }
-puts $record [format "# %d registers, %d clones, worst sink slack %.3f ns before and %.3f ns after repair" \
-    [llength $records] $clone_total $worst_before $worst_after]
+if {[llength $records] == 0} {
+    puts $record "# 0 registers, 0 clones: no register had its worst sink slack below the limit"
+} else {
+    puts $record [format "# %d registers, %d clones, worst sink slack %.3f ns before and %.3f ns after repair" \
+        [llength $records] $clone_total $worst_before $worst_after]
+}
 puts $record [format "# design setup wns %.3f ns, tns %.3f ns after the stage" [worst_slack -max] [total_negative_slack -max]]
 close $record
 
