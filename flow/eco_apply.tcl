@@ -193,6 +193,11 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
+# The database is written before the extraction, which drops the router's
+# patches from the wires: written after it, run ps lost every min-area patch
+# and sign-off's routing check found 19,189 min-area misses
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
+
 # ------------------------------------------------------------------------------
 # Timing after the ECO
 # ------------------------------------------------------------------------------
@@ -213,5 +218,3 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -violators
-
-orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
