@@ -142,6 +142,11 @@ Each was worked through on the plan, and the specification now settles it.
      - high
      - The floorplan changed (section 8 of the specification, reviewed below): six macros in rows on the north and south edges with nothing behind them, and the window pair back to back with both ends open. Fences that held each lane in its sandwich channel were tried first and dropped, because the placer did not converge with them.
      - routed run ``rows`` (runs/floorplan.rst)
+   * - C12
+     - An input port's delay counts from a reference clock pin, timed with the late derate, while the capturing register's clock takes the early one, and the two share no tree to credit back. At 2.7 ns of insertion delay that takes 0.27 ns from every input path. On the tree of run rc the 75 load enables behind ``host_tx_ready`` missed by 0.42 ns at global route, and nothing else failed.
+     - high
+     - The tree stage clocks each register that captures from an input port with a setup miss behind a chain of up to four buffers from its own leaf, at most 0.4 ns past the mean (``flow/port_skew.tcl``). The ECO stage then repairs what is left on extracted wires.
+     - routed run ``ps`` and its sign-off run (runs/route_ps.rst)
 
 3. Floorplan change
 ===================
@@ -161,7 +166,7 @@ specification alone. The review gave the following cases.
    * - F1
      - The clock enters on the south edge and the host pins are on the north edge. A tree that reaches the north-west lane I registers, 2.74 mm from the clock pin, has about 2.7 ns of insertion delay, and a host output path of 2.7 + 0.35 + 0.1 ns misses the 2.39 ns left inside the block.
      - high
-     - None needed. The port budgets count from the mean clock arrival at the registers (``at_mean_arrival`` in the constraints), so the insertion delay is not part of the 2.39 ns. The registers on port paths must arrive within 3% of the period of that mean, which sign-off's clock check holds.
+     - None needed. The port budgets count from the mean clock arrival at the registers (``at_mean_arrival`` in the constraints), so the insertion delay is not part of the 2.39 ns. The registers on port paths must arrive within 0.5 ns of that mean (the larger of 3% of the period and 500 ps, in a block with macros), which sign-off's clock check holds.
      - sign-off timing of the host ports, run ``rows``
    * - F2
      - VDD! of a macro covers only the 38.8 um next to its pin edge. At the 75.6 um pitch of the block's straps no offset places a stripe over that band on all four macro heights, so a macro's VDD! would be left open.

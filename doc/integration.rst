@@ -54,6 +54,14 @@ goes straight into a register and every host output comes from one, except
 ``host_tx_ready``, which loads the output register and its side register
 through a buffer tree.
 
+The port delays count from the mean clock arrival at the block's registers.
+The registers that capture ``host_tx_ready`` are clocked later than that
+mean, behind short buffer chains on their clock leaves, so that the buffer
+tree fits the 2.39 ns with the 5% derates on the clock paths. At the slow
+corner the latest of them is 0.452 ns after the mean, against sign-off's
+bar of 0.5 ns for every port register. The ``host_tx`` outputs they drive
+keep their 4.9 ns budget.
+
 The AFE sample bus is launched on ``afe_clk`` with up to 55 ns of delay
 outside the block. Two strobes must be at least 4 ``afe_clk`` cycles apart.
 The words of a frame arrive in channel order 0 to 7.

@@ -120,3 +120,7 @@ The ECO needs a repair that sees extracted parasitics on every net it
 creates, a buffer size chosen for the extracted load, and a router that
 keeps unchanged wires. The remaining misses are listed in signoff/pending
 with the figures of the whole sign-off run (runs/signoff_rows.rst).
+
+Later: ``flow/route_repair.tcl`` was replaced by the two-session ECO stage
+of ``flow/eco_plan.tcl`` and ``flow/eco_apply.tcl``, and the misses of this
+run were closed on run ps (runs/route_ps.rst, runs/signoff_ps.rst).

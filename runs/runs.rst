@@ -16,34 +16,48 @@ of setup and 0.05 ns of hold uncertainty. Hold before the tree is read with
 ideal clocks. The runs that decided something are listed in the following
 table.
 
-====  ==============  ============  ========  =========  =========  ========  ===  =========  =====  ======
-Run   RTL             Stage         WNS       TNS        Hold       Overflow  DRC  Cell area  Util.  Cells
-====  ==============  ============  ========  =========  =========  ========  ===  =========  =====  ======
-r3    before db7be93  place         -2.20 ns  -1,894 ns  -0.71 ns   n/a       n/r  1,249,882  57.9%  83,739
-r3    before db7be93  CTS           -0.39 ns  -1.32 ns   +0.05 ns   n/a       n/r  1,387,385  62.1%  88,326
-r3    before db7be93  GRT           -0.24 ns  -0.24 ns   n/r        0         n/r  1,389,856  62.2%  88,576
-v53   before db7be93  place         -3.68 ns  -3,749 ns  -0.71 ns   n/a       n/r  1,266,899  54.8%  85,481
-v53r  before db7be93  place         -0.35 ns  -2.57 ns   -0.71 ns   n/a       n/r  1,267,475  54.8%  85,500
-v53r  before db7be93  clone         0.00 ns   0.00 ns    -0.71 ns   n/a       n/r  1,268,433  54.8%  85,518
-v53r  before db7be93  CTS           -0.00 ns  0.00 ns    +0.05 ns   n/a       n/r  1,386,260  58.3%  89,042
-base  439019e         place         +0.06 ns  0.00 ns    -0.70 ns   n/a       n/r  1,272,909  54.4%  84,892
-base  439019e         clone         +0.04 ns  0.00 ns    -0.70 ns   n/a       n/r  1,273,741  54.5%  84,914
-base  439019e         CTS           -0.01 ns  -0.01 ns   +0.05 ns   n/a       n/r  1,393,131  57.9%  88,418
-base  439019e         GRT           -0.04 ns  -0.09 ns   +0.04 ns   0         n/r  1,396,192  58.0%  88,780
-base  439019e         route         -1.53 ns  -46.30 ns  n/r        n/a       0    1,396,344  58.0%  88,808
-base  439019e         sign-off      -2.28 ns  -100.2 ns  -0.004 ns  n/a       0    1,396,344  58.0%  88,808
-c27e  c27e6f7         place         +0.20 ns  0.00 ns    -0.70 ns   n/a       n/r  1,266,820  54.3%  84,931
-eco   439019e         route repair  -2.45 ns  -187.7 ns  +0.06 ns   n/a       0    1,398,158  58.1%  88,943
-rows  c27e6f7         place         +0.07 ns  0.00 ns    -0.70 ns   n/a       n/r  1,267,550  54.3%  84,986
-rows  c27e6f7         clone         +0.07 ns  0.00 ns    -0.70 ns   n/a       n/r  n/r        n/r    n/r
-rows  c27e6f7         CTS           -0.26 ns  -7.11 ns   +0.05 ns   n/a       n/r  1,377,840  57.5%  87,912
-rows  c27e6f7         GRT           -0.14 ns  -2.35 ns   +0.04 ns   0         n/r  1,394,400  58.0%  89,047
-rows  c27e6f7         route         -0.02 ns  -0.03 ns   n/r        n/a       0    1,394,620  58.0%  89,087
-rows  c27e6f7         sign-off      -0.47 ns  -3.95 ns   -0.014 ns  n/a       0    1,394,620  58.0%  89,087
-rows  c27e6f7         route repair  -2.17 ns  -294.1 ns  +0.03 ns   n/a       0    n/r        n/r    n/r
-rows2 c27e6f7         CTS           -0.30 ns  n/r        +0.10 ns   n/a       n/r  n/r        n/r    n/r
-rows2 c27e6f7         GRT           -0.19 ns  -4.59 ns   n/r        0         n/r  1,405,106  58.3%  n/r
-====  ==============  ============  ========  =========  =========  ========  ===  =========  =====  ======
+=====  ==============  ============  ========  =========  =========  ========  ===  =========  =====  ======
+Run    RTL             Stage         WNS       TNS        Hold       Overflow  DRC  Cell area  Util.  Cells
+=====  ==============  ============  ========  =========  =========  ========  ===  =========  =====  ======
+r3     before db7be93  place         -2.20 ns  -1,894 ns  -0.71 ns   n/a       n/r  1,249,882  57.9%  83,739
+r3     before db7be93  CTS           -0.39 ns  -1.32 ns   +0.05 ns   n/a       n/r  1,387,385  62.1%  88,326
+r3     before db7be93  GRT           -0.24 ns  -0.24 ns   n/r        0         n/r  1,389,856  62.2%  88,576
+v53    before db7be93  place         -3.68 ns  -3,749 ns  -0.71 ns   n/a       n/r  1,266,899  54.8%  85,481
+v53r   before db7be93  place         -0.35 ns  -2.57 ns   -0.71 ns   n/a       n/r  1,267,475  54.8%  85,500
+v53r   before db7be93  clone         0.00 ns   0.00 ns    -0.71 ns   n/a       n/r  1,268,433  54.8%  85,518
+v53r   before db7be93  CTS           -0.00 ns  0.00 ns    +0.05 ns   n/a       n/r  1,386,260  58.3%  89,042
+base   439019e         place         +0.06 ns  0.00 ns    -0.70 ns   n/a       n/r  1,272,909  54.4%  84,892
+base   439019e         clone         +0.04 ns  0.00 ns    -0.70 ns   n/a       n/r  1,273,741  54.5%  84,914
+base   439019e         CTS           -0.01 ns  -0.01 ns   +0.05 ns   n/a       n/r  1,393,131  57.9%  88,418
+base   439019e         GRT           -0.04 ns  -0.09 ns   +0.04 ns   0         n/r  1,396,192  58.0%  88,780
+base   439019e         route         -1.53 ns  -46.30 ns  n/r        n/a       0    1,396,344  58.0%  88,808
+base   439019e         sign-off      -2.28 ns  -100.2 ns  -0.004 ns  n/a       0    1,396,344  58.0%  88,808
+c27e   c27e6f7         place         +0.20 ns  0.00 ns    -0.70 ns   n/a       n/r  1,266,820  54.3%  84,931
+eco    439019e         route repair  -2.45 ns  -187.7 ns  +0.06 ns   n/a       0    1,398,158  58.1%  88,943
+rows   c27e6f7         place         +0.07 ns  0.00 ns    -0.70 ns   n/a       n/r  1,267,550  54.3%  84,986
+rows   c27e6f7         clone         +0.07 ns  0.00 ns    -0.70 ns   n/a       n/r  n/r        n/r    n/r
+rows   c27e6f7         CTS           -0.26 ns  -7.11 ns   +0.05 ns   n/a       n/r  1,377,840  57.5%  87,912
+rows   c27e6f7         GRT           -0.14 ns  -2.35 ns   +0.04 ns   0         n/r  1,394,400  58.0%  89,047
+rows   c27e6f7         route         -0.02 ns  -0.03 ns   n/r        n/a       0    1,394,620  58.0%  89,087
+rows   c27e6f7         sign-off      -0.47 ns  -3.95 ns   -0.014 ns  n/a       0    1,394,620  58.0%  89,087
+rows   c27e6f7         route repair  -2.17 ns  -294.1 ns  +0.03 ns   n/a       0    n/r        n/r    n/r
+rows2  c27e6f7         CTS           -0.30 ns  n/r        +0.10 ns   n/a       n/r  n/r        n/r    n/r
+rows2  c27e6f7         GRT           -0.19 ns  -4.59 ns   n/r        0         n/r  1,405,106  58.3%  n/r
+ecot   c27e6f7         ECO           -0.03 ns  -0.03 ns   +0.01 ns   n/a       0    n/r        n/r    n/r
+rc     c27e6f7         place         +0.00 ns  0.00 ns    -0.70 ns   n/a       n/r  n/r        n/r    n/r
+rc     c27e6f7         CTS           -0.31 ns  -10.2 ns   +0.05 ns   n/a       n/r  1,385,886  57.7%  n/r
+rc     c27e6f7         GRT           -0.42 ns  -13.6 ns   +0.05 ns   0         n/r  1,404,123  58.2%  n/r
+rcs    c27e6f7         place         -0.03 ns  -0.08 ns   -0.70 ns   n/a       n/r  n/r        n/r    n/r
+rcs    c27e6f7         CTS           -0.29 ns  -6.0 ns    +0.05 ns   n/a       n/r  1,390,847  57.8%  n/r
+rcs    c27e6f7         GRT           -0.27 ns  -6.6 ns    +0.01 ns   0         n/r  1,409,544  58.4%  n/r
+rcs    c27e6f7         route         -0.31 ns  -3.36 ns   -0.03 ns   n/a       0    1,409,631  58.4%  n/r
+rcs    c27e6f7         ECO           -0.16 ns  -1.92 ns   +0.01 ns   n/a       0    n/r        n/r    n/r
+ps     c27e6f7         CTS           -0.01 ns  -0.00 ns   +0.05 ns   n/a       n/r  n/r        n/r    n/r
+ps     c27e6f7         GRT           +0.03 ns  0.00 ns    +0.05 ns   0         n/r  1,410,718  58.4%  n/r
+ps     c27e6f7         route         +0.13 ns  0.00 ns    -0.03 ns   n/a       0    1,410,784  58.4%  n/r
+ps     c27e6f7         ECO           +0.13 ns  0.00 ns    +0.00 ns   n/a       0    n/r        n/r    n/r
+ps     c27e6f7         sign-off      +0.05 ns  0.00 ns    +0.003 ns  n/a       0    1,411,290  58.4%  89,975
+=====  ==============  ============  ========  =========  =========  ========  ===  =========  =====  ======
 
 Cell area is in um2 and excludes the eight macros (611,460 um2) and the
 fill cells. The route row is the flow's final report with the kit's
@@ -95,3 +109,17 @@ chain.
 rows2 is run rows with a hold margin of 0.1 ns and sizing free to change a
 cell's footprint, stopped after global route (``runs/route_rows.rst``,
 section 4).
+
+ecot, rc, rcs and ps are the timing closure of the macro-row layout
+(``runs/route_ps.rst``). ecot is the two-session ECO stage on a copy of the
+routed rows database. rc and rcs repeat run rows with the wire capacitance
+scaled by corner as sign-off extracts it and with slew and capacitance
+margins (20% and 50% slew), and rcs was routed and given the ECO. ps is the
+placement of rcs with the port capture chains from the tree stage on, then
+route, ECO and finish. From run rc on, the timing up to global route is
+read with the slow corner's 1.12 times nominal capacitance, and the route
+and ECO rows are the ECO stage's extraction with sign-off's scaling. The
+cell areas of these runs come from the flow's design area less the macros.
+The sign-off row of ps is its whole sign-off run (``runs/signoff_ps.rst``),
+which ended SIGNOFF PASS; its cell count is that of the final database
+without fill.

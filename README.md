@@ -15,86 +15,94 @@ packet and register, the integration notes and the design review are in
 
 ## Status
 
-The block is **not signed off**. The RTL, reference model, testbench,
-constraints and flow are complete at full size (H = 50). `make signoff` in
-a clean clone built the routed GDS and gave the same routed netlist, byte
-for byte, and the same sign-off slack as run `rows`. The last whole `signoff run`
-(run `rows`, RTL c27e6f7 on the macro-row floorplan, record in
-`runs/signoff_rows.rst`, figures in `runs/signoff.csv`) ends SIGNOFF OPEN:
-27 checks pass, and slack and electrical stay open.
-Every miss stands in `signoff/pending` with its figure.
+The block is **signed off**: the whole `signoff run` on run `ps` (RTL
+c27e6f7 on the macro-row floorplan, flow of commit 334c3c6) ended
+`SIGNOFF PASS yorktona_hme: 29 passed` in both modes at the slow, typical
+and fast corners, with nothing on the pending list (record in
+`runs/signoff_ps.rst`, figures in `runs/signoff.csv`). `make signoff`
+builds the layout from a clean checkout and then runs the sign-off. Its
+flow part, `make -f flow/flow.mk finish`, run in a clean clone at commit
+141f5c2 from an empty build folder, gave the same placement, tree, ECO
+edits and routed netlist as run ps, byte for byte; that clone's own
+sign-off run was not made, and its ECO database predates the fix of commit
+334c3c6 (`runs/signoff_ps.rst`, section 5).
 
 Closed:
 
 - Function: the testbench passes its 8 runs bit-exact against the model,
   with 400 cycles per resampled sample and a bin latency of 6 for every bin.
   Mutants and coverage pass in CI and in the whole run.
-- Floorplan: six macros in rows on the north and south edges and the window
-  pair back to back, so that no logic lies behind a macro. The detours of
-  the first routed layout are gone: 11 nets routed more than twice their
-  span, against 197 (`runs/floorplan.rst`, `runs/route_rows.rst`).
+- Timing: setup +0.052 ns at the slow corner, hold +0.003 ns (slow),
+  +0.014 ns (typical) and +0.023 ns (fast), in both modes.
+- Electrical: no slew, capacitance or fanout miss at any corner.
+- Clocks: clock-pin slew 88.7 ps at the typical corner, port skew 0.452 ns
+  against 0.5 at the slow corner.
 - Routing without router or KLayout DRC markers, LVS, antenna, equivalence,
-  crossings, gate-level simulation, RTL comparison, IR drop and power pass in
-  the whole run.
-- Clock tree: clock-pin slew within 150 ps at every pin after the trunk fix.
+  crossings, gate-level simulation, RTL comparison, IR drop and power.
+- Floorplan: six macros in rows on the north and south edges and the window
+  pair back to back (`runs/floorplan.rst`).
 - Per-stage worst paths of the bin-update and tap pipelines on the routed
-  layout with its SPEF: spread 1.61 ns against 2.26 (`runs/stage_paths.txt`).
-- The four-state simulation of the routed netlist passes (no control output
-  and no `scan_out` unknown after reset), and the scan-shift simulation
-  passes all 32 chains of the routed netlist.
+  layout with its SPEF: spread 1.51 ns against 2.26 (`runs/stage_paths.txt`).
+- The four-state simulation of the routed netlist passes, and so does the
+  scan-shift simulation of all 32 chains of the routed netlist.
 - RTL freeze at commit c27e6f7, with the outline fixed at 2,201.28 x
   1,572.48 um (`runs/rtl_freeze.rst`).
 
-Open:
+How timing closed (`runs/route_ps.rst`): the flow now times the slow and
+fast corners with the wire capacitance that sign-off extracts (1.12 and
+0.88 times nominal), `repair_design` keeps slew and capacitance margins, the
+registers that capture `host_tx_ready` hang from short clock-buffer chains
+that cover the derated clock of the input delay, and an ECO stage repairs
+the routed database on extracted wires and reroutes only the nets it
+touches.
 
-- Setup after detailed routing: -0.47 ns on 26 of 18,871 endpoints at the
-  slow corner (TNS -3.95 ns), in the squarer of the result unit, the
-  resampler, the window's d registers and the host interface. Global
-  routing read -0.14 ns.
-- Hold: -0.014 ns at the slow corner and -0.003 ns at the typical corner on
-  two SRAM `A_DIN` pins of `u_sv_re`.
-- Electrical: 62 pins over the slow-corner slew limit (worst 3.23 ns against
-  2.51), 26 over 300 fF at the slow corner and four SRAM `A_DOUT` pins over
-  64 fF at the fast corner.
-- The ECO stage (`make -f flow/flow.mk route-repair`) repairs these misses
-  before routing again, but its new route came out at -2.17 ns, and with the
-  unchanged wires kept the router did not converge. It is out of the finish
-  chain (`runs/route_rows.rst`).
-- The cell count is about 78,000 standard cells at the floorplan and 89,087
+Open and thin:
+
+- Three figures lie close to their bars: port skew 0.452 ns of 0.5 (the
+  chains are bounded by the flow's own mean arrival, which is not the mean
+  that sign-off computes), slow-corner hold +3 ps into `u_si_re`, and setup
+  +52 ps on the `host_tx_ready` paths (`runs/signoff_ps.rst`, section 3).
+- The cell count is 70,829 cells without buffers and ties and 89,975
   routed, against the planned 31,000 and the 62,000 ceiling of the locked
   limits (design review C8). The size check allows it.
+- The scan-shift simulation gives every flop 0.1 ns from clock to Q, since
+  the kit's models switch in zero time and the port chains otherwise race
+  in Icarus; hold in shift mode rests on sign-off's timing.
 
-The figures above come from commit 04f3e2e of this repository.
+The figures above come from commit 334c3c6 of this repository (run ps).
 
 ## Targets and results
 
 The targets of the specification are compared with the measured figures
-in the following table. "rows" is the routed run of RTL c27e6f7 on the
-macro-row floorplan (`runs/runs.rst`).
+in the following table. "ps" is the routed, ECO-repaired run of RTL
+c27e6f7 on the macro-row floorplan (`runs/runs.rst`).
 
 | Item | Target | Measured | Run |
 | --- | --- | --- | --- |
-| Function | bit-exact against the model | 8 of 8 bench runs pass | whole sign-off run, rows |
+| Function | bit-exact against the model | 8 of 8 bench runs pass | whole sign-off run, ps |
 | Cycles per resampled sample | 400 at H = 50 | 400 | bench `FIGURE sample_cycles` |
 | Bin latency | at most 7, identical | 6 for every bin | bench `FIGURE bin_latency_cycles` |
-| Mutants | 26 of 30, 14 of 20 | pass (default draw) | whole sign-off run, rows |
-| Coverage | 90% lines and branches | 100%, 99.8% | CI |
-| Core clock, placed | 7.52 ns, slow corner, OCV | WNS +0.07 ns, TNS 0 | rows |
-| Core clock, routed | 7.52 ns | WNS -0.47 ns (26 endpoints, TNS -3.95 ns) | rows, sign-off |
-| Hold | 0 | -0.014 ns slow, -0.003 ns typical (two SRAM pins), fast corner met | rows, sign-off |
-| Clock-pin slew | 150 ps at typical | 86.7 ps | rows, sign-off |
-| Stage spread | at most 2.26 ns | 1.61 ns routed with SPEF | rows |
-| Scan | chains of at most 400 | 32 chains, longest 295 | rows |
-| Outline | 1.4:1 at 53% | 2,201.28 x 1,572.48 um, 54.3% placed | rows |
-| Layers | signals Metal1 to Metal5 | Metal2 to Metal5 used, TopMetal2 empty (TM2.bR check: 0 markers) | rows |
-| Static IR drop | 3% per rail | 0.129% (1.55 mV), fed at 290 TopMetal2 strap crossings per net, 63.2 mW | rows, sign-off |
-| Maximum fanout | 24 (kit Liberty 8) | fanout met; 62 slew and 26 capacitance misses | rows, sign-off |
-| DRC, LVS | clean | clean (862 KLayout rules, density not checked) | rows, sign-off |
-| Memories | eight single-port macros | six 256x48, two 256x64, 611,460 um2 | rows |
-| Cells | about 31,000 | 78,423 at the floorplan, 89,087 routed | rows |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | whole sign-off run, ps |
+| Coverage | 90% lines and branches | 100%, 99.8% | CI, whole sign-off run |
+| Core clock, routed | 7.52 ns, slow corner, OCV | setup +0.052 ns, TNS 0 | ps, sign-off |
+| Hold | 0 | +0.003 ns slow, +0.014 ns typical, +0.023 ns fast | ps, sign-off |
+| Clock-pin slew | 150 ps at typical | 88.7 ps | ps, sign-off |
+| Port skew | 0.5 ns of the mean | 0.452 ns (slow), 0.268 (typical), 0.174 (fast) | ps, sign-off |
+| Stage spread | at most 2.26 ns | 1.51 ns routed with SPEF | ps |
+| Scan | chains of at most 400 | 32 chains, longest 295 | ps |
+| Outline | 1.4:1 at 53% | 2,201.28 x 1,572.48 um, 58.4% routed with macros | ps |
+| Layers | signals Metal1 to Metal5 | Metal2 to Metal5 used, TopMetal2 empty (TM2.bR check: 0 markers) | ps |
+| Static IR drop | 3% per rail | VSS 0.156% (1.88 mV), VDD 0.137% (1.65 mV), fed at 290 TopMetal2 strap crossings per net | ps, sign-off |
+| Power | none set | 63.7 mW, workload case, typical corner | ps, sign-off |
+| Maximum fanout | 24 (kit Liberty 8) | met | ps, sign-off |
+| Slew, capacitance | Liberty and SDC limits | met at every corner | ps, sign-off |
+| DRC, LVS | clean | clean (862 KLayout rules, density not checked) | ps, sign-off |
+| Memories | eight single-port macros | six 256x48, two 256x64, 611,460 um2 | ps |
+| Cells | about 31,000 | 70,829 without buffers and ties, 89,975 routed | ps |
 
-The clone record is `runs/clones.txt` (run rows: one register, one clone).
-The block is flat, so flat timing across a hierarchy does not apply.
+The clone record is `runs/clones.txt` (the placement of run ps: no register
+below the cloning limit). The block is flat, so flat timing across a
+hierarchy does not apply.
 
 ## Building and testing
 
@@ -116,8 +124,7 @@ Other targets:
 | --- | --- |
 | `make bench` | Testbench runs on the RTL through `signoff` |
 | `make mutants`, `make coverage` | Mutant and coverage checks |
-| `make -f flow/flow.mk synth floorplan place clone cts grt route finish` | Flow stages into `build/flow` |
-| `make -f flow/flow.mk route-repair` | ECO repair of the routed database into `5_4_route_repair.odb`, outside the finish chain |
+| `make -f flow/flow.mk synth floorplan place clone cts grt route eco finish` | Flow stages into `build/flow`; `eco` repairs the routed database and `finish` reads its result |
 | `make -f scripts/checks.mk checks` | Stage paths, four-state, scan-shift and TopMetal2 spacing checks on the latest database |
 | `make signoff` | Whole flow to GDS, the full sign-off run and the project's own checks |
 | `make views` | Hand-off views in `build/views`: GDS, LEF, Liberty (slow, fast), netlist, SPEF, SDC |
