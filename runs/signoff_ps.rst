@@ -93,6 +93,16 @@ clock-to-Q copy of ``scripts/q_delay.py`` (``runs/route_ps.rst``, section
 
 ``make -f flow/flow.mk finish`` in a clean clone at commit 141f5c2, from
 an empty build folder, gave the same placement and tree databases, the same
-ECO edit list and the same routed netlist as run ps, byte for byte. The
-clean clone's own sign-off run was not made, and its ECO database predates
-commit 334c3c6.
+ECO edit list and the same routed netlist as run ps, byte for byte.
+
+``make signoff`` in a clean clone at commit 800db2e, from an empty build
+folder, then rebuilt the whole layout (variant ``base``) and gave the same
+``6_final.v`` and ``6_final.def`` as run ps, byte for byte. Its sign-off
+run ended::
+
+    SIGNOFF PASS yorktona_hme: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+The lock check had nothing to compare in that clone's folder. The project's
+own checks passed there too (stage paths, four-state of the RTL and the
+routed netlist, scan shift of 32 chains, TopMetal2 spacing). The command
+took 1 hour 54 minutes, while other runs shared the machine.

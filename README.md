@@ -19,13 +19,11 @@ The block is **signed off**: the whole `signoff run` on run `ps` (RTL
 c27e6f7 on the macro-row floorplan, flow of commit 334c3c6) ended
 `SIGNOFF PASS yorktona_hme: 29 passed` in both modes at the slow, typical
 and fast corners, with nothing on the pending list (record in
-`runs/signoff_ps.rst`, figures in `runs/signoff.csv`). `make signoff`
-builds the layout from a clean checkout and then runs the sign-off. Its
-flow part, `make -f flow/flow.mk finish`, run in a clean clone at commit
-141f5c2 from an empty build folder, gave the same placement, tree, ECO
-edits and routed netlist as run ps, byte for byte; that clone's own
-sign-off run was not made, and its ECO database predates the fix of commit
-334c3c6 (`runs/signoff_ps.rst`, section 5).
+`runs/signoff_ps.rst`, figures in `runs/signoff.csv`). `make signoff` in a
+clean clone at commit 800db2e, from an empty build folder, rebuilt the
+layout with the same routed netlist and DEF as run ps, byte for byte, ended
+`SIGNOFF PASS` (29 passed) and passed the project's own checks, in 1 hour
+54 minutes (`runs/signoff_ps.rst`, section 5).
 
 Closed:
 
@@ -115,8 +113,8 @@ signoff/yorktona_hme.toml --only lock,design,bench,coverage,mutants`, takes
 the flow through global placement, holds the placed design to the floorplan
 and scan targets (and shows that check failing on a damaged copy), runs
 `signoff run --early` on the placed database, and runs the four-state and
-scan-shift simulations with their failing inputs. It took 9 minutes on a
-clean clone at commit b3b03b8, with an empty `HOME`.
+scan-shift simulations with their failing inputs. It took 8 minutes on a
+clean clone at commit 800db2e, with an empty `HOME`.
 
 Other targets:
 
