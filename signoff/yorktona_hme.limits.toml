@@ -83,3 +83,10 @@ max    = 7                     # bin issue to state write-back
 figure = "bin_latency_spread_cycles"
 value  = "bench_max_bin_latency_cycles - bench_min_bin_latency_cycles"
 max    = 0                     # identical for every bin
+
+# Outline fixed at RTL freeze: core 2,201.28 x 1,572.48 um (1.4:1 at 53%
+# starting utilization) in a die of 2,221.44 x 1,587.60 um
+[[goal]]
+figure = "die_area_um2"
+min    = 3526000.0
+max    = 3527500.0
