@@ -617,52 +617,73 @@ module hme_host_if #(
   end
 
   // ==========================================================================
-  // Output register and side register
+  // Output buffer
   // ==========================================================================
 
-  logic        out_result;
+  // Two entries with a read and a write pointer. The ports show the entry at
+  // the read pointer through a 2:1 select, so host_tx_ready loads only the
+  // pointers, the valid bits and the two space registers, and not the 70
+  // data registers that a shifting output and side register would need.
+  logic [1:0]  entry_valid;
+  logic [1:0]  entry_first;
+  logic [1:0]  entry_result;
+  logic [31:0] entry_data [2];
+  logic [2:0]  read_pointer;
+  logic        write_pointer;
   logic        out_load;
-  logic        side_valid;
-  logic        side_first;
-  logic        side_result;
-  logic [31:0] side_data;
+  logic        out_pop;
+  logic        both_valid;
 
-  // host_tx_ready reaches these load enables through buffers only. The
-  // sequencer sees space for a word only through the registered send_space.
-  assign out_load = ~host_tx_valid | host_tx_ready;
+  assign host_tx_valid       = entry_valid[read_pointer[0]];
+  assign host_tx_first       = entry_first[read_pointer[0]];
+  assign host_tx_data[15:0]  = entry_data[read_pointer[1]][15:0];
+  assign host_tx_data[31:16] = entry_data[read_pointer[2]][31:16];
 
+  assign out_load   = ~host_tx_valid | host_tx_ready;
+  assign out_pop    = host_tx_valid & host_tx_ready;
+  assign both_valid = &entry_valid;
+
+  // Read pointer copies for the valid, the low and the high data half
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      host_tx_valid <= 1'b0;
-      host_tx_first <= 1'b0;
-      host_tx_data  <= 32'd0;
-      out_result    <= 1'b0;
-    end else if (out_load) begin
-      if (side_valid) begin
-        host_tx_valid <= 1'b1;
-        host_tx_first <= side_first;
-        host_tx_data  <= side_data;
-        out_result    <= side_result;
-      end else begin
-        host_tx_valid <= send_push;
-        host_tx_first <= send_first;
-        host_tx_data  <= stage_word;
-        out_result    <= send_result;
-      end
+      read_pointer <= 3'b000;
+    end else if (out_pop) begin
+      read_pointer <= ~read_pointer;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      side_valid  <= 1'b0;
-      side_first  <= 1'b0;
-      side_result <= 1'b0;
-      side_data   <= 32'd0;
-    end else if (out_load ? side_valid : send_push) begin
-      side_valid  <= send_push;
-      side_first  <= send_first;
-      side_result <= send_result;
-      side_data   <= stage_word;
+      write_pointer <= 1'b0;
+    end else if (send_push) begin
+      write_pointer <= ~write_pointer;
+    end
+  end
+
+  // A push never meets a pop on the same entry: the buffer is then either
+  // empty, with nothing to pop, or full, with no space for a push.
+  for (genvar e = 0; e < 2; e++) begin : g_entry
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_valid[e] <= 1'b0;
+      end else if (send_push && (write_pointer == e)) begin
+        entry_valid[e] <= 1'b1;
+      end else if (out_pop && (read_pointer[0] == e)) begin
+        entry_valid[e] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_first[e]  <= 1'b0;
+        entry_result[e] <= 1'b0;
+        entry_data[e]   <= 32'd0;
+      end else if (send_push && (write_pointer == e)) begin
+        entry_first[e]  <= send_first;
+        entry_result[e] <= send_result;
+        entry_data[e]   <= stage_word;
+      end
     end
   end
 
@@ -674,7 +695,7 @@ module hme_host_if #(
     if (!rst_n) begin
       send_space <= 1'b0;
     end else begin
-      send_space <= out_load ? ~(side_valid & send_push) : ~(side_valid | send_push);
+      send_space <= out_load ? ~(both_valid & send_push) : ~(both_valid | send_push);
     end
   end
 
@@ -685,13 +706,13 @@ module hme_host_if #(
     if (!rst_n) begin
       read_space <= 1'b0;
     end else begin
-      read_space <= out_load ? ~(side_valid & send_push) : ~(side_valid | send_push);
+      read_space <= out_load ? ~(both_valid & send_push) : ~(both_valid | send_push);
     end
   end
 
   assign read_push = send_busy & read_space;
 
   // A result packet is busy until its last word has left the pins
-  assign rec_busy = (rec_pending & result_en) | ((send_prime | send_busy) & send_result) | (host_tx_valid & out_result) | (side_valid & side_result);
+  assign rec_busy = (rec_pending & result_en) | ((send_prime | send_busy) & send_result) | (entry_valid[0] & entry_result[0]) | (entry_valid[1] & entry_result[1]);
 
 endmodule

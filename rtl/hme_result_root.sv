@@ -27,9 +27,10 @@ module hme_result_root (
     OFFER
   } mode_t;
 
-  // partial is the remainder of either operation. operand holds the low
-  // dividend bits, then the quotient, then the radicand that shifts out.
-  logic [46:0] partial;
+  // partial is the remainder of either operation, signed in the division.
+  // operand holds the low dividend bits, then the quotient, then the
+  // radicand that shifts out.
+  logic [47:0] partial;
   logic [47:0] operand;
   logic [23:0] root;
 
@@ -327,10 +328,8 @@ module hme_result_root (
   logic [46:0]  divisor;
   logic [52:17] dividend_upper;
   logic [16:0]  dividend_lower;
-  // A difference that fits is below the divisor, so its bit 47 is never read
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [48:0]  div_diff;
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic [47:0]  div_addend;
+  logic [47:0]  div_next;
   logic [26:0]  root_shift;
   logic [26:0]  root_trial;
   logic [27:0]  root_diff;
@@ -340,8 +339,14 @@ module hme_result_root (
   assign dividend_upper = from_current[0] ? harmonic[4][52:17] : harmonic[0][52:17];
   assign dividend_lower = from_current[1] ? harmonic[4][16:0] : harmonic[0][16:0];
 
-  assign div_diff  = {1'b0, partial, operand[47]} - {2'b0, divisor};
-  assign div_fits  = ~div_diff[48];
+  // Non-restoring division. The divisor is subtracted after a remainder of
+  // zero or more and added after a negative one, so no select waits for the
+  // adder. Each quotient bit is the sign of the new remainder, as in the
+  // restoring form. The remainder lies between minus and plus the divisor,
+  // and 48 bits hold it once the first step has not saturated.
+  assign div_addend = partial[47] ? {1'b0, divisor} : ~{1'b0, divisor};
+  assign div_next   = {partial[46:0], operand[47]} + div_addend + {47'd0, ~partial[47]};
+  assign div_fits   = ~div_next[47];
 
   assign root_shift = {partial[24:0], operand[47:46]};
   assign root_trial = {1'b0, root, 2'b01};
@@ -356,10 +361,8 @@ module hme_result_root (
     end else if (divide[0]) begin
       if (clear_step[0]) begin
         partial[23:0] <= '0;
-      end else if (div_fits) begin
-        partial[23:0] <= div_diff[23:0];
       end else begin
-        partial[23:0] <= {partial[22:0], operand[47]};
+        partial[23:0] <= div_next[23:0];
       end
     end else if (root_step[0]) begin
       partial[23:0] <= root_fits ? root_diff[23:0] : root_shift[23:0];
@@ -368,17 +371,15 @@ module hme_result_root (
 
   always_ff @(posedge clk) begin
     if (load[1]) begin
-      partial[46:24] <= thd_load[0] ? {11'd0, dividend_upper[52:41]} : 23'd0;
+      partial[47:24] <= thd_load[0] ? {12'd0, dividend_upper[52:41]} : 24'd0;
     end else if (divide[1]) begin
       if (clear_step[1]) begin
-        partial[46:24] <= '0;
-      end else if (div_fits) begin
-        partial[46:24] <= div_diff[46:24];
+        partial[47:24] <= '0;
       end else begin
-        partial[46:24] <= partial[45:23];
+        partial[47:24] <= div_next[47:24];
       end
     end else if (root_step[1]) begin
-      partial[46:24] <= {20'd0, root_fits ? root_diff[26:24] : root_shift[26:24]};
+      partial[47:24] <= {21'd0, root_fits ? root_diff[26:24] : root_shift[26:24]};
     end
   end
 

@@ -17,8 +17,8 @@ module hme_result_square (
   // Sequencer
   // ==========================================================================
 
-  // One radix-4 Booth digit per cycle, 12 cycles a channel, so a sample
-  // takes 98 cycles from smp_accept against at least 519 between accepted
+  // Two radix-4 Booth digits per cycle, 6 cycles a channel, so a sample
+  // takes 50 cycles from smp_accept against at least 519 between accepted
   // samples. The squarer starts a cycle after smp_accept, which is safe
   // because smp_data holds until the next sample. Every enable below is
   // registered, and the sums follow the digits by one cycle.
@@ -56,7 +56,7 @@ module hme_result_square (
     end
   end
 
-  assign channel_end_next = busy_next & (step_next == 4'd11);
+  assign channel_end_next = busy_next & (step_next == 4'd5);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -163,14 +163,14 @@ module hme_result_square (
   end
 
   // ==========================================================================
-  // Booth digit times shifted sample
+  // Two Booth digits times shifted sample
   // ==========================================================================
 
   logic [23:0] sample;
   logic [23:0] digits;
   logic        digit_low;
   logic [47:0] multiple;
-  logic [1:0]  digit_pair_next;
+  logic [3:0]  digit_bits_next;
   logic        digit_low_next;
 
   always_comb begin
@@ -185,8 +185,8 @@ module hme_result_square (
       digits    <= sample;
       digit_low <= 1'b0;
     end else if (shift[0]) begin
-      digits    <= {2'b00, digits[23:2]};
-      digit_low <= digits[1];
+      digits    <= {4'b0000, digits[23:4]};
+      digit_low <= digits[3];
     end
   end
 
@@ -194,7 +194,7 @@ module hme_result_square (
     if (load[1]) begin
       multiple[23:0] <= sample;
     end else if (shift[1]) begin
-      multiple[23:0] <= {multiple[21:0], 2'b00};
+      multiple[23:0] <= {multiple[19:0], 4'b0000};
     end
   end
 
@@ -202,50 +202,63 @@ module hme_result_square (
     if (load[2]) begin
       multiple[47:24] <= {24{sample[23]}};
     end else if (shift[2]) begin
-      multiple[47:24] <= multiple[45:22];
+      multiple[47:24] <= multiple[43:20];
     end
   end
 
-  // The next digit is decoded into registers, one copy for each half of the
-  // term, and the term is registered ahead of the adder
+  // The next two digits are decoded into registers, one copy for each half
+  // of each partial product
   always_comb begin
-    digit_pair_next = digits[1:0];
+    digit_bits_next = digits[3:0];
     digit_low_next  = digit_low;
     if (load[0]) begin
-      digit_pair_next = sample[1:0];
+      digit_bits_next = sample[3:0];
       digit_low_next  = 1'b0;
     end else if (shift[0]) begin
-      digit_pair_next = digits[3:2];
-      digit_low_next  = digits[1];
+      digit_bits_next = digits[7:4];
+      digit_low_next  = digits[3];
     end
   end
 
-  logic [1:0] one;
-  logic [1:0] two;
-  logic [1:0] negative;
+  logic [3:0] one;
+  logic [3:0] two;
+  logic [3:0] negative;
 
-  for (genvar i = 0; i < 2; i++) begin : g_digit
-    (* keep *)
-    always_ff @(posedge clk) begin
-      one[i]      <= digit_pair_next[0] ^ digit_low_next;
-      two[i]      <= (digit_pair_next[1] & ~digit_pair_next[0] & ~digit_low_next)
-                   | (~digit_pair_next[1] & digit_pair_next[0] & digit_low_next);
-      negative[i] <= digit_pair_next[1];
+  for (genvar d = 0; d < 2; d++) begin : g_digit
+    logic [2:0] group;
+
+    assign group = (d == 0) ? {digit_bits_next[1:0], digit_low_next} : digit_bits_next[3:1];
+
+    for (genvar i = 0; i < 2; i++) begin : g_half
+      (* keep *)
+      always_ff @(posedge clk) begin
+        one[2*d+i]      <= group[1] ^ group[0];
+        two[2*d+i]      <= (group[2] & ~group[1] & ~group[0]) | (~group[2] & group[1] & group[0]);
+        negative[2*d+i] <= group[2];
+      end
     end
   end
 
-  logic [48:0] magnitude;
-  logic [48:0] term;
+  // Partial products of the even and the odd digit. The odd digit weighs
+  // four times the even one. The term adds both, with the even digit's
+  // negation carry, and the odd digit's carry goes to the sum.
+  logic [49:0] extended;
+  logic [49:0] partial_even;
+  logic [49:0] partial_odd;
+  logic [49:0] term;
   logic        term_negative;
   logic [53:0] total;
 
-  assign magnitude[24:0]  = ({25{one[0]}} & multiple[24:0]) | ({25{two[0]}} & {multiple[23:0], 1'b0});
-  assign magnitude[48:25] = ({24{one[1]}} & {multiple[47], multiple[47:25]}) | ({24{two[1]}} & multiple[47:24]);
+  assign extended = {{2{multiple[47]}}, multiple};
+
+  assign partial_even[24:0]  = (({25{one[0]}} & extended[24:0]) | ({25{two[0]}} & {extended[23:0], 1'b0})) ^ {25{negative[0]}};
+  assign partial_even[49:25] = (({25{one[1]}} & extended[49:25]) | ({25{two[1]}} & extended[48:24])) ^ {25{negative[1]}};
+  assign partial_odd[24:0]   = (({25{one[2]}} & {extended[22:0], 2'b00}) | ({25{two[2]}} & {extended[21:0], 3'b000})) ^ {25{negative[2]}};
+  assign partial_odd[49:25]  = (({25{one[3]}} & extended[47:23]) | ({25{two[3]}} & extended[46:22])) ^ {25{negative[3]}};
 
   always_ff @(posedge clk) begin
-    term[24:0]    <= magnitude[24:0] ^ {25{negative[0]}};
-    term[48:25]   <= magnitude[48:25] ^ {24{negative[1]}};
-    term_negative <= negative[0];
+    term          <= partial_even + partial_odd + {49'd0, negative[0]};
+    term_negative <= negative[2];
   end
 
   // ==========================================================================
@@ -254,10 +267,11 @@ module hme_result_square (
 
   logic [53:0] sums [8];
 
-  // Digits 0 to 10 of a channel add in place at the head. Digit 11 rotates
-  // the ring, so the next channel is at the head and the order is restored
-  // after eight channels. Each half of every word has its own enables.
-  assign total = sums[0] + {{5{term[48]}}, term} + {53'd0, term_negative};
+  // Digit pairs 0 to 4 of a channel add in place at the head. Pair 5
+  // rotates the ring, so the next channel is at the head and the order is
+  // restored after eight channels. Each half of every word has its own
+  // enables.
+  assign total = sums[0] + {{4{term[49]}}, term} + {53'd0, term_negative};
 
   for (genvar c = 0; c < 8; c++) begin : g_sum
     for (genvar i = 0; i < 2; i++) begin : g_half

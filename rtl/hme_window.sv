@@ -152,7 +152,7 @@ module hme_window (
     leaving1 <= dout1;
   end
 
-  // Copies of step[5] for the entering select and of step[3] and step[5] for
+  // Copies of step[4] for the entering select and of step[3] and step[5] for
   // the difference loads, one of each per difference word. keep stops
   // synthesis from merging them.
   logic [3:0] select_odd;
@@ -165,7 +165,7 @@ module hme_window (
       if (!rst_n) begin
         select_odd[word] <= 1'b0;
       end else begin
-        select_odd[word] <= step[4];
+        select_odd[word] <= step[3];
       end
     end
 
@@ -197,10 +197,16 @@ module hme_window (
   logic [24:0] diff1_v;
   logic [24:0] diff1_i;
 
-  assign entering0_v = select_odd[0] ? new_v[1] : new_v[0];
-  assign entering0_i = select_odd[1] ? new_i[1] : new_i[0];
-  assign entering1_v = select_odd[2] ? new_v[3] : new_v[2];
-  assign entering1_i = select_odd[3] ? new_i[3] : new_i[2];
+  // The entering samples are registered beside the leaving ones, so that
+  // the subtraction starts from local registers and not from the
+  // resampler's output, which also feeds the macros and the squarer. They
+  // hold phases A and C in cycle 3 and phases B and N in cycle 5.
+  always_ff @(posedge clk) begin
+    entering0_v <= select_odd[0] ? new_v[1] : new_v[0];
+    entering0_i <= select_odd[1] ? new_i[1] : new_i[0];
+    entering1_v <= select_odd[2] ? new_v[3] : new_v[2];
+    entering1_i <= select_odd[3] ? new_i[3] : new_i[2];
+  end
 
   assign diff0_v = {entering0_v[23], entering0_v} - {leaving0[47], leaving0[47:24]};
   assign diff0_i = {entering0_i[23], entering0_i} - {leaving0[23], leaving0[23:0]};

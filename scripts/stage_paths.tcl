@@ -28,10 +28,13 @@ set lane_mul {^u_lane_[vi][./]u_mul_(re|im)[./]}
 set result {^u_result[./]}
 set tail {([^A-Za-z0-9_]|$)}
 
-# The bin-update pipeline and the tap pipeline of the result unit are judged
-# for the spread. The squarer and the shared divider and root are iterative
-# units beside the pipelines, so their stages are reported only.
+# Every arithmetic stage of the bin-update pipeline, from the sample
+# difference on, and of the result unit is judged for the spread. The NCO
+# update is reported with its slack only.
+set window {^u_window[./]}
+set nco {^u_nco[./]}
 set stages [list \
+    "sample difference"             "${window}d_\[vi\]$tail"                                  pipeline \
     "bin issue, Booth recode"       "${lane_mul}(multiplicand|one|two|neg)_(low|high)$tail"  pipeline \
     "bin M1, partial products"      "${lane_mul}m1_(sum|carry)$tail"                         pipeline \
     "bin M2, product add"           "${lane_mul}product$tail"                                pipeline \
@@ -41,9 +44,10 @@ set stages [list \
     "tap multiplier stage 2"        "${result}(active_power|reactive_power|voltage_square|current_square)$tail" pipeline \
     "tap 64-bit energy add"         "${result}e\[pq\]_din$tail"                              pipeline \
     "tap 53-bit harmonic add"       "${result}u_root\[./\]harmonic$tail"                      pipeline \
-    "divider and root step"         "${result}u_root\[./\](partial|operand|root|rms_value)$tail" iterative \
-    "squarer term"                  "${result}u_square\[./\]term$tail"                        iterative \
-    "squarer step"                  "${result}u_square\[./\]sums$tail"                        iterative \
+    "divider and root step"         "${result}u_root\[./\](partial|operand|root|rms_value)$tail" pipeline \
+    "squarer term"                  "${result}u_square\[./\]term$tail"                        pipeline \
+    "squarer step"                  "${result}u_square\[./\]sums$tail"                        pipeline \
+    "NCO accumulator and wrap"      "${nco}(acc|mu|sample_due)$tail"                          reported \
 ]
 
 # A test case may edit the list
