@@ -70,10 +70,11 @@ The command stream has an input register and a three-entry buffer, and
 ``host_rx_ready`` is driven from a register. The host can therefore stream at
 full rate, and a full buffer stops it without a lost word.
 
-``host_tx_data``, ``host_tx_first`` and ``host_tx_valid`` come from an output
-register, and ``host_tx_ready`` loads that register and a side register with
-the next word in the same cycle. The host may hold ready high, low, or change
-it in every cycle.
+``host_tx_data``, ``host_tx_first`` and ``host_tx_valid`` come from a
+two-entry output buffer through a 2:1 select on its read pointer. A word is
+taken in every cycle with valid and ready both high, and a queued next word shows
+in the following cycle. The host may hold ready high, low, or change it in
+every cycle.
 
 3.2 Packet header
 -----------------

@@ -278,7 +278,8 @@ cycle 0 and ``trace_write`` in cycle 5, both with the bin address
 
 A resampled sample is accepted only when the window and the bin engine are
 idle. The window then reads the leaving samples and writes the new ones for
-all four phases and registers the eight differences, and the sweep starts.
+all four phases, registers the leaving and entering samples of each phase
+pair, and registers the eight differences, and the sweep starts.
 A sample that finds the engine busy is dropped in full, with neither window
 nor state changed, and sets status ``SAMPLE_DROP``. The squarer and ``n`` are
 updated only for accepted samples.
@@ -288,6 +289,47 @@ At the maximum bus rate a frame lasts 32 ``afe_clk`` cycles, which is 519
 last write-back the block needs less than 480 cycles at H = 50, so no sample
 is dropped at that rate. H = 63 would need 504 cycles of sweep alone, which
 leaves no margin. This is why H stays at 50.
+
+4.4 Arithmetic stages
+---------------------
+
+Every arithmetic stage of the bin-update pipeline and of the result unit is
+listed in the following table with the register that ends it. The worst
+paths of these stages at the slow corner must lie within 30% of the period
+(2.256 ns) of each other, and ``scripts/stage_paths.tcl`` reports them on the
+routed layout with the slow-corner extraction.
+
+==========================  ===============================  ====================================
+Stage                       Ends in                          Work
+==========================  ===============================  ====================================
+Sample difference           ``u_window`` ``d_v``, ``d_i``    Entering minus leaving sample, 25 bits,
+                                                             from registers beside the window macros
+Bin issue                   lane multiplier inputs           Difference select by phase, twiddle
+                                                             Booth recoding
+Bin M1                      ``m1_sum``, ``m1_carry``         Partial products, 9 rows to 2
+Bin M2                      ``product``                      41-bit carry-propagate add
+Bin A                       ``sum_re``, ``sum_im``           48-bit state plus product
+Tap operand                 tap multiplier inputs            Phasor rounding, Booth recoding
+Tap multiplier 1            ``sum_row``, ``carry_row``       Partial products
+Tap multiplier 2            P, Q and squared magnitudes      Final add
+Tap energy add              ``ep_din``, ``eq_din``           64-bit energy plus P or Q
+Tap harmonic add            ``harmonic``                     53-bit ``G`` plus squared magnitude
+Divider and root step       ``partial``, ``operand``,        One non-restoring division step or
+                            ``root``                         one restoring square-root step
+Squarer term                ``term``                         Two radix-4 Booth partial products
+                                                             and their 50-bit sum
+Squarer step                ``sums``                         54-bit sum plus term
+==========================  ===============================  ====================================
+
+Three stages were reshaped after the RTL freeze to meet that bar. The
+squarer takes two Booth digits a cycle, since one digit left its term stage
+at 1.9 ns. The divider adds or subtracts the divisor by the sign of the last
+remainder (non-restoring), so that no select waits on the 49-bit subtractor
+and its fan-out, which had made its step the longest stage at 5.9 ns. The
+entering samples are registered beside the leaving ones, so that the
+difference no longer starts at the resampler's output, which also drives
+the window macros and the squarer (6.6 ns). The NCO update of section 3.3
+closes in one cycle and is reported with its slack, outside the spread.
 
 5. Memories
 ===========
@@ -346,8 +388,11 @@ its bin in one cycle into a buffer for the response.
 ----------------------------------
 
 After the tap, one shared iterative divider and square-root unit computes
-RMS and THD of the eight channels from the hold registers. It finishes well
-within one line cycle. The result record (``LINE``, ``RMS[0..7]``,
+RMS and THD of the eight channels from the hold registers. The division is
+non-restoring and gives one quotient bit a cycle, the root one result bit a
+cycle. It finishes well within one line cycle. The squarer takes two Booth
+digits of a sample a cycle, so the eight squares of a sample take 50 cycles
+from its acceptance. The result record (``LINE``, ``RMS[0..7]``,
 ``THD[0..7]``) is then offered to the host interface. If the previous result
 packet has not been sent completely, the new record is discarded in full,
 status ``OVERRUN`` is set, and the readable result registers keep the old
@@ -575,6 +620,11 @@ Signals                                  Dir  Use
 ``rec_busy``                             out  A result packet is queued or in
                                               flight
 =======================================  ===  ================================
+
+The result stream leaves through a two-entry buffer. ``host_tx_data``,
+``host_tx_first`` and ``host_tx_valid`` show the entry at the read pointer
+through a 2:1 select, so ``host_tx_ready`` loads only the read pointer
+copies, the two valid bits and the two space registers.
 
 The result unit updates the record and pulses ``rec_valid`` only while
 ``rec_busy`` is low, and pulses ``overrun`` instead. ``rec_busy`` is low
