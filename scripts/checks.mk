@@ -23,8 +23,9 @@ checks-bad: stage-paths-bad fourstate-bad scan-shift-bad tm2-spacing-bad
 
 # For the record: make stage-paths STAGE_DB=... STAGE_TABLE=runs/stage_paths.txt
 STAGE_DB    ?= $(CHECKS_DB)
-# The routed database is read with its extracted parasitics
-STAGE_SPEF  ?= $(if $(filter %/6_final.odb,$(STAGE_DB)),$(STAGE_DB:.odb=.spef))
+# The routed database is read with sign-off's slow-corner extraction, so
+# make signoff runs this after the sign-off run
+STAGE_SPEF  ?= $(if $(filter %/6_final.odb,$(STAGE_DB)),build/signoff/yorktona_hme/parasitics/slow_1p08V_125C.spef)
 STAGE_TABLE ?= $(CHECKS)/stage_paths.txt
 STAGE_LIBS   = $(CHECKS_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
                $(CHECKS_LIB)/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib \
@@ -37,14 +38,18 @@ stage-paths:
 	$(STAGE_ENV) STAGE_TABLE=$(STAGE_TABLE) \
 	    openroad -no_init -no_splash -exit scripts/stage_paths.tcl
 
-# A stage whose register was renamed must be reported missing
+# A stage whose register was renamed must be reported missing, and a stage
+# left out of the list must leave its registers unassigned
 stage-paths-bad:
 	@mkdir -p $(CHECKS)
 	@test -f $(STAGE_DB) || { echo "stage-paths-bad: missing $(STAGE_DB)"; exit 1; }
 	! $(STAGE_ENV) STAGE_TABLE=$(CHECKS)/stage_paths_bad.txt STAGE_CASE=tests/cases/stage_paths_renamed.tcl \
 	    openroad -no_init -no_splash -exit scripts/stage_paths.tcl > $(CHECKS)/stage_paths_bad.log 2>&1
 	grep -q "FAIL stage missing: bin M2, product add" $(CHECKS)/stage_paths_bad.txt
-	@echo "stage-paths-bad: the renamed stage failed as expected"
+	! $(STAGE_ENV) STAGE_TABLE=$(CHECKS)/stage_paths_dropped.txt STAGE_CASE=tests/cases/stage_paths_dropped.tcl \
+	    openroad -no_init -no_splash -exit scripts/stage_paths.tcl > $(CHECKS)/stage_paths_dropped.log 2>&1
+	grep -q "FAIL unassigned registers: .*u_square.term" $(CHECKS)/stage_paths_dropped.txt
+	@echo "stage-paths-bad: the renamed and the dropped stage failed as expected"
 
 # ------------------------------------------------------------------------------
 # Four-state simulation

@@ -39,15 +39,28 @@ set stages [list \
     "bin M1, partial products"      "${lane_mul}m1_(sum|carry)$tail"                         pipeline \
     "bin M2, product add"           "${lane_mul}product$tail"                                pipeline \
     "bin A, 48-bit state add"       "${lane}sum_(re|im)$tail"                                pipeline \
-    "tap operand, Booth recode"     "${result}u_mul_\[pqvi\]\[./\](multiplicand|one|two|negative)_(low|high)$tail" pipeline \
+    "tap operand, Booth recode"     "${result}u_mul_\[pqvi\]\[./\]((multiplicand|one|two|negative)_(low|high)|round_(row|bit))$tail" pipeline \
     "tap multiplier stage 1"        "${result}u_mul_\[pqvi\]\[./\](sum|carry)_row$tail"     pipeline \
     "tap multiplier stage 2"        "${result}(active_power|reactive_power|voltage_square|current_square)$tail" pipeline \
     "tap 64-bit energy add"         "${result}e\[pq\]_din$tail"                              pipeline \
     "tap 53-bit harmonic add"       "${result}u_root\[./\]harmonic$tail"                      pipeline \
     "divider and root step"         "${result}u_root\[./\](partial|operand|root|rms_value)$tail" pipeline \
-    "squarer term"                  "${result}u_square\[./\]term$tail"                        pipeline \
+    "squarer term"                  "${result}u_square\[./\]term(_negative)?$tail"             pipeline \
     "squarer step"                  "${result}u_square\[./\]sums$tail"                        pipeline \
     "NCO accumulator and wrap"      "${nco}(acc|mu|sample_due)$tail"                          reported \
+]
+
+# Every other register of these units holds, moves or sequences data and
+# must match one of these patterns, so that a stage left out of the list
+# shows as unassigned registers
+set units {^(u_window|u_lane_[vi]|u_result)[./]}
+set storage [list \
+    "${window}(step|smp_accept|sample_drop|sample_n|men_q|wen_q|ren_q|clear_q|addr_q|leaving\[01\]|entering\[01\]_\[vi\]|select_odd|load_even|load_odd)$tail" \
+    "${lane}(men_q|wen_q|ren_q|addr_q|phase_q|read_(re|im)|held_(re|im)|state_(re|im)|din_(re|im))$tail" \
+    "${result}(add_stored|clear_in_tap|clear_pending|e\[pq\]_read|eread_ack|\[vi\]\[ri\]_held|line_count|overrun|ram_(addr|men|ren|wen)|read_stage|read_zero|rec_(line|rms|thd|valid)|record_offer|second|stage|tap_(bin|last|sweep|write)|write_(bin|first|last)|window)$tail" \
+    "${result}u_mul_\[pqvi\]\[./\]accumulate_(low|high)$tail" \
+    "${result}u_root\[./\](mode|thd_phase|channel|count|saturated|second_step|last_step|tap_valid|tap_last|done|load|divide|root_step|clear_step|thd_load|from_current|fundamental_shift|fundamental_push|voltage_shift|current_shift|harmonic_write|harmonic_clear|fundamental)$tail" \
+    "${result}u_square\[./\](start|busy|channel|step|sample_index|line_end|channel_end|load|shift|pick|sum_add|sum_rotate|sum_clear|hold_shift|hold_result|digits|digit_low|multiple|extended|hold)$tail" \
 ]
 
 # A test case may edit the list
@@ -151,6 +164,28 @@ foreach {stage pattern kind} $stages {
         set launch [get_property [get_pins $launch_pin] arrival_max_rise]
     }
     lappend rows [list $stage $count $startpoint $endpoint $arrival [expr {$arrival - $launch}] $slack $kind]
+}
+
+# Registers of the units that no stage and no storage pattern takes
+set unassigned {}
+foreach {name cell} $registers {
+    if {![regexp -- $units $name] || [[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+        continue
+    }
+    set taken 0
+    foreach pattern [concat [lmap {stage pattern kind} $stages {set pattern}] $storage] {
+        if {[regexp -- $pattern $name]} {
+            set taken 1
+            break
+        }
+    }
+    if {!$taken} {
+        lappend unassigned $name
+    }
+}
+if {[llength $unassigned] > 0} {
+    lappend misses "FAIL unassigned registers: [llength $unassigned], first [lindex [lsort $unassigned] 0]"
+    incr failures
 }
 
 # ------------------------------------------------------------------------------
