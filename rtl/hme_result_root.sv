@@ -27,10 +27,10 @@ module hme_result_root (
     OFFER
   } mode_t;
 
-  // partial is the remainder of either operation, signed in the division.
-  // operand holds the low dividend bits, then the quotient, then the
-  // radicand that shifts out.
-  logic [47:0] partial;
+  // partial is the remainder of either operation, and in the division its
+  // sign is held apart in remainder_negative. operand holds the low
+  // dividend bits, then the quotient, then the radicand that shifts out.
+  logic [46:0] partial;
   logic [47:0] operand;
   logic [23:0] root;
 
@@ -328,8 +328,10 @@ module hme_result_root (
   logic [46:0]  divisor;
   logic [52:17] dividend_upper;
   logic [16:0]  dividend_lower;
+  logic [47:0]  divisor_wide;
   logic [47:0]  div_addend;
   logic [47:0]  div_next;
+  logic [3:0]   remainder_negative;
   logic [26:0]  root_shift;
   logic [26:0]  root_trial;
   logic [27:0]  root_diff;
@@ -344,9 +346,14 @@ module hme_result_root (
   // adder. Each quotient bit is the sign of the new remainder, as in the
   // restoring form. The remainder lies between minus and plus the divisor,
   // and 48 bits hold it once the first step has not saturated.
-  assign div_addend = partial[47] ? {1'b0, divisor} : ~{1'b0, divisor};
-  assign div_next   = {partial[46:0], operand[47]} + div_addend + {47'd0, ~partial[47]};
-  assign div_fits   = ~div_next[47];
+  assign divisor_wide = {1'b0, divisor};
+
+  for (genvar i = 0; i < 4; i++) begin : g_addend
+    assign div_addend[12*i +: 12] = remainder_negative[i] ? divisor_wide[12*i +: 12] : ~divisor_wide[12*i +: 12];
+  end
+
+  assign div_next = {partial[46:0], operand[47]} + div_addend + {47'd0, ~remainder_negative[0]};
+  assign div_fits = ~div_next[47];
 
   assign root_shift = {partial[24:0], operand[47:46]};
   assign root_trial = {1'b0, root, 2'b01};
@@ -371,15 +378,27 @@ module hme_result_root (
 
   always_ff @(posedge clk) begin
     if (load[1]) begin
-      partial[47:24] <= thd_load[0] ? {12'd0, dividend_upper[52:41]} : 24'd0;
+      partial[46:24] <= thd_load[0] ? {11'd0, dividend_upper[52:41]} : 23'd0;
     end else if (divide[1]) begin
       if (clear_step[1]) begin
-        partial[47:24] <= '0;
+        partial[46:24] <= '0;
       end else begin
-        partial[47:24] <= div_next[47:24];
+        partial[46:24] <= div_next[46:24];
       end
     end else if (root_step[1]) begin
-      partial[47:24] <= {21'd0, root_fits ? root_diff[26:24] : root_shift[26:24]};
+      partial[46:24] <= {20'd0, root_fits ? root_diff[26:24] : root_shift[26:24]};
+    end
+  end
+
+  // Copies of the remainder's sign, one for each quarter of the addend
+  for (genvar i = 0; i < 4; i++) begin : g_sign
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (load[1] || root_step[1] || (divide[1] && clear_step[1])) begin
+        remainder_negative[i] <= 1'b0;
+      end else if (divide[1]) begin
+        remainder_negative[i] <= div_next[47];
+      end
     end
   end
 

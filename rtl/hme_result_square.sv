@@ -168,7 +168,6 @@ module hme_result_square (
 
   logic [23:0] sample;
   logic [23:0] digits;
-  logic        digit_low;
   logic [47:0] multiple;
 
   always_comb begin
@@ -180,11 +179,9 @@ module hme_result_square (
 
   always_ff @(posedge clk) begin
     if (load[0]) begin
-      digits    <= sample;
-      digit_low <= 1'b0;
+      digits <= sample;
     end else if (shift[0]) begin
-      digits    <= {4'b0000, digits[23:4]};
-      digit_low <= digits[3];
+      digits <= {4'b0000, digits[23:4]};
     end
   end
 
@@ -205,18 +202,29 @@ module hme_result_square (
   end
 
   // The two digits of the cycle are decoded in the term stage, ahead of the
-  // partial products
-  logic [1:0] one;
-  logic [1:0] two;
-  logic [1:0] negative;
+  // partial products, from copies of the low digit bits, one for each half
+  // of each partial product
+  logic [4:0] digit_copy [4];
+  logic [3:0] one;
+  logic [3:0] two;
+  logic [3:0] negative;
 
-  for (genvar d = 0; d < 2; d++) begin : g_digit
+  for (genvar i = 0; i < 4; i++) begin : g_digit
     logic [2:0] group;
 
-    assign group       = (d == 0) ? {digits[1:0], digit_low} : digits[3:1];
-    assign one[d]      = group[1] ^ group[0];
-    assign two[d]      = (group[2] & ~group[1] & ~group[0]) | (~group[2] & group[1] & group[0]);
-    assign negative[d] = group[2];
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (load[0]) begin
+        digit_copy[i] <= {sample[3:0], 1'b0};
+      end else if (shift[0]) begin
+        digit_copy[i] <= digits[7:3];
+      end
+    end
+
+    assign group       = (i < 2) ? digit_copy[i][2:0] : digit_copy[i][4:2];
+    assign one[i]      = group[1] ^ group[0];
+    assign two[i]      = (group[2] & ~group[1] & ~group[0]) | (~group[2] & group[1] & group[0]);
+    assign negative[i] = group[2];
   end
 
   // Partial products of the even and the odd digit. The odd digit weighs
@@ -231,12 +239,14 @@ module hme_result_square (
 
   assign extended = {{2{multiple[47]}}, multiple};
 
-  assign partial_even = (({50{one[0]}} & extended) | ({50{two[0]}} & {extended[48:0], 1'b0})) ^ {50{negative[0]}};
-  assign partial_odd  = (({50{one[1]}} & {extended[47:0], 2'b00}) | ({50{two[1]}} & {extended[46:0], 3'b000})) ^ {50{negative[1]}};
+  assign partial_even[24:0]  = (({25{one[0]}} & extended[24:0]) | ({25{two[0]}} & {extended[23:0], 1'b0})) ^ {25{negative[0]}};
+  assign partial_even[49:25] = (({25{one[1]}} & extended[49:25]) | ({25{two[1]}} & extended[48:24])) ^ {25{negative[1]}};
+  assign partial_odd[24:0]   = (({25{one[2]}} & {extended[22:0], 2'b00}) | ({25{two[2]}} & {extended[21:0], 3'b000})) ^ {25{negative[2]}};
+  assign partial_odd[49:25]  = (({25{one[3]}} & extended[47:23]) | ({25{two[3]}} & extended[46:22])) ^ {25{negative[3]}};
 
   always_ff @(posedge clk) begin
     term          <= partial_even + partial_odd + {49'd0, negative[0]};
-    term_negative <= negative[1];
+    term_negative <= negative[2];
   end
 
   // ==========================================================================

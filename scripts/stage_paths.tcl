@@ -44,7 +44,7 @@ set stages [list \
     "tap multiplier stage 2"        "${result}(active_power|reactive_power|voltage_square|current_square)$tail" pipeline \
     "tap 64-bit energy add"         "${result}e\[pq\]_din$tail"                              pipeline \
     "tap 53-bit harmonic add"       "${result}u_root\[./\]harmonic$tail"                      pipeline \
-    "divider and root step"         "${result}u_root\[./\](partial|operand|root|rms_value)$tail" pipeline \
+    "divider and root step"         "${result}u_root\[./\](partial|operand|root|remainder_negative)$tail" pipeline \
     "squarer term"                  "${result}u_square\[./\]term(_negative)?$tail"             pipeline \
     "squarer step"                  "${result}u_square\[./\]sums$tail"                        pipeline \
     "NCO accumulator and wrap"      "${nco}(acc|mu|sample_due)$tail"                          reported \
@@ -60,7 +60,7 @@ set storage [list \
     "${result}(add_stored|clear_in_tap|clear_pending|e\[pq\]_read|eread_ack|\[vi\]\[ri\]_held|line_count|overrun|ram_(addr|men|ren|wen)|read_stage|read_zero|rec_(line|rms|thd|valid)|record_offer|second|stage|tap_(bin|last|sweep|write)|write_(bin|first|last)|window)$tail" \
     "${result}u_mul_\[pqvi\]\[./\]accumulate_(low|high)$tail" \
     "${result}u_root\[./\](mode|thd_phase|channel|count|saturated|second_step|last_step|tap_valid|tap_last|done|load|divide|root_step|clear_step|thd_load|from_current|fundamental_shift|fundamental_push|voltage_shift|current_shift|harmonic_write|harmonic_clear|fundamental)$tail" \
-    "${result}u_square\[./\](start|busy|channel|step|sample_index|line_end|channel_end|load|shift|pick|sum_add|sum_rotate|sum_clear|hold_shift|hold_result|digits|digit_low|multiple|extended|hold)$tail" \
+    "${result}u_square\[./\](start|busy|channel|step|sample_index|line_end|channel_end|load|shift|pick|sum_add|sum_rotate|sum_clear|hold_shift|hold_result|digits|digit_copy|multiple|extended|hold)$tail" \
 ]
 
 # A test case may edit the list
