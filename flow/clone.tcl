@@ -1,25 +1,30 @@
 # ==============================================================================
-# clone.tcl - high-fanout register cloning on the placed design
+# clone.tcl - register cloning on the global placement
 # ==============================================================================
 
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(CLONE_INPUT) 3_place.sdc
-
+# Sourced as PRE_RESIZE_TCL, on 3_3_place_gp.odb ahead of repair_design and
+# the setup repair of place_repair.tcl. The unbuffered global placement reads
+# a WNS of about -195 ns (951 loads on one enable), so the stage first runs
+# the repair_design of the resize step and times that. The buffer trees of
+# the registers it clones are taken out again and built anew for the copies.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-# A register is cloned when its output reaches at least fanout_min cells
-# through the buffer tree of repair_design and its worst path is below
-# slack_limit. Setup reads about 0.6 ns worse at global route than here, so
-# registers within that margin count as critical. Each copy drives one group
-# of about group_size sinks.
+# Candidates: 16 or more loads, or sinks spread over more than half of the
+# 1.3 mm between the lane rows on the north and south edges. Cloned when the
+# worst sink is inside the 0.8 ns margin of the placement repair, kept when
+# the copies gain at least min_gain. One copy for each group of at most 24
+# sinks (the specification's fanout limit) or each group wider than the span
+# limit, and at most four copies.
 set fanout_min  16
-set slack_limit 0.60
-set group_size  16
+set span_limit  650.0
+set slack_limit 0.80
+set group_size  24
 set copies_max  4
+set min_gain    0.02
 set chain_limit $::env(SCAN_CHAIN_MAX)
 
-estimate_parasitics -placement
+set watch_patterns [expr {[info exists ::env(CLONE_WATCH)] ? $::env(CLONE_WATCH) : {}}]
 
 # ------------------------------------------------------------------------------
 # Netlist queries
@@ -64,6 +69,8 @@ proc leaf_loads {net} {
     return [list $leaves $buffers $blocked]
 }
 
+# Worst setup slack at a register's output, which is that of its worst sink,
+# and at its D pin
 proc pin_slack {inst pin} {
     set sta_pin [get_pins -quiet "[$inst getName]/$pin"]
     if {$sta_pin eq ""} {
@@ -76,6 +83,14 @@ proc pin_slack {inst pin} {
     return $slack
 }
 
+proc worst_of {instances pin} {
+    set worst 1e9
+    foreach inst $instances {
+        set worst [expr {min($worst, [pin_slack $inst $pin])}]
+    }
+    return $worst
+}
+
 proc centre {object} {
     if {[string match *ITerm* $object]} {
         set box [[$object getInst] getBBox]
@@ -85,11 +100,25 @@ proc centre {object} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Splits the sinks into count groups by repeated cuts across the longer side
-proc split_sinks {sinks count} {
-    if {$count <= 1 || [llength $sinks] < 2} {
-        return [list $sinks]
+# Half perimeter of the sinks' bounding box, in database units
+proc sink_span {sinks} {
+    if {[llength $sinks] < 2} {
+        return 0
     }
+    set xs [lmap sink $sinks {lindex [centre $sink] 0}]
+    set ys [lmap sink $sinks {lindex [centre $sink] 1}]
+    return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+proc centroid {sinks} {
+    set xs [lmap sink $sinks {lindex [centre $sink] 0}]
+    set ys [lmap sink $sinks {lindex [centre $sink] 1}]
+    return [list [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}] [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]]
+}
+
+# Cuts a group across its longer side at the widest gap between neighbouring
+# sinks in the middle half, so that two lane rows fall apart
+proc cut_group {sinks} {
     set xs [lmap sink $sinks {lindex [centre $sink] 0}]
     set ys [lmap sink $sinks {lindex [centre $sink] 1}]
     set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
@@ -100,19 +129,59 @@ proc split_sinks {sinks count} {
     foreach sink $sinks {
         lappend keyed [list [lindex [centre $sink] $axis] $sink]
     }
-    set sorted [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]
+    set keyed [lsort -integer -index 0 $keyed]
+    set count [llength $keyed]
+    set first [expr {max(1, $count / 4)}]
+    set last  [expr {max($first, $count - $count / 4)}]
+    set cut $first
+    set widest -1
+    for {set index $first} {$index <= $last && $index < $count} {incr index} {
+        set gap [expr {[lindex $keyed $index 0] - [lindex $keyed [expr {$index - 1}] 0]}]
+        if {$gap > $widest} {
+            set widest $gap
+            set cut $index
+        }
+    }
+    set sorted [lmap item $keyed {lindex $item 1}]
+    return [list [lrange $sorted 0 [expr {$cut - 1}]] [lrange $sorted $cut end]]
+}
 
-    set first_count [expr {$count / 2}]
-    set cut [expr {round(double([llength $sorted]) * $first_count / $count)}]
-    return [concat [split_sinks [lrange $sorted 0 [expr {$cut - 1}]] $first_count] \
-                   [split_sinks [lrange $sorted $cut end] [expr {$count - $first_count}]]]
+# Splits the widest or largest group until every group is narrow and small
+# enough or the copy limit is reached
+proc split_sinks {sinks group_size span_limit copies_max} {
+    set groups [list $sinks]
+    while {[llength $groups] < $copies_max} {
+        set pick -1
+        set worst 0
+        for {set index 0} {$index < [llength $groups]} {incr index} {
+            set group [lindex $groups $index]
+            if {[llength $group] < 2} {
+                continue
+            }
+            set excess [expr {max([sink_span $group] / double($span_limit), [llength $group] / double($group_size))}]
+            if {$excess > 1.0 && $excess > $worst} {
+                set worst $excess
+                set pick $index
+            }
+        }
+        if {$pick < 0} {
+            break
+        }
+        set groups [lreplace $groups $pick $pick {*}[cut_group [lindex $groups $pick]]]
+    }
+    return $groups
+}
+
+proc plain_name {name} {
+    return [string map {\\ ""} $name]
 }
 
 # ------------------------------------------------------------------------------
 # Scan chains
 # ------------------------------------------------------------------------------
 
-# A rerun starts again from the list that scan_stitch.tcl wrote
+# A rerun of the resize step starts again from the list that scan_stitch.tcl
+# wrote
 set chain_file   $::env(RESULTS_DIR)/scan_chains.txt
 set placed_file  $::env(RESULTS_DIR)/scan_chains_placed.txt
 set clone_marker "# clones of clone.tcl stand ahead of their originals"
@@ -138,68 +207,36 @@ while {[gets $handle line] >= 0} {
 close $handle
 
 # ------------------------------------------------------------------------------
+# Buffered timing before cloning
+# ------------------------------------------------------------------------------
+
+set start [clock seconds]
+estimate_parasitics -placement
+repair_design_helper
+estimate_parasitics -placement
+set wns_before [worst_slack -max]
+set tns_before [total_negative_slack -max]
+puts [format "clone.tcl: setup wns %.3f ns, tns %.3f ns after repair_design" $wns_before $tns_before]
+
+# ------------------------------------------------------------------------------
 # Candidates
 # ------------------------------------------------------------------------------
 
-set candidates {}
+# Every scan flop with a free Q_N is measured. Candidates and the registers
+# that CLONE_WATCH names go into the record.
+set rows {}
 foreach inst [$block getInsts] {
-    if {[$inst findITerm SCD] eq "NULL" || [$inst findITerm D] eq "NULL" || [$inst isDoNotTouch]} {
+    if {[$inst findITerm SCD] eq "NULL" || [$inst findITerm D] eq "NULL"} {
         continue
     }
     set output [$inst findITerm Q]
     if {$output eq "NULL" || [$output getNet] eq "NULL"} {
         continue
     }
-    set spare [$inst findITerm Q_N]
-    if {$spare ne "NULL" && [$spare getNet] ne "NULL"} {
-        continue
-    }
+    set name [$inst getName]
     lassign [leaf_loads [$output getNet]] leaves buffers blocked
-    if {$blocked} {
-        continue
-    }
-    set fanout 0
-    foreach leaf $leaves {
-        if {[[$leaf getMTerm] getName] ne "SCD"} {
-            incr fanout
-        }
-    }
-    if {$fanout < $fanout_min} {
-        continue
-    }
-    set slack [pin_slack $inst Q]
-    if {$slack >= $slack_limit} {
-        continue
-    }
-    lappend candidates [list $slack $inst $leaves $buffers]
-}
-set candidates [lsort -real -index 0 $candidates]
-puts "clone.tcl: [llength $candidates] registers with fanout of $fanout_min or more and slack under $slack_limit ns"
-
-# ------------------------------------------------------------------------------
-# Cloning
-# ------------------------------------------------------------------------------
-
-set records {}
-set clones_of [dict create]
-set clone_total 0
-set removed_buffers 0
-
-foreach candidate $candidates {
-    lassign $candidate slack inst leaves buffers
-    set name   [$inst getName]
-    set master [$inst getMaster]
-
-    # The clones join the original's chain ahead of it, so the chain must have
-    # room for them
-    if {![dict exists $chain_of $name]} {
-        puts "clone.tcl: $name skipped, in no scan chain"
-        continue
-    }
-    set chain [dict get $chain_of $name]
-
-    set scan_loads {}
     set functional {}
+    set scan_loads {}
     foreach leaf $leaves {
         if {[[$leaf getMTerm] getName] eq "SCD"} {
             lappend scan_loads $leaf
@@ -207,24 +244,86 @@ foreach candidate $candidates {
             lappend functional $leaf
         }
     }
-    set count [expr {min($copies_max, int(ceil(double([llength $functional]) / $group_size)))}]
+    set fanout [llength $functional]
+    set span [expr {[sink_span $functional] / double($dbu)}]
+    set candidate [expr {$fanout >= $fanout_min || $span > $span_limit}]
+    set watched 0
+    foreach pattern $watch_patterns {
+        if {[string match $pattern [plain_name $name]]} {
+            set watched 1
+        }
+    }
+    if {!$candidate && !$watched} {
+        continue
+    }
+    set spare [$inst findITerm Q_N]
+    set slack [pin_slack $inst Q]
+
+    if {!$candidate} {
+        set decision "none"
+        set reason [format "no candidate: fanout under %d, span under %.0f um" $fanout_min $span_limit]
+    } elseif {$blocked} {
+        set decision "kept"
+        set reason "drives a port or a clock pin"
+    } elseif {[$inst isDoNotTouch] || ($spare ne "NULL" && [$spare getNet] ne "NULL")} {
+        set decision "kept"
+        set reason "dont_touch or Q_N in use"
+    } elseif {![dict exists $chain_of $name]} {
+        set decision "kept"
+        set reason "in no scan chain"
+    } elseif {$slack >= $slack_limit} {
+        set decision "kept"
+        set reason [format "slack at or above %.2f ns" $slack_limit]
+    } else {
+        set decision "clone"
+        set reason ""
+    }
+    lappend rows [dict create inst $inst name $name fanout $fanout span $span slack $slack \
+        decision $decision reason $reason leaves $leaves buffers $buffers \
+        functional $functional scan_loads $scan_loads copies [list $inst] after "" \
+        input [pin_slack $inst D] home [$inst getLocation]]
+}
+set rows [lsort -command {apply {{a b} {
+    expr {[dict get $a slack] < [dict get $b slack] ? -1 : [dict get $a slack] > [dict get $b slack] ? 1 : 0}
+}}} $rows]
+
+# ------------------------------------------------------------------------------
+# Cloning
+# ------------------------------------------------------------------------------
+
+set clones_of [dict create]
+set removed_buffers 0
+
+for {set row 0} {$row < [llength $rows]} {incr row} {
+    set item [lindex $rows $row]
+    if {[dict get $item decision] ne "clone"} {
+        continue
+    }
+    set inst [dict get $item inst]
+    set name [dict get $item name]
+    set master [$inst getMaster]
+    set chain [dict get $chain_of $name]
+    set groups [split_sinks [dict get $item functional] $group_size [expr {$span_limit * $dbu}] $copies_max]
+    set count [llength $groups]
     if {$count < 2} {
+        dict set item decision "kept"
+        dict set item reason "one group of sinks"
+        lset rows $row $item
         continue
     }
     if {[dict get $chain_length $chain] + $count - 1 > $chain_limit} {
-        puts "clone.tcl: $name skipped, chain $chain is full"
+        dict set item decision "kept"
+        dict set item reason "scan chain $chain full"
+        lset rows $row $item
         continue
     }
 
     # The original keeps the group nearest to it
-    set groups [split_sinks $functional $count]
     lassign [centre $inst] home_x home_y
     set nearest 0
     set best 1e30
-    for {set index 0} {$index < [llength $groups]} {incr index} {
-        set group [lindex $groups $index]
-        set gx [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex [centre $sink] 0}]] / double([llength $group])}]
-        set gy [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex [centre $sink] 1}]] / double([llength $group])}]
+    for {set index 0} {$index < $count} {incr index} {
+        lassign [centroid [lindex $groups $index]] gx gy
         set distance [expr {abs($gx - $home_x) + abs($gy - $home_y)}]
         if {$distance < $best} {
             set best $distance
@@ -234,11 +333,11 @@ foreach candidate $candidates {
 
     # Old buffer tree out, every sink back on a register output
     set net [[$inst findITerm Q] getNet]
-    foreach leaf $leaves {
+    foreach leaf [dict get $item leaves] {
         $leaf disconnect
     }
     set buffered {}
-    foreach buffer $buffers {
+    foreach buffer [dict get $item buffers] {
         lappend buffered [[$buffer findITerm X] getNet]
         odb::dbInst_destroy $buffer
         incr removed_buffers
@@ -248,100 +347,150 @@ foreach candidate $candidates {
             odb::dbNet_destroy $dead
         }
     }
-    foreach leaf [concat $scan_loads [lindex $groups $nearest]] {
+    foreach leaf [concat [dict get $item scan_loads] [lindex $groups $nearest]] {
         $leaf connect $net
     }
 
-    set copies [list $inst]
-    set fanouts [list [llength [lindex $groups $nearest]]]
+    # Every copy, the original too, goes three quarters of the way from the
+    # original's place towards its group, since D stays on the old driver
+    set copies {}
     set number 0
-    for {set index 0} {$index < [llength $groups]} {incr index} {
-        if {$index == $nearest} {
-            continue
-        }
-        incr number
+    for {set index 0} {$index < $count} {incr index} {
         set group [lindex $groups $index]
-        set clone [odb::dbInst_create $block $master "${name}_clone$number"]
-
-        foreach iterm [$inst getITerms] {
-            set pin [[$iterm getMTerm] getName]
-            if {[$iterm isInputSignal] && $pin ne "SCD" && [$iterm getNet] ne "NULL"} {
-                [$clone findITerm $pin] connect [$iterm getNet]
+        if {$index == $nearest} {
+            set copy $inst
+        } else {
+            incr number
+            set copy [odb::dbInst_create $block $master "${name}_clone$number"]
+            foreach iterm [$inst getITerms] {
+                set pin [[$iterm getMTerm] getName]
+                if {[$iterm isInputSignal] && $pin ne "SCD" && [$iterm getNet] ne "NULL"} {
+                    [$copy findITerm $pin] connect [$iterm getNet]
+                }
             }
+
+            # Scan: the clone shifts into the original, so the chain gains one
+            # flop and keeps its ends
+            set scan_in [[$inst findITerm SCD] getNet]
+            set clone_net [odb::dbNet_create $block "${name}_clone${number}_q"]
+            [$copy findITerm Q] connect $clone_net
+            [$copy findITerm SCD] connect $scan_in
+            [$inst findITerm SCD] disconnect
+            [$inst findITerm SCD] connect $clone_net
+            foreach leaf $group {
+                $leaf connect $clone_net
+            }
+            dict incr chain_length $chain
+            dict lappend clones_of $name [$copy getName]
         }
-
-        # Scan: the clone shifts into the original, so the chain gains one
-        # flop and keeps its ends
-        set scan_in [[$inst findITerm SCD] getNet]
-        set clone_net [odb::dbNet_create $block "${name}_clone${number}_q"]
-        [$clone findITerm Q] connect $clone_net
-        [$clone findITerm SCD] connect $scan_in
-        [$inst findITerm SCD] disconnect
-        [$inst findITerm SCD] connect $clone_net
-
-        foreach leaf $group {
-            $leaf connect $clone_net
-        }
-
-        # Three quarters of the way from the original to its group
-        set gx [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex [centre $sink] 0}]] / double([llength $group])}]
-        set gy [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex [centre $sink] 1}]] / double([llength $group])}]
+        lassign [centroid $group] gx gy
         set x [expr {round($home_x + 0.75 * ($gx - $home_x) - [$master getWidth] / 2)}]
         set y [expr {round($home_y + 0.75 * ($gy - $home_y) - [$master getHeight] / 2)}]
-        $clone setOrient [$inst getOrient]
-        $clone setLocation $x $y
-        $clone setPlacementStatus PLACED
-
-        lappend copies $clone
-        lappend fanouts [llength $group]
-        incr clone_total
-        dict incr chain_length $chain
-        dict lappend clones_of $name [$clone getName]
+        $copy setOrient [$inst getOrient]
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        lappend copies $copy
     }
-    lappend records [list $name [$master getName] [llength $functional] $fanouts $slack $copies]
+    dict set item copies $copies
+    dict set item groups [lmap group $groups {llength $group}]
+    lset rows $row $item
 }
-puts "clone.tcl: $clone_total clones of [llength $records] registers, $removed_buffers tree buffers removed"
 
 # ------------------------------------------------------------------------------
-# Buffering and legalization
+# Buffered timing after cloning
 # ------------------------------------------------------------------------------
 
 global_connect
 estimate_parasitics -placement
 repair_design_helper
-
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-global_connect
 estimate_parasitics -placement
 
-proc worst_of {names} {
-    set worst 1e9
-    foreach name $names {
-        set worst [expr {min($worst, [pin_slack [[ord::get_db_block] findInst $name] Q])}]
+# Merges a register's clones back into it, with every sink on the original,
+# the scan chain as before and the original in its old place
+proc merge_clones {item} {
+    set copies [dict get $item copies]
+    set inst [lindex $copies 0]
+    foreach copy $copies {
+        if {[$copy getName] eq [dict get $item name]} {
+            set inst $copy
+        }
     }
-    return $worst
+    set net [[$inst findITerm Q] getNet]
+    set removed 0
+    foreach copy $copies {
+        if {$copy eq $inst} {
+            continue
+        }
+        set clone_net [[$copy findITerm Q] getNet]
+        lassign [leaf_loads $clone_net] leaves buffers blocked
+        foreach leaf $leaves {
+            $leaf disconnect
+        }
+        set buffered {}
+        foreach buffer $buffers {
+            lappend buffered [[$buffer findITerm X] getNet]
+            odb::dbInst_destroy $buffer
+        }
+        foreach dead $buffered {
+            if {$dead ne "NULL" && [llength [$dead getITerms]] == 0 && [llength [$dead getBTerms]] == 0} {
+                odb::dbNet_destroy $dead
+            }
+        }
+        set scan_in [[$copy findITerm SCD] getNet]
+        foreach leaf $leaves {
+            if {[$leaf getInst] ne $inst} {
+                $leaf connect $net
+            }
+        }
+        [$inst findITerm SCD] disconnect
+        [$inst findITerm SCD] connect $scan_in
+        odb::dbInst_destroy $copy
+        odb::dbNet_destroy $clone_net
+        incr removed
+    }
+    $inst setLocation {*}[dict get $item home]
+    return $removed
 }
 
-set cloned_slack {}
-foreach item $records {
-    lappend cloned_slack [worst_of [lmap copy [lindex $item 5] {$copy getName}]]
+# The copies stand further from the driver of D, so the gain is taken on the
+# worse of output and D slack. Cloning the host_tx_ready capture registers
+# lost 0.22 ns on D for 0.31 ns at the output.
+set merged 0
+for {set row 0} {$row < [llength $rows]} {incr row} {
+    set item [lindex $rows $row]
+    if {[dict get $item decision] ne "clone"} {
+        dict set item after [pin_slack [dict get $item inst] Q]
+        dict set item input_after [pin_slack [dict get $item inst] D]
+        lset rows $row $item
+        continue
+    }
+    set after [worst_of [dict get $item copies] Q]
+    set input_after [worst_of [dict get $item copies] D]
+    dict set item after $after
+    dict set item input_after $input_after
+    set gain [expr {min($after, $input_after) - min([dict get $item slack], [dict get $item input])}]
+    if {$gain >= $min_gain} {
+        dict set item reason [format "%d copies gain %.3f ns" [llength [dict get $item copies]] $gain]
+    } else {
+        incr merged [merge_clones $item]
+        set name [dict get $item name]
+        dict set chain_length [dict get $chain_of $name] \
+            [expr {[dict get $chain_length [dict get $chain_of $name]] - [llength [dict get $clones_of $name]]}]
+        dict unset clones_of $name
+        dict set item decision "merged"
+        dict set item reason [format "%d copies gain %.3f ns, under %.2f" [llength [dict get $item copies]] $gain $min_gain]
+        dict set item copies [list [dict get $item inst]]
+    }
+    lset rows $row $item
 }
-
-# ------------------------------------------------------------------------------
-# Setup repair
-# ------------------------------------------------------------------------------
-
-# The new trees come from repair_design with small buffers, so the setup
-# repair of the placement stage runs again on them
-report_worst_slack -max
-repair_timing_helper -setup
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-global_connect
-estimate_parasitics -placement
+if {$merged} {
+    global_connect
+    estimate_parasitics -placement
+    repair_design_helper
+    estimate_parasitics -placement
+}
+set wns_after [worst_slack -max]
+set tns_after [total_negative_slack -max]
 
 # ------------------------------------------------------------------------------
 # Chain list
@@ -371,31 +520,41 @@ close $handle
 # Record
 # ------------------------------------------------------------------------------
 
+# place_repair.tcl adds the slack after its repair for every copy listed in
+# clone_copies.txt
+set copies_file [open $::env(RESULTS_DIR)/clone_copies.txt w]
+set cloned_registers 0
+set clone_total 0
+foreach item $rows {
+    if {[dict get $item decision] eq "clone"} {
+        incr cloned_registers
+        incr clone_total [expr {[llength [dict get $item copies]] - 1}]
+        puts $copies_file [list [plain_name [dict get $item name]] {*}[lmap copy [dict get $item copies] {$copy getName}]]
+    }
+}
+close $copies_file
+
 set record [open $::env(CLONE_RECORD) w]
-puts $record "# Worst slack at the sinks of each register and its clones, in ns: before cloning,"
-puts $record "# after cloning and legalization, and after the setup repair that follows."
-puts $record [format "# %-58s %6s %-12s %8s %8s %8s" register fanout "per copy" before cloned repaired]
-set worst_before 1e9
-set worst_after 1e9
-foreach item $records cloned $cloned_slack {
-    lassign $item name master fanout fanouts slack copies
-    set after [worst_of [lmap copy $copies {$copy getName}]]
-    set worst_before [expr {min($worst_before, $slack)}]
-    set worst_after  [expr {min($worst_after, $after)}]
-    puts $record [format "  %-58s %6d %-12s %8.3f %8.3f %8.3f" $name $fanout [join $fanouts /] $slack $cloned $after]
+puts $record "# Register cloning on the global placement (3_3_place_gp.odb) once repair_design has"
+puts $record "# buffered it, ahead of the setup repair. Setup slack in ns at the register output, the"
+puts $record "# worst of its sinks, at the slow corner with placement parasitics (rc.tcl, wire"
+puts $record "# capacitance x 1.12). 'cloned' is the worst over the copies after they are buffered."
+puts $record "# D before and D cloned give the slack at the D pins, which the decision also weighs."
+puts $record [format "# Candidates: fanout of %d or more, or sinks spread over more than %.0f um (half" $fanout_min $span_limit]
+puts $record [format "# perimeter). Cloned below %.2f ns, kept when the copies gain %.2f ns or more." $slack_limit $min_gain]
+puts $record [format "# %-52s %6s %8s %8s %8s %8s %8s %-11s %-8s %s" register fanout span_um before cloned \
+    "D before" "D cloned" "per copy" decision reason]
+foreach item $rows {
+    set per_copy [expr {[dict exists $item groups] && [dict get $item decision] eq "clone" ? [join [dict get $item groups] /] : "-"}]
+    puts $record [format "  %-52s %6d %8.1f %8.3f %8.3f %8.3f %8.3f %-11s %-8s %s" [plain_name [dict get $item name]] \
+        [dict get $item fanout] [dict get $item span] [dict get $item slack] [dict get $item after] \
+        [dict get $item input] [dict get $item input_after] $per_copy [dict get $item decision] [dict get $item reason]]
 }
-if {[llength $records] == 0} {
-    puts $record "# 0 registers, 0 clones: no register had its worst sink slack below the limit"
-} else {
-    puts $record [format "# %d registers, %d clones, worst sink slack %.3f ns before and %.3f ns after repair" \
-        [llength $records] $clone_total $worst_before $worst_after]
-}
-puts $record [format "# design setup wns %.3f ns, tns %.3f ns after the stage" [worst_slack -max] [total_negative_slack -max]]
+set decisions [lmap item $rows {dict get $item decision}]
+puts $record [format "# %d candidates, %d registers cloned (%d clones), %d merged back, %d tree buffers removed" \
+    [llength [lsearch -all -not -exact $decisions none]] $cloned_registers $clone_total \
+    [llength [lsearch -all -exact $decisions merged]] $removed_buffers]
+puts $record [format "# design setup wns %.3f ns, tns %.3f ns before cloning; %.3f ns, %.3f ns after, in %d s" \
+    $wns_before $tns_before $wns_after $tns_after [expr {[clock seconds] - $start}]]
 close $record
-
-report_tns
-report_wns
-report_worst_slack -max
-report_worst_slack -min
-
-orfs_write_db $::env(RESULTS_DIR)/$::env(CLONE_OUTPUT)
+puts "clone.tcl: $cloned_registers registers cloned, $clone_total clones, record in $::env(CLONE_RECORD)"

@@ -99,11 +99,16 @@ export MACRO_PLACE_HALO = 10 10
 
 export SCAN_CHAIN_MAX      = 400
 
+# Registers that the clone record lists whatever their fanout and spread:
+# the twiddle registers and the sample differences
+export CLONE_WATCH = u_twiddle.twiddle_* u_window.d_v* u_window.d_i*
+
 export PLACE_DENSITY       = 0.60
 export GPL_TIMING_DRIVEN   = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/connect.tcl
+export PRE_RESIZE_TCL         = $(FLOW_SCRIPTS)/clone.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_SCRIPTS)/place_repair.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
 export PLACE_PINS_ARGS     = -min_distance 4 -min_distance_in_tracks

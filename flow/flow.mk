@@ -35,21 +35,16 @@ kit: $(SRAM_LIBS)
 # Stages
 # ------------------------------------------------------------------------------
 
+# Register cloning runs inside the place stage, as the resize step's
+# PRE_RESIZE_TCL hook (clone.tcl on 3_3_place_gp.odb), so that every run of
+# the stage clones before repair_design and place_repair.tcl. A stage of its
+# own that rewrote 3_3_place_gp.odb would clone again on every rerun.
+export CLONE_RECORD ?= $(abspath runs/clones.txt)
+
 synth floorplan place: kit
 	$(ORFS) $@
 
-# Register cloning on the repaired placement. The cloned database replaces
-# 3_place.odb, which the clock tree stage reads.
-CLONE_RECORD ?= runs/clones.txt
-
-$(RESULTS)/3_6_place_clone.odb: $(RESULTS)/3_5_place_dp.odb
-	@mkdir -p $(dir $(CLONE_RECORD))
-	CLONE_INPUT=3_5_place_dp.odb CLONE_OUTPUT=3_6_place_clone.odb CLONE_RECORD=$(abspath $(CLONE_RECORD)) \
-	    $(ORFS) run RUN_SCRIPT=$(abspath flow/clone.tcl) RUN_LOG_NAME_STEM=3_6_place_clone
-	test -f $@
-	cp $@ $(RESULTS)/3_place.odb
-
-clone: kit place $(RESULTS)/3_6_place_clone.odb
+clone: kit place
 
 cts route: kit clone
 	$(ORFS) $@

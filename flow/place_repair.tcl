@@ -62,3 +62,43 @@ report_wns
 report_worst_slack -max
 report_worst_slack -min
 report_checks -path_delay max -group_path_count 5 -format end
+
+# ------------------------------------------------------------------------------
+# Clone record
+# ------------------------------------------------------------------------------
+
+# clone.tcl ran before this repair and listed each cloned register with its
+# copies. Their worst output slack after the repair completes the record.
+set copies_file $::env(RESULTS_DIR)/clone_copies.txt
+if {[file exists $copies_file] && [info exists ::env(CLONE_RECORD)]} {
+    set block [ord::get_db_block]
+    set handle [open $copies_file r]
+    set lines [split [string trim [read $handle]] "\n"]
+    close $handle
+
+    set record [open $::env(CLONE_RECORD) a]
+    puts $record "# Worst output slack of each cloned register and its copies after place_repair.tcl"
+    puts $record "# (3_5_place_dp.odb, legal placement, same corner and parasitics)"
+    puts $record [format "# %-52s %8s" register repaired]
+    foreach line $lines {
+        if {$line eq ""} {
+            continue
+        }
+        set worst 1e9
+        foreach name [lrange $line 1 end] {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                continue
+            }
+            foreach pin [get_pins -quiet -of_objects [sta::find_instance $name] -filter "direction==output"] {
+                set slack [get_property $pin slack_max]
+                if {$slack ne "" && $slack ne "INF"} {
+                    set worst [expr {min($worst, $slack)}]
+                }
+            }
+        }
+        puts $record [format "  %-52s %8.3f" [lindex $line 0] $worst]
+    }
+    puts $record [format "# design setup wns %.3f ns, tns %.3f ns after the placement repair" [worst_slack -max] [total_negative_slack -max]]
+    close $record
+}
