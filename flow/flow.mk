@@ -123,20 +123,80 @@ check-floorplan-bad: kit
 # Hand-off views
 # ------------------------------------------------------------------------------
 
-# GDS, LEF, netlist, SPEF and the SDC of both modes, and Liberty at the slow
-# and fast corners. Each Liberty view is written in a session with its corner
-# alone, since with both loaded the fast view takes the slow clock-to-output.
-VIEWS := build/views
+VIEWS      := build/views
+VIEW_DB    := $(RESULTS)/6_final.odb
+VIEW_MODES := func shift
 
-views: kit
-	test -f $(RESULTS)/6_final.gds
+# Corners of the views: kit Liberty and capacitance factor. The SRAM's fast
+# view is characterized at -55 C.
+VIEW_LIBS_slow    := $(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(filter %_slow_1p08V_125C.lib,$(SRAM_LIBS))
+VIEW_LIBS_typical := $(PLATFORM_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib $(filter %_typ_1p20V_25C.lib,$(SRAM_LIBS))
+VIEW_LIBS_fast    := $(PLATFORM_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib $(filter %_fast_1p32V_m55C.lib,$(SRAM_LIBS))
+VIEW_SCALE_slow    := 1.12
+VIEW_SCALE_typical := 1.00
+VIEW_SCALE_fast    := 0.88
+
+VIEW_SPEFS := $(foreach corner,slow typical fast,$(VIEWS)/yorktona_hme_$(corner).spef)
+VIEW_SDCS  := $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(mode).sdc)
+VIEW_FILES := $(VIEWS)/yorktona_hme.gds $(VIEWS)/yorktona_hme.v $(VIEW_SPEFS) $(VIEW_SDCS) \
+              $(VIEWS)/yorktona_hme.lef $(VIEWS)/yorktona_hme_slow.lib $(VIEWS)/yorktona_hme_fast.lib
+
+.PHONY: views-commit
+.PRECIOUS: $(VIEWS)/sdc/%.sdc
+
+views: kit $(VIEW_FILES)
+	cd $(VIEWS) && sha256sum yorktona_hme.gds yorktona_hme.v $(notdir $(VIEW_SPEFS)) | tee SHA256SUMS
+
+# Layout
+$(VIEWS)/yorktona_hme.gds: $(RESULTS)/6_final.gds
 	@mkdir -p $(VIEWS)
-	$(ORFS) do-generate_abstract CORNERS=slow
-	cp $(RESULTS)/yorktona_hme_slow.lib $(VIEWS)/
-	$(ORFS) do-generate_abstract CORNERS=fast
-	cp $(RESULTS)/yorktona_hme_fast.lib $(VIEWS)/
-	cp $(RESULTS)/yorktona_hme.lef $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(VIEWS)/
-	cp constraints/func.sdc constraints/shift.sdc $(VIEWS)/
+	cp $< $@
+
+# Parasitics. Sign-off extracts once with the kit's rules and writes its max
+# and min RC corners by scaling the capacitance unit. The flow's final
+# extraction uses the same rules and via resistances, so each corner's SPEF is
+# that file with its capacitance unit scaled alike.
+$(VIEWS)/yorktona_hme_%.spef: $(RESULTS)/6_final.spef
+	@mkdir -p $(VIEWS)
+	awk -v scale=$(VIEW_SCALE_$*) 'BEGIN { found = 0 } \
+	    !found && /^\*C_UNIT / { printf "*C_UNIT %g %s\n", $$2 * scale, $$3; found = 1; next } { print } \
+	    END { if (!found) { print "no *C_UNIT line in $<" > "/dev/stderr"; exit 1 } }' $< > $@.part
+	mv $@.part $@
+
+# Hand-off SDC: the project's constraints read at each corner, then joined
+# with the reference-pin arrivals written out as numbers
+$(VIEWS)/sdc/%.sdc: $(VIEW_DB) $(VIEW_SPEFS) $(wildcard constraints/*.sdc) scripts/handoff_sdc.tcl
+	@mkdir -p $(dir $@)
+	mode=$(firstword $(subst _, ,$*)); corner=$(lastword $(subst _, ,$*)); \
+	HANDOFF_DB=$(VIEW_DB) HANDOFF_SPEF=$(VIEWS)/yorktona_hme_$$corner.spef HANDOFF_SDC=constraints/$$mode.sdc \
+	    HANDOFF_LIBS="$(VIEW_LIBS_$(lastword $(subst _, ,$*)))" HANDOFF_OUT=$(VIEWS)/sdc/$* \
+	    openroad -no_init -no_splash -exit scripts/handoff_sdc.tcl > $(VIEWS)/sdc/$*.log 2>&1 \
+	    || { tail -20 $(VIEWS)/sdc/$*.log; exit 1; }
+	test -s $(VIEWS)/sdc/$*.arrival
+
+$(VIEWS)/%.sdc: $(foreach corner,slow typical fast,$(VIEWS)/sdc/%_$(corner).sdc) scripts/handoff_sdc_join.tcl
+	tclsh scripts/handoff_sdc_join.tcl $* $@ constraints/$*.sdc $(VIEW_DB) \
+	    $$(sha256sum $(RESULTS)/6_final.def | cut -d' ' -f1) \
+	    $(foreach corner,slow typical fast,$(corner)=$(VIEWS)/sdc/$*_$(corner))
+
+# Liberty at the slow and fast corners, each written in a session with its
+# corner alone, since with both loaded the fast view takes the slow
+# clock-to-output. The LEF and the netlist are written in the slow session.
+$(VIEWS)/yorktona_hme_%.lib: $(VIEW_DB) $(VIEWS)/func.sdc $(VIEWS)/yorktona_hme_%.spef scripts/abstract_view.tcl
+	ABSTRACT_DB=$(VIEW_DB) ABSTRACT_LIBS="$(VIEW_LIBS_$*)" ABSTRACT_SPEF=$(VIEWS)/yorktona_hme_$*.spef \
+	    ABSTRACT_SDC=$(VIEWS)/func.sdc ABSTRACT_CORNER=$* ABSTRACT_LIB=$@ \
+	    ABSTRACT_LEF=$(if $(filter slow,$*),$(VIEWS)/yorktona_hme.lef) \
+	    ABSTRACT_NETLIST=$(if $(filter slow,$*),$(VIEWS)/yorktona_hme.v) \
+	    openroad -no_init -no_splash -exit scripts/abstract_view.tcl > $(VIEWS)/abstract_$*.log 2>&1 \
+	    || { tail -20 $(VIEWS)/abstract_$*.log; exit 1; }
+
+$(VIEWS)/yorktona_hme.lef $(VIEWS)/yorktona_hme.v: $(VIEWS)/yorktona_hme_slow.lib
+	test -s $@
+
+# The committed views: LEF, Liberty and the hand-off SDC
+views-commit: views
+	@mkdir -p views
+	cp $(VIEWS)/yorktona_hme.lef $(VIEWS)/yorktona_hme_slow.lib $(VIEWS)/yorktona_hme_fast.lib $(VIEW_SDCS) views/
 
 # ------------------------------------------------------------------------------
 # Layout picture
