@@ -12,10 +12,10 @@ CHECKS_DB := $(firstword $(wildcard $(addprefix $(CHECKS_RESULTS)/,6_final.odb 5
                          $(CHECKS_RESULTS)/3_place.odb)
 
 .PHONY: checks checks-bad stage-paths stage-paths-bad fourstate fourstate-netlist tm2-spacing tm2-spacing-bad \
-        fourstate-bad scan-shift scan-shift-bad
+        fourstate-bad scan-shift scan-shift-bad handoff-sdc handoff-sdc-bad
 
-checks: stage-paths fourstate fourstate-netlist scan-shift tm2-spacing
-checks-bad: stage-paths-bad fourstate-bad scan-shift-bad tm2-spacing-bad
+checks: stage-paths fourstate fourstate-netlist scan-shift tm2-spacing handoff-sdc
+checks-bad: stage-paths-bad fourstate-bad scan-shift-bad tm2-spacing-bad handoff-sdc-bad
 
 # ------------------------------------------------------------------------------
 # Worst path of every arithmetic stage
@@ -103,3 +103,81 @@ tm2-spacing-bad:
 	! klayout -b -r scripts/tm2_spacing.py -rd gds=$(CHECKS)/tm2_close_lines.gds -rd report=$(CHECKS)/tm2_bad.txt
 	grep -q "^FAIL TM2.bR: 1 markers" $(CHECKS)/tm2_bad.txt
 	@echo "tm2-spacing-bad: the close straps failed as expected"
+
+# ------------------------------------------------------------------------------
+# Kit Liberty by corner
+# ------------------------------------------------------------------------------
+
+CORNER_LIBS_slow    := $(CHECKS_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
+                       $(CHECKS_LIB)/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib \
+                       $(CHECKS_LIB)/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+CORNER_LIBS_typical := $(CHECKS_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib \
+                       $(CHECKS_LIB)/RM_IHPSG13_1P_256x48_c2_bm_bist_typ_1p20V_25C.lib \
+                       $(CHECKS_LIB)/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib
+CORNER_LIBS_fast    := $(CHECKS_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                       $(CHECKS_LIB)/RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib \
+                       $(CHECKS_LIB)/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib
+
+# ------------------------------------------------------------------------------
+# Hand-off SDC against the project's constraints
+# ------------------------------------------------------------------------------
+
+# Each mode and corner is timed twice on the final layout and the hand-off
+# SPEF: with the project's constraints in openroad, and with the hand-off SDC
+# and netlist in a bare OpenSTA. Worst setup and hold must agree within 5 ps.
+HANDOFF_VIEWS   ?= build/views
+HANDOFF_DB      ?= $(CHECKS_RESULTS)/6_final.odb
+HANDOFF_NETLIST ?= $(HANDOFF_VIEWS)/yorktona_hme.v
+HANDOFF_MODES   := func shift
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_RUNS    := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
+
+handoff_mode   = $(firstword $(subst _, ,$(1)))
+handoff_corner = $(lastword $(subst _, ,$(1)))
+
+$(CHECKS)/handoff/%.project: $(HANDOFF_DB) $(wildcard constraints/*.sdc) scripts/worst_slack.tcl
+	@mkdir -p $(dir $@)
+	@rm -f $@
+	WORST_DB=$(HANDOFF_DB) WORST_LIBS="$(CORNER_LIBS_$(call handoff_corner,$*))" \
+	    WORST_SPEF=$(HANDOFF_VIEWS)/yorktona_hme_$(call handoff_corner,$*).spef \
+	    WORST_SDC=constraints/$(call handoff_mode,$*).sdc WORST_CORNER=$(call handoff_corner,$*) WORST_OUT=$@ \
+	    openroad -no_init -no_splash -exit scripts/worst_slack.tcl > $(CHECKS)/handoff/$*.project.log 2>&1 \
+	    || { tail -5 $(CHECKS)/handoff/$*.project.log; exit 1; }
+
+$(CHECKS)/handoff/%.handoff: $(HANDOFF_NETLIST) $(HANDOFF_VIEWS)/func.sdc $(HANDOFF_VIEWS)/shift.sdc scripts/worst_slack.tcl
+	@mkdir -p $(dir $@)
+	@rm -f $@
+	WORST_NETLIST=$(HANDOFF_NETLIST) WORST_LIBS="$(CORNER_LIBS_$(call handoff_corner,$*))" \
+	    WORST_SPEF=$(HANDOFF_VIEWS)/yorktona_hme_$(call handoff_corner,$*).spef \
+	    WORST_SDC=$(HANDOFF_VIEWS)/$(call handoff_mode,$*).sdc WORST_CORNER=$(call handoff_corner,$*) WORST_OUT=$@ \
+	    sta -no_splash -exit scripts/worst_slack.tcl > $(CHECKS)/handoff/$*.handoff.log 2>&1 \
+	    || { grep "^FAIL" $(CHECKS)/handoff/$*.handoff.log || tail -5 $(CHECKS)/handoff/$*.handoff.log; exit 1; }
+
+handoff-sdc: $(foreach run,$(HANDOFF_RUNS),$(CHECKS)/handoff/$(run).project $(CHECKS)/handoff/$(run).handoff)
+	@status=0; \
+	for run in $(HANDOFF_RUNS); do \
+	    awk -v run=$$run -v limit=0.005 ' \
+	        FILENAME ~ /project$$/ { setup_project = $$2; hold_project = $$4 } \
+	        FILENAME ~ /handoff$$/ { setup_handoff = $$2; hold_handoff = $$4 } \
+	        END { \
+	            if (setup_project == "" || setup_handoff == "") { print "FAIL handoff " run ": no result"; exit 1 } \
+	            setup = setup_handoff - setup_project; hold = hold_handoff - hold_project; \
+	            verdict = (setup > limit || -setup > limit || hold > limit || -hold > limit) ? "FAIL" : "PASS"; \
+	            printf "%s handoff %-13s setup %9.6f %9.6f  hold %9.6f %9.6f ns (project, hand-off)\n", \
+	                verdict, run, setup_project, setup_handoff, hold_project, hold_handoff; \
+	            exit verdict == "FAIL" }' \
+	        $(CHECKS)/handoff/$$run.project $(CHECKS)/handoff/$$run.handoff || status=1; \
+	done; \
+	exit $$status
+
+# The project's func.sdc handed over as it is, as make views once did, must
+# stop at its source line
+handoff-sdc-bad: $(HANDOFF_NETLIST)
+	@mkdir -p $(CHECKS)/handoff_bad
+	cp constraints/func.sdc $(CHECKS)/handoff_bad/func.sdc
+	! WORST_NETLIST=$(HANDOFF_NETLIST) WORST_LIBS="$(CORNER_LIBS_slow)" \
+	    WORST_SPEF=$(HANDOFF_VIEWS)/yorktona_hme_slow.spef WORST_SDC=$(CHECKS)/handoff_bad/func.sdc \
+	    WORST_CORNER=slow WORST_OUT=$(CHECKS)/handoff_bad/func_slow.handoff \
+	    sta -no_splash -exit scripts/worst_slack.tcl > $(CHECKS)/handoff_bad/func_slow.log 2>&1
+	grep "^FAIL .*the hand-off SDC sources /opt/signoff/sdc.tcl" $(CHECKS)/handoff_bad/func_slow.log
+	@echo "handoff-sdc-bad: the copied constraints failed as expected"
