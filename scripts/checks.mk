@@ -12,10 +12,10 @@ CHECKS_DB := $(firstword $(wildcard $(addprefix $(CHECKS_RESULTS)/,6_final.odb 5
                          $(CHECKS_RESULTS)/3_place.odb)
 
 .PHONY: checks checks-bad stage-paths stage-paths-bad fourstate fourstate-netlist tm2-spacing tm2-spacing-bad \
-        fourstate-bad scan-shift scan-shift-bad handoff-sdc handoff-sdc-bad
+        fourstate-bad scan-shift scan-shift-bad handoff-sdc handoff-sdc-bad dout-load dout-load-bad
 
-checks: stage-paths fourstate fourstate-netlist scan-shift tm2-spacing handoff-sdc
-checks-bad: stage-paths-bad fourstate-bad scan-shift-bad tm2-spacing-bad handoff-sdc-bad
+checks: stage-paths fourstate fourstate-netlist scan-shift tm2-spacing handoff-sdc dout-load
+checks-bad: stage-paths-bad fourstate-bad scan-shift-bad tm2-spacing-bad handoff-sdc-bad dout-load-bad
 
 # ------------------------------------------------------------------------------
 # Worst path of every arithmetic stage
@@ -181,3 +181,41 @@ handoff-sdc-bad: $(HANDOFF_NETLIST)
 	    sta -no_splash -exit scripts/worst_slack.tcl > $(CHECKS)/handoff_bad/func_slow.log 2>&1
 	grep "^FAIL .*the hand-off SDC sources /opt/signoff/sdc.tcl" $(CHECKS)/handoff_bad/func_slow.log
 	@echo "handoff-sdc-bad: the copied constraints failed as expected"
+
+# ------------------------------------------------------------------------------
+# SRAM A_DOUT load
+# ------------------------------------------------------------------------------
+
+# Sign-off excuses A_DOUT from its capacitance check (the Liberty's limit is
+# written in farads), so the 64 fF limit is held here at every corner, on the
+# parasitics that sign-off extracted
+DOUT_DB        ?= $(CHECKS_RESULTS)/6_final.odb
+DOUT_SPEF_DIR  ?= build/signoff/yorktona_hme/parasitics
+DOUT_SPEF_slow    = $(DOUT_SPEF_DIR)/slow_1p08V_125C.spef
+DOUT_SPEF_typical = $(DOUT_SPEF_DIR)/typ_1p20V_25C.spef
+DOUT_SPEF_fast    = $(DOUT_SPEF_DIR)/fast_1p32V_m40C.spef
+
+dout-load:
+	@mkdir -p $(CHECKS)
+	@status=0; \
+	for corner in slow typical fast; do \
+	    case $$corner in \
+	        slow)    libs="$(CORNER_LIBS_slow)";    spef=$(DOUT_SPEF_slow) ;; \
+	        typical) libs="$(CORNER_LIBS_typical)"; spef=$(DOUT_SPEF_typical) ;; \
+	        fast)    libs="$(CORNER_LIBS_fast)";    spef=$(DOUT_SPEF_fast) ;; \
+	    esac; \
+	    DOUT_DB=$(DOUT_DB) DOUT_LIBS="$$libs" DOUT_SPEF=$$spef DOUT_CORNER=$$corner \
+	        openroad -no_init -no_splash -exit scripts/dout_load.tcl > $(CHECKS)/dout_load_$$corner.log 2>&1 \
+	        || { status=1; grep -q "^DOUT\|^FAIL" $(CHECKS)/dout_load_$$corner.log || tail -5 $(CHECKS)/dout_load_$$corner.log; }; \
+	    grep "^DOUT\|^FAIL" $(CHECKS)/dout_load_$$corner.log; \
+	done; \
+	exit $$status
+
+# One A_DOUT net of the slow-corner SPEF with 80 fF more must fail
+dout-load-bad:
+	@mkdir -p $(CHECKS)
+	awk -f tests/cases/dout_load_heavy.awk $(DOUT_SPEF_slow) > $(CHECKS)/dout_load_heavy.spef
+	! DOUT_DB=$(DOUT_DB) DOUT_LIBS="$(CORNER_LIBS_slow)" DOUT_SPEF=$(CHECKS)/dout_load_heavy.spef DOUT_CORNER=slow \
+	    openroad -no_init -no_splash -exit scripts/dout_load.tcl > $(CHECKS)/dout_load_bad.log 2>&1
+	grep "^FAIL dout load slow: .*/A_DOUT\[[0-9]*\] [0-9.]* fF over 64 fF" $(CHECKS)/dout_load_bad.log
+	@echo "dout-load-bad: the loaded net failed as expected"
