@@ -143,3 +143,21 @@ scheme = "other"
 from   = ["rst_n", "afe_rst_n"]
 modes  = ["shift"]
 reason = "test mode bypasses the reset synchronizers, so the tester drives every register's reset"
+
+# ------------------------------------------------------------------------------
+# Committed hand-off views
+# ------------------------------------------------------------------------------
+
+# make views builds these from the released layout into build/views, and
+# views/ holds the copies that are handed over
+[[rebuilt]]
+committed = "views/yorktona_hme.lef"
+built     = "build/views/yorktona_hme.lef"
+
+[[rebuilt]]
+committed = "views/yorktona_hme_*.lib"
+built     = "build/views/yorktona_hme_*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built     = "build/views/*.sdc"
