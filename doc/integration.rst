@@ -15,20 +15,44 @@ the packet bridge of the host CPU subsystem. Clock, reset and scan pins are on
 the south edge, and the trace port is on the east edge for the debug block.
 
 The hand-off views are listed in the following table. ``make views`` builds
-them from a clean checkout.
+them into ``build/views`` from the routed database and prints the SHA-256 sums
+of the GDS, netlist and SPEF files. The LEF, the Liberty files and the SDC are
+also committed under ``views/`` (``make -f flow/flow.mk views-commit``), and
+sign-off compares them with the ones built from the release.
 
-==============  ==========================================================
-View            Content
-==============  ==========================================================
-GDS             Layout with the kit's cells and SRAM macros as references
-LEF             Abstract with pins, obstructions on Metal1 to Metal5 and
-                the TopMetal1 supply straps
-Liberty         Timing views at the slow (1.08 V, 125 C) and fast
-                (1.32 V, -40 C) corners, each written in a session of its own
-Netlist         Final Verilog netlist with scan
-SPEF            Extracted parasitics at the slow and fast corners
-SDC             ``func`` and ``shift`` mode constraints
-==============  ==========================================================
+=========================  ===========  ==============================================
+File                       Corner       How generated
+=========================  ===========  ==============================================
+yorktona_hme.gds           all          The flow's final GDS, with the kit's cells and
+                                        SRAM macros as references
+yorktona_hme.lef           all          ``write_abstract_lef`` on the final database:
+                                        signal pins, ``VDD`` and ``VSS`` on the
+                                        TopMetal1 straps, obstructions over the whole
+                                        block on Metal1 to TopMetal1
+yorktona_hme.v             all          ``write_verilog`` of the final database, with
+                                        scan and antenna diodes, without fill, decap
+                                        and tap cells
+yorktona_hme_slow.spef     slow         The flow's final OpenRCX extraction with the
+                                        kit's rules, capacitance times 1.12 (maximum RC)
+yorktona_hme_typical.spef  typical      The same extraction at nominal capacitance
+yorktona_hme_fast.spef     fast         The same extraction, capacitance times 0.88
+                                        (minimum RC)
+yorktona_hme_slow.lib      slow         ``write_timing_model`` in a session of the slow
+                                        corner alone (1.08 V, 125 C), with its SPEF and
+                                        ``func.sdc``
+yorktona_hme_fast.lib      fast         The same in a session of the fast corner alone
+                                        (1.32 V, -40 C, SRAM views at -55 C)
+func.sdc, shift.sdc        slow,        The project's constraints of each mode, read on
+                           typical,     the final database at each corner and written
+                           fast         out with every value resolved
+=========================  ===========  ==============================================
+
+The three SPEF files equal the parasitics that sign-off extracts, apart from
+the date line. Each SDC holds the port delays of all three corners, because
+they count from the clock arrival at a register near the mean of the tree,
+which is written into the delay for each corner. The corner is chosen by
+setting ``::hme_corner`` to ``slow``, ``typical`` or ``fast`` before the file
+is read (default ``slow``), and clocks are propagated.
 
 2. Clocks and resets
 ====================
