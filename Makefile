@@ -57,6 +57,7 @@ early:
 # if either does
 signoff:
 	$(MAKE) -f flow/flow.mk finish
+	$(MAKE) -f flow/flow.mk views
 	status=0; \
 	signoff run $(CONFIG) -j $(JOBS) || status=1; \
 	$(MAKE) -k -f scripts/checks.mk checks || status=1; \
