@@ -52,7 +52,8 @@ the date line. Each SDC holds the port delays of all three corners, because
 they count from the clock arrival at a register near the mean of the tree,
 which is written into the delay for each corner. The corner is chosen by
 setting ``::hme_corner`` to ``slow``, ``typical`` or ``fast`` before the file
-is read (default ``slow``), and clocks are propagated.
+is read. There is no default, and a session without it stops at the first
+line. Clocks are propagated.
 
 2. Clocks and resets
 ====================

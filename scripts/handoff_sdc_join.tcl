@@ -159,7 +159,6 @@ dict for {corner prefix} $corners {
 # ------------------------------------------------------------------------------
 
 set rule [string repeat = 78]
-set first [lindex [dict keys $corners] 0]
 set out [open $output w]
 puts $out "# $rule"
 puts $out "# [file tail $output] - hand-off constraints of the $mode mode"
@@ -175,9 +174,11 @@ puts $out "# resolved. The project's port delays count from the clock arrival at
 puts $out "# reference register near the mean of the tree, and that arrival is added"
 puts $out "# here as a number for each corner. Clocks are propagated."
 puts $out ""
-puts $out "# Corner of the session (::hme_corner): [join [dict keys $corners] {, }]"
+puts $out "# Corner of the session (::hme_corner): [join [dict keys $corners] {, }]."
+puts $out "# There is no default, because the port delays of one corner are wrong by"
+puts $out "# about a nanosecond at another."
 puts $out "if {!\[info exists ::hme_corner\]} {"
-puts $out "    set ::hme_corner $first"
+puts $out "    error \"set ::hme_corner to one of: [dict keys $corners]\""
 puts $out "}"
 puts $out ""
 puts $out "set_units -time ns -capacitance pF"
