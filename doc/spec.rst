@@ -534,12 +534,158 @@ one side of a macro to the other within a cycle.
 ---------
 
 The macros take 611,460 um2 (six of 596.48 x 118.78 um and two of
-784.48 x 118.78 um). Synthesis gives about 1,223,000 um2 of standard cells
-after scan insertion, so 53% utilization needs a core of about 3,461,000
-um2. The core is 4,586 sites by 416 rows, 2,201.28 x 1,572.48 um (1.3999:1),
-inside a die with 10.08 um at the sides and 7.56 um at top and bottom. A
-lane with its scan flops takes about 119,000 um2, which fills 33% of the
-band of 1,213 by 300 um in front of its two macros.
+784.48 x 118.78 um). Synthesis of RTL 439019e gives about 1,223,000 um2 of
+standard cells after scan insertion, so 53% utilization needs a core of about
+3,461,000 um2. The core is 4,586 sites by 416 rows, 2,201.28 x 1,572.48 um
+(1.3999:1), inside a die with 10.08 um at the sides and 7.56 um at top and
+bottom. A lane with its scan flops takes about 119,000 um2, which fills 33%
+of the band of 1,213 by 300 um in front of its two macros.
+
+The released RTL (commit 0759730) synthesizes to 72,089 standard cells and
+9,281 flops in the flow's flat synthesis, buffers and tie cells aside. These
+cells take 1,045,516 um2 before scan insertion. The plan had put the block
+at about 31,000 cells before its first synthesis.
+
+8.1.1 Cells by unit
+~~~~~~~~~~~~~~~~~~~
+
+The cells, flops and cell area of each unit are listed in the following
+table. Both RTL versions went through the flow's hierarchical synthesis
+(``make -f flow/flow.mk synth-hierarchy``) with the same settings: the
+released RTL and the RTL of the trial synthesis (commit 6f1ceee). Cells
+include the buffers that ABC inserts inside each module, area is in um2, and
+the macros are not counted.
+
+==============================  ======  =====  =========  ======  =====  =========  ======  ======
+Unit                            0759730                   6f1ceee                   Growth
+------------------------------  ------------------------  ------------------------  --------------
+\                               Cells   Flops  Area       Cells   Flops  Area       Cells   Flops
+==============================  ======  =====  =========  ======  =====  =========  ======  ======
+``u_afe``                        1,878    452     35,798   1,878    452     35,798       0       0
+``u_zcd``                          690     51      7,889     683     51      7,933      +7       0
+``u_nco``                        1,041     66     11,795   1,045     66     11,813      -4       0
+``u_resampler``                 13,252  1,847    193,847  12,844  1,275    169,579    +408    +572
+``u_window``                     3,147    426     44,250   2,977    321     38,796    +170    +105
+``u_bin_seq``                      315     68      5,541     313     66      5,456      +2      +2
+``u_twiddle``                      425     32      4,938     425     32      4,938       0       0
+``u_lane_v`` with multipliers    8,490    831    111,742   8,506    831    112,570     -16       0
+``u_lane_i`` with multipliers    8,490    831    111,742   8,506    831    112,570     -16       0
+``u_result`` own logic           4,622  1,039     85,443   5,241  1,039     89,981    -619       0
+``u_mul_*`` (four)              21,594    960    242,229  17,930    376    186,293  +3,664    +584
+``u_square``                     5,966  1,002     94,698   4,810    897     81,193  +1,156    +105
+``u_root``                       7,333    992    101,814   6,690    936     95,968    +643     +56
+``u_host``                       5,396    679     75,187   2,995    508     48,094  +2,401    +171
+Synchronizers, clock gates          21      9        597      21      9        597       0       0
+SRAM wrappers (tie cells)           16      0        116      16      0        116       0       0
+Top level                           33      0        240      17      0        123     +16       0
+Sum of units                    82,709  9,285  1,127,866  74,897  7,690  1,001,817  +7,812  +1,595
+==============================  ======  =====  =========  ======  =====  =========  ======  ======
+
+The units add up to 77,957 cells once buffers and ties are set aside, which
+is 5,868 cells (8.1%) above the flat synthesis of the same RTL, and to 9,285
+flops, 4 above it. Their cell area without buffers, 1,068,731 um2, is 2.2%
+above the flat figure. Each module is mapped by ABC on its own, so logic is
+not merged or simplified across module ports, and every module gets its own
+tie cells (38 in place of 2). ABC also buffers only the fanout that it sees
+inside a module, so the hierarchy holds 4,714 buffers where the flat netlist
+holds 66,569.
+
+8.1.2 Growth since the trial synthesis
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trial synthesis gave 43,984 cells for commit 6f1ceee (the eight macros
+included), and the size check read 70,829 cells on run ps (RTL c27e6f7).
+Most of that difference comes from the synthesis script, not from the RTL.
+The standard-cell counts of each RTL version under each script are listed in
+the following table.
+
+=================  ============  ==================  ===========  ============
+RTL                Trial script  Flow, flat,         Flow, flat,  Flow,
+                                 buffers and ties    all cells    hierarchical
+                                 aside
+=================  ============  ==================  ===========  ============
+6f1ceee            43,976        61,063              120,762      74,897
+c27e6f7 (run ps)   not run       70,829              136,134      not run
+0759730            47,226        72,089              138,660      82,709
+=================  ============  ==================  ===========  ============
+
+At the same RTL the flow gives 39% more cells than the trial script but only
+13% more cell area (870,613 against 770,223 um2 for commit 6f1ceee). The
+trial script runs the quick ABC pass of Yosys's own script and then ABC's
+delay script on the slow Liberty, which keeps AND-OR-invert and multiplexer
+cells. The flow skips the quick pass and maps once with ABC's area script,
+which sizes and buffers and leaves mostly two-input NAND and NOR gates and
+inverters. The RTL changes since commit 6f1ceee add 3,250 cells under the
+trial script, 7,812 in the hierarchical synthesis and 11,026 in the flat
+one, which is 13% of cell area under the first two and 20% under the third.
+They add about 1,600 flops under every script (7,672 to 9,278 in the trial
+script). The RTL grew in the units below, and the lanes, twiddle table, AFE
+interface, ZCD, NCO and bin sequencer are within 16 cells of commit 6f1ceee.
+
+Result multipliers (+3,664 cells, +584 flops). Each 24x24 multiplier was
+already a two-stage Booth design. Its operands now come from registers of
+its own with no select in front, and the multiplicand and Booth digits are
+copied per half of the array with ``keep`` so that each copy drives half of
+the rows. Every multiplier gained 146 flops.
+
+Host interface (+2,401 cells, +171 flops). A register read is a one-hot
+select of 25 entries, three registered word offsets each have their own
+AND-OR tree, header fields are decoded as a word enters the command buffer,
+and the output is a two-entry buffer so that ``host_tx_ready`` loads 7
+registers in place of 75.
+
+Squarer (+1,156 cells, +105 flops). The term stage adds two Booth partial
+products a cycle, so a sample takes 50 cycles in place of 98, and four kept
+copies of the low digit bits each drive a quarter of the selects.
+
+Root (+643 cells, +56 flops). The divider is non-restoring, and four kept
+copies of the remainder sign each drive a quarter of the addend bits.
+
+Resampler (+408 cells, +572 flops). The channel select and the multiply-add
+run over more stages, and the enables are registered decodes with kept
+copies per group of loads.
+
+Window (+170 cells, +105 flops). The entering samples are registered beside
+the leaving ones, so the sample difference starts from local registers.
+
+The result unit's own logic is 619 cells smaller than at commit 6f1ceee.
+Scan insertion after synthesis adds no cell, but it replaces every
+``sg13g2_dfrbpq_1`` (48.99 um2) by ``sg13g2_sdfrbpq_1`` (63.50 um2), which
+adds about 134,700 um2 for 9,281 flops.
+
+8.1.3 Cell counts
+~~~~~~~~~~~~~~~~~
+
+Three cell counts are quoted for the block. What each includes is listed in
+the following table. Run ps is the last signed-off layout (RTL c27e6f7), and
+the release column is the released RTL (commit 0759730).
+
+=============  =========  ==================  ==============================================
+Count          Run ps     Release             Includes
+=============  =========  ==================  ==============================================
+Synthesis      136,134    138,660             Every standard cell of the flow's flat
+                                              netlist: logic, inverters, flops, the two
+                                              clock gates, the buffers that ABC inserts
+                                              (65,303 on ps, 66,569 on release) and 2 tie
+                                              cells. Macros are not counted.
+Size check     70,829     72,089              The same netlist with buffers (``buf``,
+                                              ``dlygate``) and tie cells aside. After the
+                                              floorplan stage had removed ABC's buffers,
+                                              the database of run ps held exactly these
+                                              cells besides 7,594 tie cells.
+                                              The check allows 1.5 times the limits'
+                                              62,000 cells, which is 93,000.
+Routed         89,975     (filled from the    The final database with fill and macros
+                          release run)        aside. On ps: the 70,829 cells above, 7,562
+                                              tie cells (one per tied pin), 7,372 buffers
+                                              from placement, repair and the ECO, 1,062
+                                              hold buffers, 2,950 clock-tree cells (2,150
+                                              buffers, 62 port-chain buffers, 229 buffers
+                                              and 509 inverters as dummy loads) and 200
+                                              antenna diodes. Flops are counted once, as
+                                              scan flops. The 141,247 fill cells are not
+                                              counted.
+=============  =========  ==================  ==============================================
 
 9. Unit connections
 ===================
