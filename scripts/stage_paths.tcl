@@ -44,7 +44,7 @@ set stages [list \
     "tap multiplier stage 2"        "${result}(active_power|reactive_power|voltage_square|current_square)$tail" pipeline \
     "tap 64-bit energy add"         "${result}e\[pq\]_din$tail"                              pipeline \
     "tap 53-bit harmonic add"       "${result}u_root\[./\]harmonic$tail"                      pipeline \
-    "divider and root step"         "${result}u_root\[./\](partial|operand|root|remainder_negative)$tail" pipeline \
+    "divider and root step"         "${result}u_root\[./\](partial|operand|root|rms_value|remainder_negative)$tail" pipeline \
     "squarer term"                  "${result}u_square\[./\]term(_negative)?$tail"             pipeline \
     "squarer step"                  "${result}u_square\[./\]sums$tail"                        pipeline \
     "NCO accumulator and wrap"      "${nco}(acc|mu|sample_due)$tail"                          reported \
