@@ -23,21 +23,23 @@
 # all register clock pins but the macros', each taken midway between its
 # early and late latency. mean_clock_arrival from the sign-off Tcl that the
 # SDC sources computes exactly that mean, and the chains are measured against
-# it once they are built and legalized. The mean moves between this stage
-# and sign-off only with the parasitics: run ps read 2.667 ns here and on its
-# final database with placement estimates, and 2.344 ns on that database
-# with the extracted SPEF. The tree shrinks by 12% with extraction while a
-# chain of buffers shrinks much less, so a chained register drifts later
-# against the mean. The largest drift on run ps was 0.067 ns, from +0.385 ns
-# here to +0.452 ns at sign-off (clknet_leaf_365_clk_regs). The chains are
-# held to 0.40 ns, which leaves a margin of 0.10 ns below the bar.
+# it once they are built. The mean moves between this stage and sign-off
+# only with the parasitics: run ps read 2.667 ns here and on its final
+# database with placement estimates, and 2.344 ns on that database with the
+# extracted SPEF. The tree shrinks by 12% with extraction while a chain of
+# buffers does not, and the legalization and repairs that follow spread the
+# buffers of a chain, so a chained register drifts later against the mean.
+# The largest drift on run ps was 0.105 ns, from +0.347 ns as measured here
+# to +0.452 ns at sign-off (clknet_leaf_365_clk_regs), 0.060 ns of it from
+# placement and 0.045 ns from extraction. The chains are held to 0.38 ns,
+# which leaves a margin of 0.12 ns below the bar.
 set skew_buffer      sg13g2_buf_2
 set skew_corner      slow
 set skew_stage_delay 0.10e-9   ;# first guess for one buf_2; the built chain is timed
 set skew_max_stages  4
 set skew_extra       0.10e-9   ;# setup margin the chain aims for
 set skew_bar         0.50e-9   ;# sign-off's port skew bar in a block with macros
-set skew_margin      0.10e-9
+set skew_margin      0.12e-9
 set skew_limit       [expr {$skew_bar - $skew_margin}]
 set skew_early       0.95      ;# the SDC's early derate on clock paths
 
@@ -147,11 +149,6 @@ dict for {net_name entry} $leaves {
 # ------------------------------------------------------------------------------
 # Chains timed against the mean, trimmed to the bound
 # ------------------------------------------------------------------------------
-
-# The buffers are legalized before they are timed. Stacked at the centre,
-# the chain on clknet_leaf_365_clk_regs of run ps read +0.347 ns and
-# +0.385 ns once legalization had spread its buffers.
-detailed_placement
 
 # The stage delay above is a guess, and the chains move the mean a little
 # themselves. Every chain is timed as built, and one whose latest register
