@@ -51,8 +51,10 @@ proc eco_inst {block name} {
 
 set changed {}
 set counts [dict create add 0 resize 0 remove 0 connect 0 disconnect 0]
+set planned_hold ""
 set edits [open $::env(ECO_EDITS) r]
 while {[gets $edits line] >= 0} {
+    regexp {^# planned hold (\S+) ns} $line - planned_hold
     if {[string match "#*" $line] || [string trim $line] eq ""} {
         continue
     }
@@ -180,7 +182,7 @@ puts "eco_apply.tcl: [llength $changed] cells changed, $moved moved by legalizat
 
 global_route -end_incremental
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+set route_args [list -output_drc $::env(REPORTS_DIR)/$::env(ECO_STEM)_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 
 # Rerouted nets can break the antenna rules again
@@ -204,8 +206,8 @@ orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-set slow_spef $::env(RESULTS_DIR)/5_4_eco_slow.spef
-set fast_spef $::env(RESULTS_DIR)/5_4_eco_fast.spef
+set slow_spef $::env(RESULTS_DIR)/$::env(ECO_STEM)_slow.spef
+set fast_spef $::env(RESULTS_DIR)/$::env(ECO_STEM)_fast.spef
 adjust_rc -cc_factor 1.12 -gndc_factor 1.12
 write_spef $slow_spef
 adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
@@ -218,3 +220,15 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -violators
+
+# Hold as routed against the plan's figure
+set routed_hold [worst_slack -min]
+if {$planned_hold ne ""} {
+    puts "eco_apply.tcl: hold [format %.4f $routed_hold] ns as routed, $planned_hold ns planned,\
+          [format %.4f [expr {$planned_hold - $routed_hold}]] ns lost in the route"
+} else {
+    puts "eco_apply.tcl: hold [format %.4f $routed_hold] ns as routed, no planned figure in the edit list"
+}
+foreach corner {slow fast} {
+    report_checks -path_delay min -corner $corner -format end -group_path_count 5
+}

@@ -85,8 +85,8 @@ estimate_parasitics -global_routing
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-set slow_spef $::env(RESULTS_DIR)/5_4_eco_before_slow.spef
-set fast_spef $::env(RESULTS_DIR)/5_4_eco_before_fast.spef
+set slow_spef $::env(RESULTS_DIR)/$::env(ECO_STEM)_before_slow.spef
+set fast_spef $::env(RESULTS_DIR)/$::env(ECO_STEM)_before_fast.spef
 adjust_rc -cc_factor 1.12 -gndc_factor 1.12
 write_spef $slow_spef
 adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
@@ -102,6 +102,111 @@ proc eco_report {label} {
     report_check_types -max_slew -max_capacitance -violators
 }
 eco_report "routed design, extracted"
+
+# Nets whose pins the repair has changed so far, as odb names
+proc eco_changed_nets {before after} {
+    set nets [dict create]
+    dict for {name record} $after {
+        set pins [lindex $record 4]
+        set old_pins [expr {[dict exists $before $name] ? [lindex [dict get $before $name] 4] : {}}]
+        dict for {pin net} $pins {
+            if {![dict exists $old_pins $pin]} {
+                dict set nets $net 1
+            } elseif {[dict get $old_pins $pin] ne $net} {
+                dict set nets $net 1
+                dict set nets [dict get $old_pins $pin] 1
+            }
+        }
+        dict for {pin net} $old_pins {
+            if {![dict exists $pins $pin]} {
+                dict set nets $net 1
+            }
+        }
+    }
+    dict for {name record} $before {
+        if {![dict exists $after $name]} {
+            foreach net [dict values [lindex $record 4]] {
+                dict set nets $net 1
+            }
+        }
+    }
+    return [dict keys $nets]
+}
+
+# A copy of an extracted SPEF without the named nets. Names are compared
+# without their escapes, which odb and the SPEF writer place differently.
+proc eco_spef_without {source target nets} {
+    set skip [dict create]
+    foreach net $nets {
+        dict set skip [string map {\\ {}} $net] 1
+    }
+    set indices [dict create]
+    set in [open $source r]
+    set out [open $target w]
+    set section ""
+    set dropping 0
+    while {[gets $in line] >= 0} {
+        if {[string index $line 0] eq "*"} {
+            set word [lindex [split $line] 0]
+            switch -- $word {
+                *NAME_MAP - *PORTS - *POWER_NETS - *GROUND_NETS {
+                    set section $word
+                }
+                *D_NET {
+                    set section $word
+                    set dropping [dict exists $indices [lindex [split $line] 1]]
+                }
+                *END {
+                    if {$dropping} {
+                        set dropping 0
+                        continue
+                    }
+                }
+                default {
+                    if {$section eq "*NAME_MAP"} {
+                        lassign [split $line] index name
+                        if {[dict exists $skip [string map {\\ {}} $name]]} {
+                            dict set indices $index 1
+                        }
+                    }
+                }
+            }
+        }
+        if {!$dropping} {
+            puts $out $line
+        }
+    }
+    close $in
+    close $out
+    return [dict size $indices]
+}
+
+# The resizer estimates from global routes every net it touches, and keeps
+# that estimate where it undoes a move. On run ps such nets into u_si_re
+# read twice their extracted load, so hold looked 25 to 60 ps better than
+# the routed design gave. Every net that the repair leaves as it was gets
+# its extracted parasitics back, and the changed nets are estimated again.
+# read_spef drops the parasitics of every net that its file leaves out, so
+# the estimate follows it.
+proc eco_restore_parasitics {before block} {
+    set changed [eco_changed_nets $before [eco_snapshot $block]]
+    foreach corner {slow fast} {
+        set kept $::env(RESULTS_DIR)/$::env(ECO_STEM)_kept_$corner.spef
+        set dropped [eco_spef_without $::env(RESULTS_DIR)/$::env(ECO_STEM)_before_$corner.spef $kept $changed]
+        read_spef -corner $corner $kept
+        file delete $kept
+    }
+    set estimated 0
+    foreach name $changed {
+        set net [sta::find_net [string map {\\ {}} $name]]
+        if {$net ne "NULL" && $net ne ""} {
+            est::estimate_parasitic_net $net
+            incr estimated
+        }
+    }
+    puts "eco_plan.tcl: extracted parasitics read again on every net but [llength $changed] changed ones\
+          ($dropped in the SPEF), $estimated of them estimated"
+}
 
 # ------------------------------------------------------------------------------
 # Repair
@@ -119,7 +224,79 @@ repair_timing -hold -hold_margin $eco_hold_margin \
     -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -match_cell_footprint -verbose
 yk_eco::fix_electrical
 
-eco_report "after the planned repair, changed nets estimated from global routes"
+# ------------------------------------------------------------------------------
+# Hold judged on the extracted wires
+# ------------------------------------------------------------------------------
+
+eco_restore_parasitics $before $block
+puts "eco_plan.tcl: after the resizer, worst hold [format %.4f [worst_slack -min]] ns with unchanged nets extracted"
+
+# Endpoints below the margin at any corner, with their hold slack
+proc eco_hold_endpoints {margin} {
+    set endpoints [dict create]
+    foreach path [find_timing_paths -path_delay min -slack_max [expr {$margin - 0.001}] \
+                      -group_path_count 1000 -endpoint_path_count 1] {
+        set name [get_full_name [get_property $path endpoint]]
+        if {![dict exists $endpoints $name] || [get_property $path slack] < [dict get $endpoints $name]} {
+            dict set endpoints $name [get_property $path slack]
+        }
+    }
+    return $endpoints
+}
+
+# The resizer passes over the endpoints that it judged by its own estimate
+# (on run ps it took u_si_re A_DIN[14] from -0.001 ns to +0.031 ns with no
+# cell added). Each endpoint still below the margin gets a buffer of its own
+# beside its driver, which steps up through the delay cells until the margin
+# is met. An endpoint without setup slack for the step is left and reported.
+set hold_cells  {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd3_1}
+set hold_setup  0.30   ;# least setup slack an endpoint keeps for a step, ns
+set hold_serial 0
+set hold_added  [dict create]
+foreach cell $hold_cells {
+    set master [[ord::get_db] findMaster $cell]
+    dict for {name slack} [eco_hold_endpoints $eco_hold_margin] {
+        set pin [sta::find_pin $name]
+        set setup_paths [find_timing_paths -path_delay max -to $pin]
+        set setup [expr {[llength $setup_paths] ? [get_property [lindex $setup_paths 0] slack] : 1e30}]
+        if {$setup < $hold_setup} {
+            puts "eco_plan.tcl: $name at [format %.4f $slack] ns of hold keeps [format %.3f $setup] ns of setup, left"
+            continue
+        }
+        if {[dict exists $hold_added $name]} {
+            [dict get $hold_added $name] swapMaster $master
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        set net [$iterm getNet]
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver $other
+            }
+        }
+        if {$driver eq ""} {
+            continue
+        }
+        while {[$block findInst eco_hold_$hold_serial] ne "NULL" || [$block findNet eco_hold_net_$hold_serial] ne "NULL"} {
+            incr hold_serial
+        }
+        set buffer [odb::dbInst_create $block $master eco_hold_$hold_serial]
+        set hold_net [odb::dbNet_create $block eco_hold_net_$hold_serial]
+        $iterm disconnect
+        $iterm connect $hold_net
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $hold_net
+        set box [$driver getBBox]
+        $buffer setLocation [$box xMin] [$box yMin]
+        $buffer setPlacementStatus PLACED
+        dict set hold_added $name $buffer
+    }
+    eco_restore_parasitics $before $block
+}
+puts "eco_plan.tcl: [dict size $hold_added] hold buffers beside their drivers, worst hold [format %.4f [worst_slack -min]] ns"
+
+eco_report "after the planned repair, unchanged nets extracted, changed nets estimated from global routes"
 
 # ------------------------------------------------------------------------------
 # Edit list
@@ -137,6 +314,7 @@ dict for {port net} [eco_ports $block] {
 
 set out [open $::env(ECO_EDITS) w]
 puts $out "# ECO edits written by flow/eco_plan.tcl from [file tail $::env(ECO_INPUT)]; generated, do not edit"
+puts $out "# planned hold [format %.4f [worst_slack -min]] ns"
 set added 0
 set resized 0
 set removed 0

@@ -56,20 +56,37 @@ cts route: kit clone
 
 # ECO on the routed design in two sessions: eco_plan.tcl repairs with
 # extracted parasitics and writes the edits, eco_apply.tcl makes them by odb,
-# keeps the untouched wires and routes the rest. Its database replaces
-# 5_route.odb, which the final stage reads.
-ECO_ENV = ECO_INPUT=5_3_fillcell.odb ECO_EDITS=$(abspath $(RESULTS))/5_4_eco_edits.tcl
+# keeps the untouched wires and routes the rest. A second round plans again
+# on the routed and extracted result of the first, because the nets that the
+# first round reroutes can take back part of its hold margin (24 to 37 ps on
+# run ps). Its edits are applied only where it finds something to do. The
+# last database replaces 5_route.odb, which the final stage reads.
+ECO_ROUND1 = ECO_INPUT=5_3_fillcell.odb ECO_EDITS=$(abspath $(RESULTS))/5_4_eco_edits.tcl ECO_STEM=5_4_eco
+ECO_ROUND2 = ECO_INPUT=5_5_eco.odb ECO_EDITS=$(abspath $(RESULTS))/5_6_eco_edits.tcl ECO_STEM=5_6_eco
 
 $(RESULTS)/5_4_eco_edits.tcl: $(RESULTS)/5_3_fillcell.odb
-	$(ECO_ENV) $(ORFS) run RUN_SCRIPT=$(abspath flow/eco_plan.tcl) RUN_LOG_NAME_STEM=5_4_eco_plan
+	$(ECO_ROUND1) $(ORFS) run RUN_SCRIPT=$(abspath flow/eco_plan.tcl) RUN_LOG_NAME_STEM=5_4_eco_plan
 	test -f $@
 
 $(RESULTS)/5_5_eco.odb: $(RESULTS)/5_4_eco_edits.tcl
-	$(ECO_ENV) ECO_OUTPUT=5_5_eco.odb $(ORFS) run RUN_SCRIPT=$(abspath flow/eco_apply.tcl) RUN_LOG_NAME_STEM=5_5_eco_apply
+	$(ECO_ROUND1) ECO_OUTPUT=5_5_eco.odb $(ORFS) run RUN_SCRIPT=$(abspath flow/eco_apply.tcl) RUN_LOG_NAME_STEM=5_5_eco_apply
+	test -f $@
+
+$(RESULTS)/5_6_eco_edits.tcl: $(RESULTS)/5_5_eco.odb
+	$(ECO_ROUND2) $(ORFS) run RUN_SCRIPT=$(abspath flow/eco_plan.tcl) RUN_LOG_NAME_STEM=5_6_eco_plan
+	test -f $@
+
+$(RESULTS)/5_7_eco.odb: $(RESULTS)/5_6_eco_edits.tcl
+	if grep -q '^[a-z]' $<; then \
+	    $(ECO_ROUND2) ECO_OUTPUT=5_7_eco.odb $(ORFS) run RUN_SCRIPT=$(abspath flow/eco_apply.tcl) RUN_LOG_NAME_STEM=5_7_eco_apply; \
+	else \
+	    echo "eco: the second round found nothing to repair, 5_5_eco.odb is kept"; \
+	    cp $(RESULTS)/5_5_eco.odb $@; \
+	fi
 	test -f $@
 	cp $@ $(RESULTS)/5_route.odb
 
-eco: kit route $(RESULTS)/5_5_eco.odb
+eco: kit route $(RESULTS)/5_7_eco.odb
 
 finish: kit eco
 	$(ORFS) $@
