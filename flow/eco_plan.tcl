@@ -4,8 +4,9 @@
 
 # First of the two ECO sessions. It times the routed design with extracted
 # parasitics, scaled for each corner as sign-off scales them (rc.tcl), runs
-# the resizer's repairs, and writes what they changed as a list of netlist
-# edits. eco_apply.tcl makes those edits by odb on the routed database in a
+# the resizer's repairs, judges hold again with the untouched nets
+# extracted, and writes what changed as a list of netlist edits.
+# eco_apply.tcl makes those edits by odb on the routed database in a
 # session of its own, keeps the wires of every untouched net, and routes the
 # rest.
 #
@@ -78,8 +79,8 @@ set before_ports [eco_ports $block]
 # ------------------------------------------------------------------------------
 
 # Nets that the repair creates or changes are estimated from their global
-# routes; every other net keeps its extracted parasitics. The global routes
-# are estimated first, since that estimate replaces all annotations.
+# routes. The global routes are estimated first, since that estimate
+# replaces all annotations.
 global_route -start_incremental
 estimate_parasitics -global_routing
 
@@ -255,7 +256,11 @@ set hold_serial 0
 set hold_added  [dict create]
 foreach cell $hold_cells {
     set master [[ord::get_db] findMaster $cell]
-    dict for {name slack} [eco_hold_endpoints $eco_hold_margin] {
+    set short [eco_hold_endpoints $eco_hold_margin]
+    if {[dict size $short] == 0} {
+        break
+    }
+    dict for {name slack} $short {
         set pin [sta::find_pin $name]
         set setup_paths [find_timing_paths -path_delay max -to $pin]
         set setup [expr {[llength $setup_paths] ? [get_property [lindex $setup_paths 0] slack] : 1e30}]

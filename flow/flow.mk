@@ -57,10 +57,11 @@ cts route: kit clone
 # ECO on the routed design in two sessions: eco_plan.tcl repairs with
 # extracted parasitics and writes the edits, eco_apply.tcl makes them by odb,
 # keeps the untouched wires and routes the rest. A second round plans again
-# on the routed and extracted result of the first, because the nets that the
-# first round reroutes can take back part of its hold margin (24 to 37 ps on
-# run ps). Its edits are applied only where it finds something to do. The
-# last database replaces 5_route.odb, which the final stage reads.
+# on the routed and extracted result of the first, because a rerouted net
+# can read quite differently once extracted (u_si_im A_ADDR[1] lost 37 ps of
+# hold that way on run ps). Its edits are applied only where it finds
+# something to do. The last database replaces 5_route.odb, which the final
+# stage reads.
 ECO_ROUND1 = ECO_INPUT=5_3_fillcell.odb ECO_EDITS=$(abspath $(RESULTS))/5_4_eco_edits.tcl ECO_STEM=5_4_eco
 ECO_ROUND2 = ECO_INPUT=5_5_eco.odb ECO_EDITS=$(abspath $(RESULTS))/5_6_eco_edits.tcl ECO_STEM=5_6_eco
 
