@@ -150,7 +150,7 @@ Plan, apply, second plan       3, 11, none min  5, 21, 5 min
 =============================  ===============  ===============
 
 The run times of the old stage are with eight threads and those of the new
-one with four, on a shared machine.
+one with four, while other jobs ran on the machine.
 
 6. Not checked
 ==============
