@@ -57,6 +57,11 @@ ps     c27e6f7         GRT           +0.03 ns  0.00 ns    +0.05 ns   0         n
 ps     c27e6f7         route         +0.13 ns  0.00 ns    -0.03 ns   n/a       0    1,410,784  58.4%  n/r
 ps     c27e6f7         ECO           +0.13 ns  0.00 ns    +0.00 ns   n/a       0    n/r        n/r    n/r
 ps     c27e6f7         sign-off      +0.05 ns  0.00 ns    +0.003 ns  n/a       0    1,411,290  58.4%  89,975
+rel    0759730         place         +0.16 ns  0.00 ns    -0.69 ns   n/a       n/r  n/r        n/r    n/r
+rel    0759730         CTS           +0.11 ns  0.00 ns    +0.05 ns   n/a       n/r  1,414,772  58.5%  n/r
+rel    0759730         GRT           +0.05 ns  0.00 ns    n/r        0         n/r  1,433,894  59.1%  n/r
+rel    0759730         route         -0.61 ns  -5.33 ns   -0.08 ns   n/a       0    1,434,035  59.1%  n/r
+rel    0759730         ECO           +0.13 ns  0.00 ns    +0.03 ns   n/a       0    n/r        n/r    n/r
 =====  ==============  ============  ========  =========  =========  ========  ===  =========  =====  ======
 
 Cell area is in um2 and excludes the eight macros (611,460 um2) and the
@@ -123,3 +128,11 @@ cell areas of these runs come from the flow's design area less the macros.
 The sign-off row of ps is its whole sign-off run (``runs/signoff_ps.rst``),
 which ended SIGNOFF PASS; its cell count is that of the final database
 without fill.
+
+rel is RTL 0759730, whose stage balance and host output buffer changed the
+RTL past the freeze (``runs/rtl_freeze.rst``, section 3), on the same
+outline and floorplan, built from synthesis with the clone stage on the
+global placement, the port chains bounded against sign-off's mean (none was
+needed) and the two-round ECO (``runs/route_rel.rst``). Its place row is
+the placement repair's own report, the route row the ECO stage's extraction
+before repair, and the ECO row that of its second round.
