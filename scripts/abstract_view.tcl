@@ -29,7 +29,7 @@ read_spef $::env(ABSTRACT_SPEF)
 # The model would carry the clock's source latency in its arcs
 set_clock_latency -source 0 [all_clocks]
 
-set origin "scripts/abstract_view.tcl from $::env(ABSTRACT_DB)"
+set origin "scripts/abstract_view.tcl from the flow's [file tail $::env(ABSTRACT_DB)]"
 
 # Liberty, with its origin in the library comment
 set cell [[ord::get_db_block] getName]
