@@ -125,7 +125,7 @@ Each was worked through on the plan, and the specification now settles it.
    * - C8
      - The plan budgets 31,000 cells and 5,420 flops. The kit has no adder cell, so every adder bit maps to four or five gates, and the first synthesis gives about 44,000 cells and 7,700 flops. A 1,810 by 1,293 um core would run at 64%, and 16 chains would exceed 400 flops.
      - high
-     - The outline is derived from synthesis at 53% starting utilization, and the scan ports grow to 32 chains. The logic that timing closure added takes the block past the locked ceiling of 62,000 cells, which the size check still allows (1.5 times).
+     - The outline is derived from synthesis at 53% starting utilization, and the scan ports grow to 32 chains. The released RTL has 72,089 cells, buffers and ties aside, past the locked ceiling of 62,000 cells, which the size check still allows (1.5 times). Specification section 8.1 gives the counts by unit and what each count includes (S7).
      - trial synthesis, placement run
    * - C9
      - A lane with its scan flops takes about 125,000 um2, which fills a 267 um channel to over 80%.

@@ -75,17 +75,30 @@ clear sweep of 256 cycles, and ``host_rx_ready`` stays low until it ends.
 The host packet bridge registers both streams at its own edge, across the CPU
 subsystem. The block is budgeted with 4.9 ns of input and output delay on
 every ``host_*`` port, which leaves 2.39 ns inside the block. Every host input
-goes straight into a register and every host output comes from one, except
-``host_tx_ready``, which loads the output register and its side register
-through a buffer tree.
+goes straight into a register, except ``host_tx_ready``, which loads the read
+pointer copies, the valid bits and the space registers of the two-entry
+output buffer (7 registers). ``host_tx_data``, ``host_tx_first`` and
+``host_tx_valid`` come from that buffer through a 2:1 select on its read
+pointer, and every other host output comes from a register.
 
-The port delays count from the mean clock arrival at the block's registers.
-The registers that capture ``host_tx_ready`` are clocked later than that
-mean, behind short buffer chains on their clock leaves, so that the buffer
-tree fits the 2.39 ns with the 5% derates on the clock paths. At the slow
-corner the latest of them is 0.452 ns after the mean, against sign-off's
-bar of 0.5 ns for every port register. The ``host_tx`` outputs they drive
-keep their 4.9 ns budget.
+The port delays count from the mean clock arrival at the block's registers,
+which the following table gives for run ``rel`` as sign-off computes it.
+Every port register lies within 0.153 ns of that mean at the slow corner
+(sign-off's bar is 0.5 ns), and no register is clocked behind a chain. On
+run ``rel`` at the slow corner the worst host input path holds +0.60 ns of
+setup (+0.94 ns from ``host_tx_ready``) and the worst host output path
++0.25 ns.
+
+========  ==========  ==========  ==========
+Clock     Slow        Typical     Fast
+========  ==========  ==========  ==========
+clk       2.201 ns    1.414 ns    0.981 ns
+afe_clk   0.811 ns    0.516 ns    0.349 ns
+========  ==========  ==========  ==========
+
+The hand-off SDC writes these arrivals into the port delays of each corner,
+so an SoC timing run that reads it with the block's Liberty or netlist
+needs no reference pin inside the block.
 
 The AFE sample bus is launched on ``afe_clk`` with up to 55 ns of delay
 outside the block. Two strobes must be at least 4 ``afe_clk`` cycles apart.
@@ -94,7 +107,30 @@ The words of a frame arrive in channel order 0 to 7.
 The trace port is a debug view of the bin engine, launched from registers on
 ``clk``.
 
-4. Physical
+4. Test
+=======
+
+Scan is full scan with 32 chains on ``scan_in[31:0]`` and ``scan_out[31:0]``.
+Chains 0 to 30 hold the ``clk`` flops (282 to 304 flops each on run
+``rel``), and chain 31 holds the 59 ``afe_clk`` flops. The chain order is
+written to ``scan_chains.txt`` beside the flow's databases. The values of the
+test ports in each mode are listed in the following table.
+
+=============  ===========  ===========  =====================================
+Mode           ``scan_en``  ``test_mode``  Clocks
+=============  ===========  ===========  =====================================
+Functional     0            0            ``clk`` 133 MHz, ``afe_clk`` 8.192 MHz
+Scan shift     1            1            both at 25 MHz
+=============  ===========  ===========  =====================================
+
+``test_mode`` bypasses both reset synchronizers, so that the reset ports
+control every flop, and ``scan_en`` opens both clock gates. The SRAM macros
+are not on a chain. Their BIST inputs are tied inactive inside the
+wrappers (``A_BIST_EN``, ``A_BIST_CLK`` and the BIST address, data and
+enables at 0), ``A_DLY`` is tied to 1, and every bit of ``A_BM`` is set, so
+no SRAM test pin reaches the block's ports.
+
+5. Physical
 ===========
 
 Signals use Metal1 to Metal5. The block's grid uses Metal5 over the SRAM
@@ -107,4 +143,10 @@ The SoC's TopMetal2 supply straps run east to west over the block at a pitch
 of 150 um and drop onto every TopMetal1 strap they cross. The block's static
 IR drop is judged with its supply fed at those crossings. The specification's
 limit of 3% per rail is the block's share, because the SoC's own drop down to
-TopMetal2 adds to it.
+TopMetal2 adds to it. Fed at the 290 crossings of each net, run ``rel``
+drops 0.239% (2.87 mV) on VSS and 0.171% (2.06 mV) on VDD.
+
+On the workload case of the testbench the block takes 63.8 mW at the
+typical corner (run ``rel``), half of it in the clock network. The
+standard cells take 1,434,695 um2 and the macros 611,460 um2, 59.1% of the
+core. The specification (section 8.1) gives cells, flops and area by unit.

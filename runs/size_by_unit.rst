@@ -20,7 +20,7 @@ results are in the block specification, section 8.1.
 2. Runs
 =======
 
-The released RTL was synthesized in this worktree, hierarchically and flat,
+The released RTL was synthesized in a checkout of its commit, hierarchically and flat,
 and the size check was run on the flat netlist:
 
 ::

@@ -46,3 +46,10 @@ history. The count stays below the locked ceiling of 62,000 cells. With
 7,672 flops, chains of at most 400 need at least 20 chains. The timing
 restructure that followed added kept register copies, and the block now has
 32 chains (31 on ``clk`` and one on ``afe_clk``) to leave room below 400.
+
+A later count by unit with the flow's own synthesis (block specification,
+section 8.1, and ``runs/size_by_unit.rst``) showed that most of the gap
+between these 43,984 cells and the 72,089 of the released RTL comes from
+the two synthesis scripts mapping alike RTL differently (61,063 cells for
+commit 6f1ceee with the flow's script), and 11,026 cells from the RTL
+changes since.

@@ -15,92 +15,97 @@ packet and register, the integration notes and the design review are in
 
 ## Status
 
-The block is **signed off**: the whole `signoff run` on run `ps` (RTL
-c27e6f7 on the macro-row floorplan, flow of commit 334c3c6) ended
-`SIGNOFF PASS yorktona_hme: 29 passed` in both modes at the slow, typical
-and fast corners, with nothing on the pending list (record in
-`runs/signoff_ps.rst`, figures in `runs/signoff.csv`). `make signoff` in a
-clean clone at commit 800db2e, from an empty build folder, rebuilt the
-layout with the same routed netlist and DEF as run ps, byte for byte, ended
-`SIGNOFF PASS` (29 passed) and passed the project's own checks, in 1 hour
-54 minutes (`runs/signoff_ps.rst`, section 5).
+Release 1.0 is the layout of run `rel`: RTL 0759730 on the macro-row
+floorplan with the flow of commit 366eb52, routed, ECO-repaired and filled.
+Its whole `signoff run` ended `SIGNOFF PASS yorktona_hme: 30 passed` in both
+modes at the slow, typical and fast corners, with nothing on the pending
+list (record in `runs/signoff_rel.rst`, figures in `runs/signoff.csv`), and
+the project's own checks passed on it. The release notes are in
+`doc/release.rst`.
 
 Closed:
 
 - Function: the testbench passes its 8 runs bit-exact against the model,
   with 400 cycles per resampled sample and a bin latency of 6 for every bin.
-  Mutants and coverage pass in CI and in the whole run.
-- Timing: setup +0.052 ns at the slow corner, hold +0.003 ns (slow),
-  +0.014 ns (typical) and +0.023 ns (fast), in both modes.
-- Electrical: no slew, capacitance or fanout miss at any corner.
-- Clocks: clock-pin slew 88.7 ps at the typical corner, port skew 0.452 ns
-  against 0.5 at the slow corner.
+  Mutants (30 of 30, 20 of 20) and coverage (100% of lines, 99.8% of
+  branches) pass.
+- Timing: setup +0.134 ns at the slow corner, hold +0.044 ns (slow),
+  +0.055 ns (typical) and +0.029 ns (fast), in both modes.
+- Electrical: no slew, capacitance or fanout miss at any corner. The SRAM
+  outputs, which sign-off excuses, carry at most 56.0 fF against their
+  64 fF (`dout-load`).
+- Clocks: clock-pin slew 96.5 ps at the typical corner, port skew 0.153 ns
+  against 0.5 at the slow corner, with no port chain.
+- Stage balance: the 13 arithmetic stages of the bin-update and result
+  pipelines lie between 3.90 and 5.70 ns with sign-off's slow extraction,
+  a spread of 1.80 ns against 2.256 (`runs/stage_paths.txt`).
+- Cloning on the global placement: 441 candidates, 19 registers cloned,
+  each listed with its slack before and after (`runs/clones.txt`).
 - Routing without router or KLayout DRC markers, LVS, antenna, equivalence,
   crossings, gate-level simulation, RTL comparison, IR drop and power.
-- Floorplan: six macros in rows on the north and south edges and the window
-  pair back to back (`runs/floorplan.rst`).
-- Per-stage worst paths of the bin-update and tap pipelines on the routed
-  layout with its SPEF: spread 1.51 ns against 2.26 (`runs/stage_paths.txt`).
-- The four-state simulation of the routed netlist passes, and so does the
-  scan-shift simulation of all 32 chains of the routed netlist.
-- RTL freeze at commit c27e6f7, with the outline fixed at 2,201.28 x
-  1,572.48 um (`runs/rtl_freeze.rst`).
+- Hand-off views: LEF, Liberty (slow, fast) and both hand-off SDCs are
+  committed in `views/` and compared with the release by sign-off's
+  `rebuilt` check. The hand-off SDC times like the project's constraints
+  within 2 ps in every mode and corner (`handoff-sdc`).
+- Outline: the die of 2,221.44 x 1,587.60 um meets the die-area goal of the
+  locked limits.
 
-How timing closed (`runs/route_ps.rst`): the flow now times the slow and
-fast corners with the wire capacitance that sign-off extracts (1.12 and
-0.88 times nominal), `repair_design` keeps slew and capacitance margins, the
-registers that capture `host_tx_ready` hang from short clock-buffer chains
-that cover the derated clock of the input delay, and an ECO stage repairs
-the routed database on extracted wires and reroutes only the nets it
-touches.
+How the release differs from run `ps` (`runs/route_rel.rst`): the squarer,
+the divider and the window's sample difference were reshaped in the RTL to
+balance the arithmetic stages, the host result stream leaves through a
+two-entry buffer so that `host_tx_ready` drives 7 registers, cloning runs
+on the global placement ahead of the setup repair, and the ECO judges hold
+on extracted wires in two rounds.
 
-Open and thin:
+Open and listed:
 
-- Three figures lie close to their bars: port skew 0.452 ns of 0.5 (the
-  chains are bounded by the flow's own mean arrival, which is not the mean
-  that sign-off computes), slow-corner hold +3 ps into `u_si_re`, and setup
-  +52 ps on the `host_tx_ready` paths (`runs/signoff_ps.rst`, section 3).
-- The cell count is 70,829 cells without buffers and ties and 89,975
-  routed, against the planned 31,000 and the 62,000 ceiling of the locked
-  limits (design review C8). The size check allows it.
+- The cell count is 72,089 without buffers and ties, 138,660 from
+  synthesis with ABC's buffers and 91,424 placed, against the 31,000 of the
+  plan (specification section 8.1 says what each count includes and where
+  the cells are). The size check allows up to 93,000.
 - The scan-shift simulation gives every flop 0.1 ns from clock to Q, since
-  the kit's models switch in zero time and the port chains otherwise race
-  in Icarus; hold in shift mode rests on sign-off's timing.
+  the kit's models switch in zero time; hold in shift mode rests on
+  sign-off's timing.
+- The hand-off SDC is Tcl with a corner switch (`::hme_corner`), which a
+  strict SDC reader without Tcl cannot read, and it carries no written
+  reasons for its exceptions, which stand in `constraints/`.
+- The port-chain margin of 0.12 ns in `flow/port_skew.tcl` rests on the
+  drift measured on one layout (run `ps`). Run `rel` needed no chain.
 
-The figures above come from commit 334c3c6 of this repository (run ps).
+The figures above come from commit 366eb52 of this repository (run rel).
 
 ## Targets and results
 
 The targets of the specification are compared with the measured figures
-in the following table. "ps" is the routed, ECO-repaired run of RTL
-c27e6f7 on the macro-row floorplan (`runs/runs.rst`).
+in the following table. "rel" is the routed, ECO-repaired release layout
+of RTL 0759730 (`runs/runs.rst`).
 
 | Item | Target | Measured | Run |
 | --- | --- | --- | --- |
-| Function | bit-exact against the model | 8 of 8 bench runs pass | whole sign-off run, ps |
+| Function | bit-exact against the model | 8 of 8 bench runs pass | whole sign-off run, rel |
 | Cycles per resampled sample | 400 at H = 50 | 400 | bench `FIGURE sample_cycles` |
 | Bin latency | at most 7, identical | 6 for every bin | bench `FIGURE bin_latency_cycles` |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | whole sign-off run, ps |
+| Mutants | 85% and 70% | 30 of 30, 20 of 20 | whole sign-off run, rel |
 | Coverage | 90% lines and branches | 100%, 99.8% | CI, whole sign-off run |
-| Core clock, routed | 7.52 ns, slow corner, OCV | setup +0.052 ns, TNS 0 | ps, sign-off |
-| Hold | 0 | +0.003 ns slow, +0.014 ns typical, +0.023 ns fast | ps, sign-off |
-| Clock-pin slew | 150 ps at typical | 88.7 ps | ps, sign-off |
-| Port skew | 0.5 ns of the mean | 0.452 ns (slow), 0.268 (typical), 0.174 (fast) | ps, sign-off |
-| Stage spread | at most 2.26 ns | 1.51 ns routed with SPEF | ps |
-| Scan | chains of at most 400 | 32 chains, longest 295 | ps |
-| Outline | 1.4:1 at 53% | 2,201.28 x 1,572.48 um, 58.4% routed with macros | ps |
-| Layers | signals Metal1 to Metal5 | Metal2 to Metal5 used, TopMetal2 empty (TM2.bR check: 0 markers) | ps |
-| Static IR drop | 3% per rail | VSS 0.156% (1.88 mV), VDD 0.137% (1.65 mV), fed at 290 TopMetal2 strap crossings per net | ps, sign-off |
-| Power | none set | 63.7 mW, workload case, typical corner | ps, sign-off |
-| Maximum fanout | 24 (kit Liberty 8) | met | ps, sign-off |
-| Slew, capacitance | Liberty and SDC limits | met at every corner | ps, sign-off |
-| DRC, LVS | clean | clean (862 KLayout rules, density not checked) | ps, sign-off |
-| Memories | eight single-port macros | six 256x48, two 256x64, 611,460 um2 | ps |
-| Cells | about 31,000 | 70,829 without buffers and ties, 89,975 routed | ps |
+| Core clock, routed | 7.52 ns, slow corner, OCV | setup +0.134 ns, TNS 0 | rel, sign-off |
+| Hold | 0 | +0.044 ns slow, +0.055 ns typical, +0.029 ns fast | rel, sign-off |
+| Clock-pin slew | 150 ps at typical | 96.5 ps | rel, sign-off |
+| Port skew | 0.5 ns of the mean | 0.153 ns (slow), 0.102 (typical), 0.068 (fast) | rel, sign-off |
+| Stage spread | at most 2.256 ns | 1.80 ns over 13 stages, routed with sign-off's slow SPEF | rel |
+| Clone record | each clone with slack before and after | 19 clones, 441 candidates listed | rel |
+| Scan | chains of at most 400 | 32 chains, longest 304 | rel |
+| Outline | 1.4:1 at 53%, die-area goal | 2,201.28 x 1,572.48 um core, die 3,526,758 um2, 59.1% routed with macros | rel, sign-off |
+| Layers | signals Metal1 to Metal5 | Metal2 to Metal5 used, TopMetal2 empty (TM2.bR check: 0 markers) | rel |
+| Static IR drop | 3% per rail | VSS 0.239% (2.87 mV), VDD 0.171% (2.06 mV), fed at 290 TopMetal2 strap crossings per net | rel, sign-off |
+| Power | none set | 63.8 mW, workload case, typical corner | rel, sign-off |
+| Maximum fanout | 24 (kit Liberty 8) | met | rel, sign-off |
+| Slew, capacitance | Liberty and SDC limits | met at every corner | rel, sign-off |
+| SRAM output load | 64 fF | 56.0 fF slow, 50.5 typical, 45.0 fast | rel, `dout-load` |
+| DRC, LVS | clean | clean (862 KLayout rules, density not checked) | rel, sign-off |
+| Memories | eight single-port macros | six 256x48, two 256x64, 611,460 um2 | rel |
+| Cells | about 31,000 | 72,089 without buffers and ties, 91,424 placed | rel, sign-off |
 
-The clone record is `runs/clones.txt` (the placement of run ps: no register
-below the cloning limit). The block is flat, so flat timing across a
-hierarchy does not apply.
+The block is flat, so flat timing across a hierarchy does not apply.
 
 ## Building and testing
 
@@ -113,8 +118,7 @@ signoff/yorktona_hme.toml --only lock,design,bench,coverage,mutants`, takes
 the flow through global placement, holds the placed design to the floorplan
 and scan targets (and shows that check failing on a damaged copy), runs
 `signoff run --early` on the placed database, and runs the four-state and
-scan-shift simulations with their failing inputs. It took 8 minutes on a
-clean clone at commit 800db2e, with an empty `HOME`.
+scan-shift simulations with their failing inputs.
 
 Other targets:
 
@@ -122,10 +126,10 @@ Other targets:
 | --- | --- |
 | `make bench` | Testbench runs on the RTL through `signoff` |
 | `make mutants`, `make coverage` | Mutant and coverage checks |
-| `make -f flow/flow.mk synth floorplan place clone cts grt route eco finish` | Flow stages into `build/flow`; `eco` repairs the routed database and `finish` reads its result |
-| `make -f scripts/checks.mk checks` | Stage paths, four-state, scan-shift and TopMetal2 spacing checks on the latest database |
-| `make signoff` | Whole flow to GDS, the full sign-off run and the project's own checks |
-| `make views` | Hand-off views in `build/views`: GDS, LEF, Liberty (slow, fast), netlist, SPEF, SDC |
+| `make -f flow/flow.mk synth floorplan place cts grt route eco finish` | Flow stages into `build/flow`; `place` clones registers on the global placement, `eco` repairs the routed database in two rounds and `finish` reads its result |
+| `make -f scripts/checks.mk checks` | Stage paths, four-state, scan-shift, TopMetal2 spacing, hand-off SDC and SRAM output load checks on the latest database; `checks-bad` shows each failing on a bad input |
+| `make signoff` | Whole flow to GDS, the hand-off views, the full sign-off run and the project's own checks |
+| `make views` | Hand-off views in `build/views`: GDS, LEF, Liberty (slow, fast), netlist, SPEF (slow, typical, fast), SDC of both modes, with SHA-256 sums; `make -f flow/flow.mk views-commit` copies LEF, Liberty and SDC into `views/` |
 | `make feed-points` | Regenerates `signoff/feed_points.toml`, the supply feed points at the SoC strap crossings |
 | `make model` | Reference model self-test and comparison with the committed cases |
 
@@ -151,5 +155,6 @@ Python 3. No package beyond the standard library is imported.
 | `flow/` | ORFS configuration and hooks |
 | `scripts/` | Own checks: floorplan and scan, stage paths, four-state, scan shift |
 | `signoff/` | Sign-off configuration, locked limits and pending items |
-| `doc/` | Specification, interface, integration notes, design review |
+| `doc/` | Specification, interface, integration notes, design review, release notes |
 | `runs/` | Run table, run records, layout picture, report excerpts |
+| `views/` | Committed hand-off views of the release: LEF, Liberty (slow, fast), hand-off SDC of both modes |
