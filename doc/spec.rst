@@ -657,8 +657,9 @@ adds about 134,700 um2 for 9,281 flops.
 ~~~~~~~~~~~~~~~~~
 
 Three cell counts are quoted for the block. What each includes is listed in
-the following table. Run ps is the last signed-off layout (RTL c27e6f7), and
-the release column is the released RTL (commit 0759730).
+the following table. Run ps is an earlier signed-off layout (RTL c27e6f7),
+and the release column is the released RTL (commit 0759730), routed as run
+rel.
 
 =============  =========  ==================  ==============================================
 Count          Run ps     Release             Includes
@@ -675,8 +676,8 @@ Size check     70,829     72,089              The same netlist with buffers (``b
                                               cells besides 7,594 tie cells.
                                               The check allows 1.5 times the limits'
                                               62,000 cells, which is 93,000.
-Routed         89,975     (filled from the    The final database with fill and macros
-                          release run)        aside. On ps: the 70,829 cells above, 7,562
+Routed         89,975     91,424 (run rel)    The final database with fill and macros
+                                              aside. On ps: the 70,829 cells above, 7,562
                                               tie cells (one per tied pin), 7,372 buffers
                                               from placement, repair and the ECO, 1,062
                                               hold buffers, 2,950 clock-tree cells (2,150

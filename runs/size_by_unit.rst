@@ -153,8 +153,9 @@ cells are not counted.
 4. Not run
 ==========
 
-The released RTL has not been placed and routed here, so its routed count is
-not known and is left to the release run. RTL c27e6f7 was synthesized flat
+The released RTL was not placed and routed by these runs. Its routed count,
+91,424 placed cells, comes from the sign-off run of run rel
+(``runs/signoff_rel.rst``) and was not taken apart by kind. RTL c27e6f7 was synthesized flat
 only. The runs on commit 6f1ceee used the present flow and constraints, and
 its top level has 16 scan ports in place of 32, which accounts for the 16
 cells of the top level. The scan area is computed from the flop count and
