@@ -83,11 +83,6 @@ pointer, and every other host output comes from a register.
 
 The port delays count from the mean clock arrival at the block's registers,
 which the following table gives for run ``rel`` as sign-off computes it.
-Every port register lies within 0.153 ns of that mean at the slow corner
-(sign-off's bar is 0.5 ns), and no register is clocked behind a chain. On
-run ``rel`` at the slow corner the worst host input path holds +0.60 ns of
-setup (+0.94 ns from ``host_tx_ready``) and the worst host output path
-+0.25 ns.
 
 ========  ==========  ==========  ==========
 Clock     Slow        Typical     Fast
@@ -95,6 +90,25 @@ Clock     Slow        Typical     Fast
 clk       2.201 ns    1.414 ns    0.981 ns
 afe_clk   0.811 ns    0.516 ns    0.349 ns
 ========  ==========  ==========  ==========
+
+Every port register lies within 0.153 ns of that mean at the slow corner
+(sign-off's bar is 0.5 ns), and no register is clocked behind a chain. On
+run ``rel`` at the slow corner the worst host input path holds +0.60 ns of
+setup (+0.94 ns from ``host_tx_ready``) and the worst host output path
++0.25 ns.
+
+The insertion delays of run ``rel`` at the register clock pins are listed in
+the following table, the minimum with the early derate of 0.95 and the
+maximum with the late derate of 1.05, from the extraction of each corner.
+The eight SRAM macros are clocked from the same tree, between 1.51 and
+2.30 ns at the slow corner.
+
+========  ==================  ==================  ==================
+Clock     Slow, min to max    Typical             Fast
+========  ==================  ==================  ==================
+clk       1.834 to 2.601 ns   1.176 to 1.727 ns   0.809 to 1.245 ns
+afe_clk   0.755 to 0.864 ns   0.477 to 0.552 ns   0.320 to 0.374 ns
+========  ==================  ==================  ==================
 
 The hand-off SDC writes these arrivals into the port delays of each corner,
 so an SoC timing run that reads it with the block's Liberty or netlist
