@@ -62,6 +62,7 @@ rel    0759730         CTS           +0.11 ns  0.00 ns    +0.05 ns   n/a       n
 rel    0759730         GRT           +0.05 ns  0.00 ns    n/r        0         n/r  1,433,894  59.1%  n/r
 rel    0759730         route         -0.61 ns  -5.33 ns   -0.08 ns   n/a       0    1,434,035  59.1%  n/r
 rel    0759730         ECO           +0.13 ns  0.00 ns    +0.03 ns   n/a       0    n/r        n/r    n/r
+rel    0759730         sign-off      +0.13 ns  0.00 ns    +0.029 ns  n/a       0    1,434,695  59.1%  91,424
 =====  ==============  ============  ========  =========  =========  ========  ===  =========  =====  ======
 
 Cell area is in um2 and excludes the eight macros (611,460 um2) and the
@@ -135,4 +136,6 @@ outline and floorplan, built from synthesis with the clone stage on the
 global placement, the port chains bounded against sign-off's mean (none was
 needed) and the two-round ECO (``runs/route_rel.rst``). Its place row is
 the placement repair's own report, the route row the ECO stage's extraction
-before repair, and the ECO row that of its second round.
+before repair, and the ECO row that of its second round. Its sign-off row
+is the whole sign-off run (``runs/signoff_rel.rst``), which ended SIGNOFF
+PASS.
