@@ -113,7 +113,17 @@ routed layout, and the worst host output path holds +0.25 ns
   chains of the routed netlist (longest 304), and TopMetal2 spacing, each
   with its failing input.
 
-5. Not checked
+5. Release run
+==============
+
+``signoff run signoff/yorktona_hme.toml -D variant=rel --release -j 6`` then
+ran on the same layout with the committed views and the recorded figures of
+section 1, and took 17 minutes. Its ``record`` check held the figures within
+2% of ``runs/signoff.csv``, and it ended::
+
+    SIGNOFF PASS yorktona_hme: 31 passed; not applicable: frozen, levels, faults
+
+6. Not checked
 ==============
 
 DRC inside the SRAM macros and metal density were not checked, as sign-off
