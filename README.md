@@ -20,8 +20,9 @@ floorplan with the flow of commit 366eb52, routed, ECO-repaired and filled.
 Its whole `signoff run` ended `SIGNOFF PASS yorktona_hme: 30 passed` in both
 modes at the slow, typical and fast corners, with nothing on the pending
 list (record in `runs/signoff_rel.rst`, figures in `runs/signoff.csv`), and
-the project's own checks passed on it. The release notes are in
-`doc/release.rst`.
+the project's own checks passed on it. `signoff run --release` on the same
+layout with the committed views ended `SIGNOFF PASS yorktona_hme: 31
+passed`. The release notes are in `doc/release.rst`.
 
 Closed:
 
