@@ -205,22 +205,22 @@ layout, run ``rel``.
      - The stage table judged only the bin-update and tap stages. It kept the squarer term (1.87 ns), the squarer step and the divider and root step (5.68 ns) apart as iterative units, and did not report the window's sample difference at all. Counted in full on run ``ps`` with sign-off's slow extraction, the stages spread from 1.92 ns (squarer term) to 6.62 ns (sample difference, from the resampler's output through a weak select), against 2.256 ns.
      - high
      - RTL changed past the freeze (``runs/rtl_freeze.rst``, section 3): the squarer takes two Booth digits a cycle and decodes them in the term stage, the divider is non-restoring with four copies of the remainder's sign, the squarer's low digit bits have four copies, and the entering samples are registered beside the leaving ones. Every arithmetic stage is judged, every register of the arithmetic units must be assigned to a stage or to a named hold pattern, and the NCO update is reported with its slack (specification section 4.4).
-     - ``stage-paths`` on run ``rel`` with sign-off's slow SPEF (``runs/stage_paths.txt``), ``stage-paths-bad`` with a renamed and a dropped stage
+     - ``stage-paths`` on run ``rel`` with sign-off's slow SPEF, spread 1.80 ns (``runs/stage_paths.txt``), ``stage-paths-bad`` with a renamed and a dropped stage
    * - S2
      - The clone stage ran after the placement repair, which had already buffered every high-fanout net with a 0.8 ns margin, and took only registers below 0.6 ns, so run ``ps`` cloned nothing, and the record named no candidate.
      - high
      - ``flow/clone.tcl`` runs on the global placement ahead of the setup repair (``PRE_RESIZE_TCL``). Every register with a fanout of 16 or more or sinks spread over more than 650 um is a candidate and is listed with its fanout, span, slack and decision. A register below 0.8 ns is split by sink location and kept only where the copies gain. The twiddle and sample-difference registers are named in the record.
-     - ``runs/clones.txt`` of run ``rel``, ``runs/clone_stage.rst``
+     - ``runs/clones.txt`` of run ``rel`` (441 candidates, 19 clones), ``runs/route_rel.rst``, ``runs/clone_stage.rst``
    * - S3
      - The port chains held the ``host_tx_ready`` registers within 0.4 ns of the flow's own mean arrival (2.665 ns), while sign-off measures against its mean on extracted wires (2.344 ns), so 0.452 ns of 0.5 came by chance. The ECO planned hold with 30 ps and read +0.00 ns after its own reroute.
      - medium
      - Cause fix in the RTL: the result stream leaves through a two-entry buffer read through a 2:1 select, so ``host_tx_ready`` loads 7 registers in place of 75, and the tree stage of run ``rel`` found no failing input path and added no chain. ``flow/port_skew.tcl`` measures chains against sign-off's mean with a margin of 0.12 ns. The ECO plan judges hold on the extracted wires of every untouched net and buffers what the resizer leaves short, and a second round plans again on the routed result (``runs/eco_hold.rst``).
-     - sign-off run of ``rel``: port skew and hold
+     - sign-off run of ``rel``: port skew 0.153 ns, hold +0.044 ns (slow) and +0.029 ns (fast), ECO hold lost in the route 6.3 and 1.7 ps (``runs/route_rel.rst``)
    * - S4
      - The hand-off SDC sourced the sign-off tool's own Tcl and called ``at_mean_arrival``, so an integrator's STA stopped at its first line.
      - high
      - ``make views`` writes ``func.sdc`` and ``shift.sdc`` with every value resolved, the port delays counted from the clock arrival at each corner as numbers, and the corner chosen by ``::hme_corner`` with no default.
-     - ``handoff-sdc`` and ``handoff-sdc-bad`` in ``scripts/checks.mk``
+     - ``handoff-sdc`` and ``handoff-sdc-bad`` in ``scripts/checks.mk``, within 2 ps on run ``rel``
    * - S5
      - The integration notes listed SPEF at the slow and fast corners, and ``make views`` copied one file.
      - medium
@@ -240,4 +240,4 @@ layout, run ``rel``.
      - Every ``A_DOUT`` pin is excused from sign-off's capacitance check, because the SRAM Liberty writes its 64 fF limit in farads, and no figure stood in for it.
      - medium
      - ``dout-load`` reads every ``A_DOUT`` net's load at each corner from the final database and sign-off's SPEF against 64 fF.
-     - ``dout-load`` and ``dout-load-bad`` in ``scripts/checks.mk``
+     - ``dout-load`` and ``dout-load-bad`` in ``scripts/checks.mk``, 56.0 fF at the slow corner on run ``rel``
