@@ -39,6 +39,12 @@ yorktona_hme_typical.spef  a8ddd87d39541eda37d302f6c943956e7aa19282127202b50e782
 yorktona_hme_fast.spef     f137855cb8fe26b8c2f10d7a9b1c2f6dfb6ba6e30df249291bf66627b11e9f96
 =========================  ================================================================
 
+The SPEF files carry the date of their extraction and the GDS the time of
+its writing, so a rebuild of the same layout gives other sums for those
+files. The rebuild of section 4 gave equal netlist, LEF, Liberty and SDC
+files, SPEF files that differ only in the ``*DATE`` line and a GDS that
+differs only in the time stamps of its library and structure records.
+
 3. Results
 ==========
 
@@ -65,7 +71,18 @@ Cells                       72,089 without buffers and ties, 91,424 placed
 DRC, LVS                    clean
 ==========================  =================================================
 
-4. Open items and listed misses
+4. Release runs
+===============
+
+``signoff run --release`` on run ``rel`` with the committed views ended
+``SIGNOFF PASS yorktona_hme: 31 passed``. ``make signoff`` in a clean clone
+at commit 34b39e0, from an empty build folder, rebuilt the layout with the
+same routed netlist and DEF as run ``rel``, ended ``SIGNOFF PASS`` (30
+passed, lock not applicable in that folder) and passed the project's own
+checks (``runs/signoff_rel.rst``, sections 5 and 6). The commits after
+34b39e0 change only documents and run records.
+
+5. Open items and listed misses
 ===============================
 
 Nothing is open on the sign-off run, and its pending list is empty. The

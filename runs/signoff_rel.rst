@@ -123,7 +123,28 @@ section 1, and took 17 minutes. Its ``record`` check held the figures within
 
     SIGNOFF PASS yorktona_hme: 31 passed; not applicable: frozen, levels, faults
 
-6. Not checked
+6. Reproduction
+===============
+
+``make signoff`` in a clean clone at commit 34b39e0, from an empty build
+folder, rebuilt the whole layout (variant ``base``) at 8 threads. Both ECO
+edit lists, ``6_final.v`` and ``6_final.def`` equal those of run ``rel``,
+byte for byte, and so does its clone record but for the stage's run time
+(205 s against 202 s). Of the views it built, the netlist equals that of run
+``rel``, the LEF, Liberty and SDC files equal the committed ones, the three
+SPEF files differ only in their ``*DATE`` line, and the GDS differs only in
+the time stamps of its library and structure records. Its sign-off run
+ended::
+
+    SIGNOFF PASS yorktona_hme: 30 passed; not applicable: lock, frozen, levels, faults
+
+The lock check had no locked copy to compare in that clone's folder. The
+project's own checks that followed passed with the same figures as section
+4 (stage spread 1.795 ns, hand-off SDC equal, ``A_DOUT`` at most 56.01 fF,
+four-state, 32 scan chains, TopMetal2 spacing). The command took 2 hours 21
+minutes, while other runs shared the machine.
+
+7. Not checked
 ==============
 
 DRC inside the SRAM macros and metal density were not checked, as sign-off

@@ -22,7 +22,11 @@ modes at the slow, typical and fast corners, with nothing on the pending
 list (record in `runs/signoff_rel.rst`, figures in `runs/signoff.csv`), and
 the project's own checks passed on it. `signoff run --release` on the same
 layout with the committed views ended `SIGNOFF PASS yorktona_hme: 31
-passed`. The release notes are in `doc/release.rst`.
+passed`. `make signoff` in a clean clone at commit 34b39e0, from an empty
+build folder, rebuilt the same routed netlist and DEF byte for byte, ended
+`SIGNOFF PASS` (30 passed) and passed the project's own checks
+(`runs/signoff_rel.rst`, section 6). The release notes are in
+`doc/release.rst`.
 
 Closed:
 
@@ -73,7 +77,8 @@ Open and listed:
 - The port-chain margin of 0.12 ns in `flow/port_skew.tcl` rests on the
   drift measured on one layout (run `ps`). Run `rel` needed no chain.
 
-The figures above come from commit 366eb52 of this repository (run rel).
+The figures above come from run rel, built with the flow of commit 366eb52
+of this repository; commit 34b39e0 rebuilds them.
 
 ## Targets and results
 
