@@ -28,7 +28,7 @@ if {![info exists ::env(FLOW_SCAN_FREE)]} {
 }
 
 # Functional mode: reset synchronizers in use. The flow holds test_mode too,
-# because the bypass would put rst_n under the 5 ns reset bound below on its
+# because the bypass would put rst_n under the 5 ns reset bound on its
 # way to every register, a path that only shift mode has (bound 20 ns there).
 set_case_analysis 0 [get_ports test_mode]
 

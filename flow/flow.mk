@@ -138,7 +138,8 @@ check-floorplan-bad: kit
 
 VIEWS      := build/views
 VIEW_DB    := $(RESULTS)/6_final.odb
-VIEW_MODES := func shift
+VIEW_MODES   := func shift
+VIEW_CORNERS := slow typical fast
 
 # Corners of the views: kit Liberty and capacitance factor. The SRAM's fast
 # view is characterized at -55 C.
@@ -149,8 +150,8 @@ VIEW_SCALE_slow    := 1.12
 VIEW_SCALE_typical := 1.00
 VIEW_SCALE_fast    := 0.88
 
-VIEW_SPEFS := $(foreach corner,slow typical fast,$(VIEWS)/yorktona_hme_$(corner).spef)
-VIEW_SDCS  := $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(mode).sdc)
+VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/yorktona_hme_$(corner).spef)
+VIEW_SDCS  := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(mode)_$(corner).sdc))
 VIEW_FILES := $(VIEWS)/yorktona_hme.gds $(VIEWS)/yorktona_hme.v $(VIEW_SPEFS) $(VIEW_SDCS) \
               $(VIEWS)/yorktona_hme.lef $(VIEWS)/yorktona_hme_slow.lib $(VIEWS)/yorktona_hme_fast.lib
 
@@ -176,28 +177,32 @@ $(VIEWS)/yorktona_hme_%.spef: $(RESULTS)/6_final.spef
 	    END { if (!found) { print "no *C_UNIT line in $<" > "/dev/stderr"; exit 1 } }' $< > $@.part
 	mv $@.part $@
 
-# Hand-off SDC: the project's constraints read at each corner, then joined
-# with the reference-pin arrivals written out as numbers
+# Hand-off SDC of each mode and corner: the project's constraints read on
+# the final database, then written as plain SDC with the reference-pin
+# arrivals as numbers and the reason of each exception above it
+view_mode   = $(firstword $(subst _, ,$(1)))
+view_corner = $(lastword $(subst _, ,$(1)))
+
 $(VIEWS)/sdc/%.sdc: $(VIEW_DB) $(VIEW_SPEFS) $(wildcard constraints/*.sdc) scripts/handoff_sdc.tcl
 	@mkdir -p $(dir $@)
-	mode=$(firstword $(subst _, ,$*)); corner=$(lastword $(subst _, ,$*)); \
-	HANDOFF_DB=$(VIEW_DB) HANDOFF_SPEF=$(VIEWS)/yorktona_hme_$$corner.spef HANDOFF_SDC=constraints/$$mode.sdc \
-	    HANDOFF_LIBS="$(VIEW_LIBS_$(lastword $(subst _, ,$*)))" HANDOFF_OUT=$(VIEWS)/sdc/$* \
+	HANDOFF_DB=$(VIEW_DB) HANDOFF_SPEF=$(VIEWS)/yorktona_hme_$(call view_corner,$*).spef \
+	    HANDOFF_SDC=constraints/$(call view_mode,$*).sdc HANDOFF_LIBS="$(VIEW_LIBS_$(call view_corner,$*))" \
+	    HANDOFF_OUT=$(VIEWS)/sdc/$* \
 	    openroad -no_init -no_splash -exit scripts/handoff_sdc.tcl > $(VIEWS)/sdc/$*.log 2>&1 \
 	    || { tail -20 $(VIEWS)/sdc/$*.log; exit 1; }
 	test -s $(VIEWS)/sdc/$*.arrival
 
-$(VIEWS)/%.sdc: $(foreach corner,slow typical fast,$(VIEWS)/sdc/%_$(corner).sdc) scripts/handoff_sdc_join.tcl
-	tclsh scripts/handoff_sdc_join.tcl $* $@ constraints/$*.sdc $(VIEW_DB) \
-	    $$(sha256sum $(RESULTS)/6_final.def | cut -d' ' -f1) \
-	    $(foreach corner,slow typical fast,$(corner)=$(VIEWS)/sdc/$*_$(corner))
+$(VIEWS)/%.sdc: $(VIEWS)/sdc/%.sdc $(wildcard constraints/*.sdc) scripts/handoff_sdc_write.tcl
+	tclsh scripts/handoff_sdc_write.tcl $(call view_mode,$*) $(call view_corner,$*) $@ \
+	    constraints/$(call view_mode,$*).sdc $(VIEW_DB) $$(sha256sum $(RESULTS)/6_final.def | cut -d' ' -f1) \
+	    $(VIEWS)/sdc/$*
 
 # Liberty at the slow and fast corners, each written in a session with its
 # corner alone, since with both loaded the fast view takes the slow
 # clock-to-output. The LEF and the netlist are written in the slow session.
-$(VIEWS)/yorktona_hme_%.lib: $(VIEW_DB) $(VIEWS)/func.sdc $(VIEWS)/yorktona_hme_%.spef scripts/abstract_view.tcl
+$(VIEWS)/yorktona_hme_%.lib: $(VIEW_DB) $(VIEWS)/func_%.sdc $(VIEWS)/yorktona_hme_%.spef scripts/abstract_view.tcl
 	ABSTRACT_DB=$(VIEW_DB) ABSTRACT_LIBS="$(VIEW_LIBS_$*)" ABSTRACT_SPEF=$(VIEWS)/yorktona_hme_$*.spef \
-	    ABSTRACT_SDC=$(VIEWS)/func.sdc ABSTRACT_CORNER=$* ABSTRACT_LIB=$@ \
+	    ABSTRACT_SDC=$(VIEWS)/func_$*.sdc ABSTRACT_CORNER=$* ABSTRACT_LIB=$@ \
 	    ABSTRACT_LEF=$(if $(filter slow,$*),$(VIEWS)/yorktona_hme.lef) \
 	    ABSTRACT_NETLIST=$(if $(filter slow,$*),$(VIEWS)/yorktona_hme.v) \
 	    openroad -no_init -no_splash -exit scripts/abstract_view.tcl > $(VIEWS)/abstract_$*.log 2>&1 \
@@ -206,9 +211,11 @@ $(VIEWS)/yorktona_hme_%.lib: $(VIEW_DB) $(VIEWS)/func.sdc $(VIEWS)/yorktona_hme_
 $(VIEWS)/yorktona_hme.lef $(VIEWS)/yorktona_hme.v: $(VIEWS)/yorktona_hme_slow.lib
 	test -s $@
 
-# The committed views: LEF, Liberty and the hand-off SDC
+# The committed views: LEF, Liberty and the hand-off SDC. Every SDC in
+# views/ is replaced, so that no file of an older set stays behind.
 views-commit: views
 	@mkdir -p views
+	rm -f views/*.sdc
 	cp $(VIEWS)/yorktona_hme.lef $(VIEWS)/yorktona_hme_slow.lib $(VIEWS)/yorktona_hme_fast.lib $(VIEW_SDCS) views/
 
 # ------------------------------------------------------------------------------

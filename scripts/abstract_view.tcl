@@ -18,7 +18,6 @@ foreach lib $::env(ABSTRACT_LIBS) {
 }
 read_db $::env(ABSTRACT_DB)
 
-set ::hme_corner $::env(ABSTRACT_CORNER)
 read_sdc $::env(ABSTRACT_SDC)
 read_spef $::env(ABSTRACT_SPEF)
 

@@ -158,6 +158,9 @@ built     = "build/views/yorktona_hme.lef"
 committed = "views/yorktona_hme_*.lib"
 built     = "build/views/yorktona_hme_*.lib"
 
+# One plain SDC for each mode and corner (func_slow.sdc to shift_fast.sdc).
+# The files are paired by name, and a file left in views/ from an older set
+# has no partner, so it fails the comparison.
 [[rebuilt]]
 committed = "views/*.sdc"
 built     = "build/views/*.sdc"
