@@ -129,7 +129,10 @@ CORNER_LIBS_fast    := $(CHECKS_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib \
 
 # Each mode and corner is timed twice on the final layout and the hand-off
 # SPEF: with the project's constraints in openroad, and with the hand-off SDC
-# and netlist in a bare OpenSTA. Worst setup and hold must agree within 5 ps.
+# of that mode and corner and the netlist in a bare OpenSTA, which first holds
+# the file to plain SDC with a reason above every exception. Worst setup and
+# hold, over all paths and at the ports, must agree within 5 ps. The port
+# figures show a file read at a corner other than its own.
 HANDOFF_VIEWS   ?= build/views
 HANDOFF_DB      ?= $(CHECKS_RESULTS)/6_final.odb
 HANDOFF_NETLIST ?= $(HANDOFF_VIEWS)/yorktona_hme.v
@@ -140,6 +143,26 @@ HANDOFF_RUNS    := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CO
 handoff_mode   = $(firstword $(subst _, ,$(1)))
 handoff_corner = $(lastword $(subst _, ,$(1)))
 
+# $(call handoff_sta,CORNER,SDC,OUT): a hand-off SDC timed in OpenSTA
+handoff_sta = WORST_NETLIST=$(HANDOFF_NETLIST) WORST_LIBS="$(CORNER_LIBS_$(1))" \
+              WORST_SPEF=$(HANDOFF_VIEWS)/yorktona_hme_$(1).spef WORST_SDC=$(2) WORST_CORNER=$(1) WORST_OUT=$(3) \
+              sta -no_splash -exit scripts/worst_slack.tcl > $(3).log 2>&1
+
+# awk -v run=NAME -v limit=0.005 $(HANDOFF_COMPARE) PROJECT HANDOFF
+HANDOFF_COMPARE = ' \
+    FILENAME ~ /project$$/ { for (field = 2; field <= 8; field += 2) project[field] = $$field } \
+    FILENAME ~ /handoff$$/ { for (field = 2; field <= 8; field += 2) handoff[field] = $$field } \
+    END { \
+        verdict = "PASS"; \
+        for (field = 2; field <= 8; field += 2) { \
+            if (project[field] == "" || handoff[field] == "") { print "FAIL handoff " run ": no result"; exit 1 } \
+            difference = handoff[field] - project[field]; \
+            if (difference > limit || -difference > limit) verdict = "FAIL" \
+        } \
+        printf "%s handoff %-13s setup %9.6f %9.6f  hold %9.6f %9.6f  port setup %9.6f %9.6f  port hold %9.6f %9.6f ns (project, hand-off)\n", \
+            verdict, run, project[2], handoff[2], project[4], handoff[4], project[6], handoff[6], project[8], handoff[8]; \
+        exit verdict == "FAIL" }'
+
 $(CHECKS)/handoff/%.project: $(HANDOFF_DB) $(wildcard constraints/*.sdc) scripts/worst_slack.tcl
 	@mkdir -p $(dir $@)
 	@rm -f $@
@@ -149,43 +172,38 @@ $(CHECKS)/handoff/%.project: $(HANDOFF_DB) $(wildcard constraints/*.sdc) scripts
 	    openroad -no_init -no_splash -exit scripts/worst_slack.tcl > $(CHECKS)/handoff/$*.project.log 2>&1 \
 	    || { tail -5 $(CHECKS)/handoff/$*.project.log; exit 1; }
 
-$(CHECKS)/handoff/%.handoff: $(HANDOFF_NETLIST) $(HANDOFF_VIEWS)/func.sdc $(HANDOFF_VIEWS)/shift.sdc scripts/worst_slack.tcl
+$(CHECKS)/handoff/%.handoff: $(HANDOFF_NETLIST) $(HANDOFF_VIEWS)/%.sdc scripts/worst_slack.tcl
 	@mkdir -p $(dir $@)
 	@rm -f $@
-	WORST_NETLIST=$(HANDOFF_NETLIST) WORST_LIBS="$(CORNER_LIBS_$(call handoff_corner,$*))" \
-	    WORST_SPEF=$(HANDOFF_VIEWS)/yorktona_hme_$(call handoff_corner,$*).spef \
-	    WORST_SDC=$(HANDOFF_VIEWS)/$(call handoff_mode,$*).sdc WORST_CORNER=$(call handoff_corner,$*) WORST_OUT=$@ \
-	    sta -no_splash -exit scripts/worst_slack.tcl > $(CHECKS)/handoff/$*.handoff.log 2>&1 \
-	    || { grep "^FAIL" $(CHECKS)/handoff/$*.handoff.log || tail -5 $(CHECKS)/handoff/$*.handoff.log; exit 1; }
+	$(call handoff_sta,$(call handoff_corner,$*),$(HANDOFF_VIEWS)/$*.sdc,$@) \
+	    || { grep "^FAIL" $@.log || tail -5 $@.log; exit 1; }
 
 handoff-sdc: $(foreach run,$(HANDOFF_RUNS),$(CHECKS)/handoff/$(run).project $(CHECKS)/handoff/$(run).handoff)
 	@status=0; \
 	for run in $(HANDOFF_RUNS); do \
-	    awk -v run=$$run -v limit=0.005 ' \
-	        FILENAME ~ /project$$/ { setup_project = $$2; hold_project = $$4 } \
-	        FILENAME ~ /handoff$$/ { setup_handoff = $$2; hold_handoff = $$4 } \
-	        END { \
-	            if (setup_project == "" || setup_handoff == "") { print "FAIL handoff " run ": no result"; exit 1 } \
-	            setup = setup_handoff - setup_project; hold = hold_handoff - hold_project; \
-	            verdict = (setup > limit || -setup > limit || hold > limit || -hold > limit) ? "FAIL" : "PASS"; \
-	            printf "%s handoff %-13s setup %9.6f %9.6f  hold %9.6f %9.6f ns (project, hand-off)\n", \
-	                verdict, run, setup_project, setup_handoff, hold_project, hold_handoff; \
-	            exit verdict == "FAIL" }' \
+	    awk -v run=$$run -v limit=0.005 $(HANDOFF_COMPARE) \
 	        $(CHECKS)/handoff/$$run.project $(CHECKS)/handoff/$$run.handoff || status=1; \
 	done; \
 	exit $$status
 
-# The project's func.sdc handed over as it is, as make views once did, must
-# stop at its source line
-handoff-sdc-bad: $(HANDOFF_NETLIST)
-	@mkdir -p $(CHECKS)/handoff_bad
-	cp constraints/func.sdc $(CHECKS)/handoff_bad/func.sdc
-	! WORST_NETLIST=$(HANDOFF_NETLIST) WORST_LIBS="$(CORNER_LIBS_slow)" \
-	    WORST_SPEF=$(HANDOFF_VIEWS)/yorktona_hme_slow.spef WORST_SDC=$(CHECKS)/handoff_bad/func.sdc \
-	    WORST_CORNER=slow WORST_OUT=$(CHECKS)/handoff_bad/func_slow.handoff \
-	    sta -no_splash -exit scripts/worst_slack.tcl > $(CHECKS)/handoff_bad/func_slow.log 2>&1
-	grep "^FAIL .*the hand-off SDC sources /opt/signoff/sdc.tcl" $(CHECKS)/handoff_bad/func_slow.log
-	@echo "handoff-sdc-bad: the copied constraints failed as expected"
+# Three hand-off files must fail: the project's func.sdc as it is, which is
+# Tcl, the slow func view without its comments, and the slow func view read
+# at the fast corner
+HANDOFF_BAD := $(CHECKS)/handoff_bad
+
+handoff-sdc-bad: $(HANDOFF_NETLIST) $(HANDOFF_VIEWS)/func_slow.sdc $(CHECKS)/handoff/func_fast.project
+	@mkdir -p $(HANDOFF_BAD)
+	cp constraints/func.sdc $(HANDOFF_BAD)/project.sdc
+	! $(call handoff_sta,slow,$(HANDOFF_BAD)/project.sdc,$(HANDOFF_BAD)/project.handoff)
+	grep "^FAIL .*project.sdc line [0-9]*: not plain SDC: invalid command name \"if\"" $(HANDOFF_BAD)/project.handoff.log
+	grep -v "^#" $(HANDOFF_VIEWS)/func_slow.sdc > $(HANDOFF_BAD)/unexplained.sdc
+	! $(call handoff_sta,slow,$(HANDOFF_BAD)/unexplained.sdc,$(HANDOFF_BAD)/unexplained.handoff)
+	grep "^FAIL .*unexplained.sdc line [0-9]*: set_[a-z_]* without a written reason" $(HANDOFF_BAD)/unexplained.handoff.log
+	$(call handoff_sta,fast,$(HANDOFF_VIEWS)/func_slow.sdc,$(HANDOFF_BAD)/slow_at_fast.handoff)
+	! awk -v run=func_slow@fast -v limit=0.005 $(HANDOFF_COMPARE) \
+	    $(CHECKS)/handoff/func_fast.project $(HANDOFF_BAD)/slow_at_fast.handoff > $(HANDOFF_BAD)/slow_at_fast.txt
+	grep "^FAIL handoff func_slow@fast " $(HANDOFF_BAD)/slow_at_fast.txt
+	@echo "handoff-sdc-bad: the Tcl file, the file without reasons and the file of another corner failed as expected"
 
 # ------------------------------------------------------------------------------
 # SRAM A_DOUT load
