@@ -39,21 +39,28 @@ yorktona_hme_fast.spef     fast         The same extraction, capacitance times 0
                                         (minimum RC)
 yorktona_hme_slow.lib      slow         ``write_timing_model`` in a session of the slow
                                         corner alone (1.08 V, 125 C), with its SPEF and
-                                        ``func.sdc``
+                                        ``func_slow.sdc``
 yorktona_hme_fast.lib      fast         The same in a session of the fast corner alone
-                                        (1.32 V, -40 C, SRAM views at -55 C)
-func.sdc, shift.sdc        slow,        The project's constraints of each mode, read on
-                           typical,     the final database at each corner and written
-                           fast         out with every value resolved
+                                        (1.32 V, -40 C, SRAM views at -55 C), with
+                                        ``func_fast.sdc``
+func_*.sdc, shift_*.sdc    slow,        One file for each mode and corner
+                           typical,     (``func_slow.sdc`` to ``shift_fast.sdc``),
+                           fast         with the project's constraints read on the
+                                        final database and written out as plain SDC
+                                        with every value resolved
 =========================  ===========  ==============================================
 
 The three SPEF files equal the parasitics that sign-off extracts, apart from
-the date line. Each SDC holds the port delays of all three corners, because
-they count from the clock arrival at a register near the mean of the tree,
-which is written into the delay for each corner. The corner is chosen by
-setting ``::hme_corner`` to ``slow``, ``typical`` or ``fast`` before the file
-is read. There is no default, and a session without it stops at the first
-line. Clocks are propagated.
+the date line. Each hand-off SDC serves one mode at one corner and contains
+only SDC commands with numbers and object queries, without Tcl variables,
+control flow or sourced files. The project's port delays count from the
+clock arrival at a register near the mean of the tree, and each file holds
+that arrival at its own corner as a number in the delay, so a file must not
+be read at another corner. The reason for every exception (``set_max_delay``,
+``set_false_path`` and ``set_case_analysis``) is the comment right above it,
+as the project's constraints give it. Clocks are propagated. ``handoff-sdc``
+in ``scripts/checks.mk`` times each file against the project's constraints at
+its own corner.
 
 2. Clocks and resets
 ====================
@@ -110,9 +117,9 @@ clk       1.834 to 2.601 ns   1.176 to 1.727 ns   0.809 to 1.245 ns
 afe_clk   0.755 to 0.864 ns   0.477 to 0.552 ns   0.320 to 0.374 ns
 ========  ==================  ==================  ==================
 
-The hand-off SDC writes these arrivals into the port delays of each corner,
-so an SoC timing run that reads it with the block's Liberty or netlist
-needs no reference pin inside the block.
+Each hand-off SDC writes the arrival of its own corner into the port
+delays, so an SoC timing run that reads it with the block's Liberty or
+netlist needs no reference pin inside the block.
 
 The AFE sample bus is launched on ``afe_clk`` with up to 55 ns of delay
 outside the block. Two strobes must be at least 4 ``afe_clk`` cycles apart.
@@ -130,12 +137,12 @@ Chains 0 to 30 hold the ``clk`` flops (282 to 304 flops each on run
 written to ``scan_chains.txt`` beside the flow's databases. The values of the
 test ports in each mode are listed in the following table.
 
-=============  ===========  ===========  =====================================
+=============  ===========  =============  =====================================
 Mode           ``scan_en``  ``test_mode``  Clocks
-=============  ===========  ===========  =====================================
-Functional     0            0            ``clk`` 133 MHz, ``afe_clk`` 8.192 MHz
-Scan shift     1            1            both at 25 MHz
-=============  ===========  ===========  =====================================
+=============  ===========  =============  =====================================
+Functional     0            0              ``clk`` 133 MHz, ``afe_clk`` 8.192 MHz
+Scan shift     1            1              both at 25 MHz
+=============  ===========  =============  =====================================
 
 ``test_mode`` bypasses both reset synchronizers, so that the reset ports
 control every flop, and ``scan_en`` opens both clock gates. The SRAM macros
