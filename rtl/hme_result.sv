@@ -45,9 +45,9 @@ module hme_result (
   // Result window and gated clock
   // ==========================================================================
 
-  // The squarer, the energy macros with their pin registers and the flags
-  // of this unit stay on clk, because samples, host reads and the clear
-  // sweep also arrive outside the window.
+  // The squarer, the energy read-add-write and the flags of this unit stay
+  // off this clock, because samples, host reads and the clear sweep also
+  // arrive outside the window.
   logic tap_start;
   logic tap_sweep;
   logic window;
@@ -256,10 +256,42 @@ module hme_result (
   logic [63:0] eq_power;
   logic [63:0] ep_sum;
   logic [63:0] eq_sum;
+  logic        energy_enable;
+  logic        energy_gclk;
 
   // Macros held from the tap start to the last tap write
   assign tap_hold   = tap_sweep | (|stage);
   assign read_issue = eread_req & ~tap_hold & ~(|read_stage) & ~eread_ack;
+
+  // --------------------------------------------------------------------------
+  // Energy datapath clock
+  // --------------------------------------------------------------------------
+
+  // The macro pin registers and the read handshake stay on clk, because a
+  // read is issued in the first cycle of eread_req, which no register of
+  // this unit sees one edge ahead.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      energy_enable <= 1'b1;
+    end else begin
+      energy_enable <= clear_active | tap_hold | (|read_stage);
+    end
+  end
+
+  hme_clock_gate u_energy_gate (
+    .clk         (clk),
+    .enable      (energy_enable),
+    .test_enable (scan_en),
+    .gclk        (energy_gclk)
+  );
+
+  // Write data before a macro write, adder operands in a tap and the read
+  // buffer before its acknowledge
+  always_ff @(posedge clk) begin
+    if (rst_n && (clear_active || stage[3] || stage[4] || read_stage[2])) begin
+      energy_gate_open: assert (energy_enable) else $error("energy datapath loads behind a closed gate");
+    end
+  end
 
   // Energy clear, pending until the next tap start
   assign clear_in_tap_next = tap_start ? clear_pending : (clear_in_tap & tap_hold);
@@ -306,12 +338,20 @@ module hme_result (
 
   for (genvar i = 0; i < 4; i++) begin : g_energy_select
     (* keep *)
+    always_ff @(posedge energy_gclk or negedge rst_n) begin
+      if (!rst_n) begin
+        tap_write[i] <= 1'b0;
+      end else begin
+        tap_write[i] <= stage[3];
+      end
+    end
+
+    // Clear flags load on the tap start and between taps, so they stay on clk
+    (* keep *)
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        tap_write[i]  <= 1'b0;
         add_stored[i] <= 1'b0;
       end else begin
-        tap_write[i]  <= stage[3];
         add_stored[i] <= ~clear_in_tap_next;
       end
     end
@@ -323,7 +363,7 @@ module hme_result (
   assign eq_sum   = eq_read + eq_power;
 
   for (genvar h = 0; h < 2; h++) begin : g_energy_write
-    always_ff @(posedge clk) begin
+    always_ff @(posedge energy_gclk) begin
       if (!tap_write[h]) begin
         ep_din[32*h +: 32] <= 32'd0;
       end else if (!add_stored[h]) begin
@@ -363,7 +403,7 @@ module hme_result (
   );
 
   // DOUT arrives late in the cycle and goes straight into a register
-  always_ff @(posedge clk) begin
+  always_ff @(posedge energy_gclk) begin
     ep_read <= ep_dout;
     eq_read <= eq_dout;
   end
