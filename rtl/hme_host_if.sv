@@ -7,6 +7,7 @@ module hme_host_if #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic [31:0]  host_rx_data,
   input  logic         host_rx_first,
   input  logic         host_rx_valid,
@@ -61,6 +62,12 @@ module hme_host_if #(
 
   localparam logic [31:0] ID_VALUE        = 32'h484D4531;
   localparam logic [22:0] HYST_RESET      = 23'h010000;
+
+  // The parser, the register writes and the packet assembly run on
+  // packet_gclk. The pins, the command and output buffers, the status flags
+  // and the strobes to other units stay on clk.
+  logic packet_enable;
+  logic packet_gclk;
 
   // ==========================================================================
   // Command input
@@ -213,7 +220,7 @@ module hme_host_if #(
   logic [1:0] step_settle;
   logic       parse_hold;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge packet_gclk or negedge rst_n) begin
     if (!rst_n) begin
       step_settle <= 2'd0;
     end else if (register_write && write_addr == ADDR_NCO_STEP) begin
@@ -250,7 +257,7 @@ module hme_host_if #(
   assign malformed = (header_pop && (parse_state == PARSE_WRITE || !head_ok)) || (data_pop && parse_state == PARSE_IDLE);
 
   // After reset, words are dropped until a first word
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge packet_gclk or negedge rst_n) begin
     if (!rst_n) begin
       parse_state <= PARSE_DROP;
       write_addr  <= 16'd0;
@@ -284,19 +291,30 @@ module hme_host_if #(
   // Energy read handshake and response slot
   // --------------------------------------------------------------------------
 
+  logic eread_start;
+
+  assign eread_start = head_valid && head_first && head_is_energy_read && !parse_hold && !eread_req;
+
+  // The result unit clears the request, so it stays on clk
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      eread_req  <= 1'b0;
-      eread_addr <= 8'd0;
+      eread_req <= 1'b0;
     end else if (eread_ack) begin
       eread_req <= 1'b0;
-    end else if (head_valid && head_first && head_is_energy_read && !parse_hold && !eread_req) begin
-      eread_req  <= 1'b1;
+    end else if (eread_start) begin
+      eread_req <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge packet_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      eread_addr <= 8'd0;
+    end else if (eread_start) begin
       eread_addr <= head_addr[7:0];
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge packet_gclk or negedge rst_n) begin
     if (!rst_n) begin
       resp_pending <= 1'b0;
       resp_energy  <= 1'b0;
@@ -312,7 +330,7 @@ module hme_host_if #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge packet_gclk) begin
     if (eread_ack) begin
       energy_p <= eread_ep;
       energy_q <= eread_eq;
@@ -339,20 +357,28 @@ module hme_host_if #(
     end
   end
 
+  // Strobes to the NCO and the result unit stay on clk, so that each falls
+  // on the next edge even when the packet clock stops
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fll_en       <= 1'b1;
-      result_en    <= 1'b1;
-      zcd_hyst     <= HYST_RESET;
       step_write   <= 1'b0;
-      step_data    <= 24'd0;
       phase_write  <= 1'b0;
-      phase_data   <= 22'd0;
       energy_clear <= 1'b0;
     end else begin
-      step_write   <= 1'b0;
-      phase_write  <= 1'b0;
+      step_write   <= register_write && (write_addr == ADDR_NCO_STEP);
+      phase_write  <= register_write && (write_addr == ADDR_NCO_PHASE);
       energy_clear <= header_pop & head_is_energy_clear;
+    end
+  end
+
+  always_ff @(posedge packet_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      fll_en     <= 1'b1;
+      result_en  <= 1'b1;
+      zcd_hyst   <= HYST_RESET;
+      step_data  <= 24'd0;
+      phase_data <= 22'd0;
+    end else begin
       if (register_write) begin
         case (write_addr)
           ADDR_CTRL: begin
@@ -360,12 +386,10 @@ module hme_host_if #(
             result_en <= head_data[1];
           end
           ADDR_NCO_STEP: begin
-            step_write <= 1'b1;
-            step_data  <= head_data[23:0];
+            step_data <= head_data[23:0];
           end
           ADDR_NCO_PHASE: begin
-            phase_write <= 1'b1;
-            phase_data  <= head_data[21:0];
+            phase_data <= head_data[21:0];
           end
           ADDR_ZCD_HYST: begin
             zcd_hyst <= head_data[22:0];
@@ -438,6 +462,8 @@ module hme_host_if #(
   logic [31:0] stage_word;
   logic        read_space;
   logic        read_push;
+  logic        result_start;
+  logic        send_start;
 
   assign send_push   = send_busy & send_space;
   assign send_first  = (send_index == 5'd0);
@@ -455,38 +481,48 @@ module hme_host_if #(
   // Packets start only at a boundary, and a waiting result goes first. A
   // packet spends one cycle in send_prime before its header can leave, so
   // that the read pipeline holds its first data word by then.
+  assign result_start = ~send_prime & ~send_busy & rec_pending & result_en;
+  assign send_start   = ~send_prime & ~send_busy & ((rec_pending & result_en) | resp_pending);
+
+  // The result unit sets rec_pending at any time, so it stays on clk
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rec_pending <= 1'b0;
-      send_prime  <= 1'b0;
-      send_busy   <= 1'b0;
-      send_kind   <= SEND_RESULT;
-      send_index  <= 5'd0;
-      send_last   <= 5'd0;
-    end else begin
-      if (!result_en) begin
-        rec_pending <= 1'b0;
-      end else if (rec_valid) begin
-        rec_pending <= 1'b1;
-      end
+    end else if (result_start || !result_en) begin
+      rec_pending <= 1'b0;
+    end else if (rec_valid) begin
+      rec_pending <= 1'b1;
+    end
+  end
 
+  // The index is cleared at the start of a packet rather than on every idle
+  // edge, so that the sequencer loads only while a packet is pending.
+  always_ff @(posedge packet_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      send_prime <= 1'b0;
+      send_busy  <= 1'b0;
+      send_kind  <= SEND_RESULT;
+      send_index <= 5'd0;
+      send_last  <= 5'd0;
+    end else begin
       if (send_prime) begin
         send_prime <= 1'b0;
         send_busy  <= 1'b1;
       end else if (!send_busy) begin
-        send_index <= 5'd0;
         if (rec_pending && result_en) begin
-          rec_pending <= 1'b0;
-          send_prime  <= 1'b1;
-          send_kind   <= SEND_RESULT;
-          send_last   <= 5'd17;
+          send_prime <= 1'b1;
+          send_kind  <= SEND_RESULT;
+          send_index <= 5'd0;
+          send_last  <= 5'd17;
         end else if (resp_pending && resp_energy) begin
           send_prime <= 1'b1;
           send_kind  <= SEND_ENERGY;
+          send_index <= 5'd0;
           send_last  <= 5'd4;
         end else if (resp_pending) begin
           send_prime <= 1'b1;
           send_kind  <= SEND_READ;
+          send_index <= 5'd0;
           send_last  <= resp_count[4:0];
         end
       end else if (send_push) begin
@@ -526,12 +562,12 @@ module hme_host_if #(
     end
   end
 
-  // Loaded from the packet that would start while idle
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Loaded from the packet that starts
+  always_ff @(posedge packet_gclk or negedge rst_n) begin
     if (!rst_n) begin
       read_select <= '0;
       read_addr   <= 16'd0;
-    end else if (!send_busy && !send_prime) begin
+    end else if (send_start) begin
       read_select[0] <= '0;
       read_select[1] <= start_select_1;
       read_select[2] <= start_select_2;
@@ -563,7 +599,7 @@ module hme_host_if #(
     assign read_value[offset] = value;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge packet_gclk) begin
     read_word_now   <= read_push ? read_value[1] : read_value[0];
     read_word_after <= read_push ? read_value[2] : read_value[1];
   end
@@ -608,7 +644,7 @@ module hme_host_if #(
   assign stage_hold = (send_prime || send_first) ? send_header : word_now;
   assign stage_next = send_push ? word_after : stage_hold;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge packet_gclk or negedge rst_n) begin
     if (!rst_n) begin
       stage_word <= 32'd0;
     end else begin
@@ -714,5 +750,35 @@ module hme_host_if #(
 
   // A result packet is busy until its last word has left the pins
   assign rec_busy = (rec_pending & result_en) | ((send_prime | send_busy) & send_result) | (entry_valid[0] & entry_result[0]) | (entry_valid[1] & entry_result[1]);
+
+  // ==========================================================================
+  // Packet clock
+  // ==========================================================================
+
+  // Open from a word reaching the command buffer, a response or a result
+  // record until one edge after the last of them
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      packet_enable <= 1'b1;
+    end else begin
+      packet_enable <= rx_push | head_valid | (|step_settle) | resp_pending | rec_valid | rec_pending | send_prime | send_busy;
+    end
+  end
+
+  hme_clock_gate u_packet_gate (
+    .clk         (clk),
+    .enable      (packet_enable),
+    .test_enable (scan_en),
+    .gclk        (packet_gclk)
+  );
+
+  // Parser and register writes, the energy read buffer, the sequencer and
+  // the read pipeline. The stage and read words carry no enable and count
+  // only while a packet is primed or sent.
+  always_ff @(posedge clk) begin
+    if (rst_n && (head_pop || eread_start || eread_ack || step_settle != 2'd0 || send_start || send_prime || send_busy)) begin
+      packet_gate_open: assert (packet_enable) else $error("packet registers load behind a closed gate");
+    end
+  end
 
 endmodule
