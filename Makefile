@@ -9,7 +9,7 @@ JOBS    ?= 8
 RESULTS := build/flow/results/ihp-sg13g2/yorktona_hme/base
 PLACED_GP := $(RESULTS)/3_3_place_gp.odb
 
-.PHONY: ci model cases bench mutants coverage early signoff views feed-points clean
+.PHONY: ci model cases bench mutants coverage early signoff power-rate views feed-points clean
 
 # -----------------------------------------------------------------------------
 # Continuous integration
@@ -62,6 +62,13 @@ signoff:
 	signoff run $(CONFIG) -j $(JOBS) || status=1; \
 	$(MAKE) -k -f scripts/checks.mk checks || status=1; \
 	exit $$status
+
+# Power of one line cycle of the rate case on the layout of VARIANT
+VARIANT ?= base
+
+power-rate:
+	signoff run signoff/yorktona_hme_rate.toml --only power -D variant=$(VARIANT) \
+	    --out build/power-rate-$(VARIANT) -j $(JOBS)
 
 # Hand-off views into build/views
 views:

@@ -66,7 +66,8 @@
       "+case=afe_resets",
       "+case=core_resets",
       "+case=nco",
-      "+case=exact"
+      "+case=exact",
+      "+case=rate"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1622,6 +1622,65 @@ def case_exact():
     return case
 
 
+# Frames at the decimators' rate, one every 512 afe_clk cycles or 8,311 clk
+# cycles. OP_WAIT counts from the edge that starts a job, so frames keep that
+# period on average with no race against the end of the job. A one-word
+# OP_SEND to a ready block moves the wait to a falling edge and adds one cycle.
+FRAME_CYCLES     = 8311
+SEND_CYCLES      = 1
+RATE_FRAMES      = 330
+RATE_POLL        = 4
+
+# The power window holds frames 8 to 327, one line cycle with its tap
+WINDOW_FIRST     = 8
+WINDOW_FRAMES    = 320
+
+
+def case_rate():
+    """Frames at 16,000 per second, 50 Hz on every channel, host polling, one tap."""
+    case = Case("rate", 19)
+    meter_waves(case)
+    case.signal(50.0, phase=0x2C000000, seed=21)
+
+    # The NCO keeps its reset step of 2.5 frames, which is 50 Hz at this rate,
+    # and the FLL and result packets stay on as after reset. The host sends
+    # at most one command a frame, so that every send finds the block ready.
+    reads = {}
+    line_frame = None
+    window = range(WINDOW_FIRST, WINDOW_FIRST + WINDOW_FRAMES)
+    for index in range(RATE_FRAMES):
+        case.frames(1, "frame %d" % index)
+        command = reads.pop(index, None)
+        if command is None and index % RATE_POLL == 0:
+            command = (hm.REG_STATUS, 3, "poll")
+        sends = 0
+        if command is not None:
+            address, count, note = command
+            if note == "energy":
+                case.energy_read(address)
+            else:
+                case.read(address, count, note=note)
+            sends = 1
+
+        lines = case.model.line_count
+        case.job_done()
+        if case.model.line_count != lines:
+            line_frame = index
+            schedule = [(hm.REG_LINE, 1, "line"), (hm.REG_RMS, 16, "rms and thd")]
+            schedule += [((phase << 6) | 1, 4, "energy") for phase in range(4)]
+            for offset, item in enumerate(schedule):
+                reads[index + 3 + offset] = item
+        case.op(OP_WAIT_CYCLES, FRAME_CYCLES - SEND_CYCLES * sends, (), "rest of the frame period")
+
+    # One line cycle of samples, the tap and its reads in the window
+    assert case.model.line_count == 1 and not reads
+    samples = [frame for frame in case.model.sample_frames if frame in window]
+    assert len(samples) == 128, len(samples)
+    assert line_frame in window and line_frame + 3 + 5 in window
+    case.end()
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "registers": case_registers,
@@ -1631,6 +1690,7 @@ CASES = {
     "core_resets": case_core_resets,
     "nco": case_nco,
     "exact": case_exact,
+    "rate": case_rate,
 }
 
 

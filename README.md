@@ -138,6 +138,7 @@ Other targets:
 | `make views` | Hand-off views in `build/views`: GDS, LEF, Liberty (slow, fast), netlist, SPEF (slow, typical, fast), SDC of both modes, with SHA-256 sums; `make -f flow/flow.mk views-commit` copies LEF, Liberty and SDC into `views/` |
 | `make feed-points` | Regenerates `signoff/feed_points.toml`, the supply feed points at the SoC strap crossings |
 | `make model` | Reference model self-test and comparison with the committed cases |
+| `make power-rate VARIANT=NAME` | Sign-off's power check on one line cycle of the `rate` case (`signoff/yorktona_hme_rate.toml`), into `build/power-rate-NAME` |
 
 `build/` is a work area. It can be a link to a folder elsewhere, and every
 result is rebuilt from the committed files.
