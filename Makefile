@@ -9,7 +9,8 @@ JOBS    ?= 8
 RESULTS := build/flow/results/ihp-sg13g2/yorktona_hme/base
 PLACED_GP := $(RESULTS)/3_3_place_gp.odb
 
-.PHONY: ci model cases bench mutants coverage early signoff power-rate views feed-points clean
+.PHONY: ci model cases bench mutants coverage early signoff power-rate power-split power-split-bad \
+        views feed-points clean
 
 # -----------------------------------------------------------------------------
 # Continuous integration
@@ -22,6 +23,7 @@ ci: model
 	signoff run $(CONFIG) --early $(PLACED_GP) --out build/signoff-early -j $(JOBS)
 	$(MAKE) -f scripts/checks.mk fourstate fourstate-bad tm2-spacing-bad
 	$(MAKE) -f scripts/checks.mk scan-shift scan-shift-bad SCAN_ODB=$(PLACED_GP)
+	$(MAKE) power-split-bad
 
 # -----------------------------------------------------------------------------
 # Reference model and cases
@@ -69,6 +71,22 @@ VARIANT ?= base
 power-rate:
 	signoff run signoff/yorktona_hme_rate.toml --only power -D variant=$(VARIANT) \
 	    --out build/power-rate-$(VARIANT) -j $(JOBS)
+
+# Power of a sign-off run by group, unit and clock root, for example
+# make power-split VARIANT=rel POWER_RUN=build/power-rate-rel
+POWER_RUN ?= build/power-rate-$(VARIANT)
+
+power-split:
+	CLOCK_DB=build/flow/results/ihp-sg13g2/yorktona_hme/$(VARIANT)/6_final.odb \
+	CLOCK_NETS=build/clock_nets_$(VARIANT).tsv \
+	    openroad -no_init -no_splash -threads 1 -exit scripts/clock_nets.tcl
+	$(PYTHON) scripts/power_split.py $(POWER_RUN) --clock-nets build/clock_nets_$(VARIANT).tsv
+
+# A table with a cell of another kit must stop the split
+power-split-bad:
+	! $(PYTHON) scripts/power_split.py tests/cases/power_split_foreign.tsv > build/power_split_bad.log 2>&1
+	grep -q "is neither a kit cell nor a kit SRAM" build/power_split_bad.log
+	@echo "power-split-bad: the foreign cell failed as expected"
 
 # Hand-off views into build/views
 views:
