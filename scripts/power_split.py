@@ -190,16 +190,15 @@ def report(rows, roots, source, label):
         for instance, root in roots.items():
             cell, _, _, _, power = rows[instance]
             group = group_of(instance, cell)
-            tree = trees.setdefault(root, [0, 0.0, 0, 0.0, 0, 0.0])
+            tree = trees.setdefault(root, [0, 0.0, 0, 0.0, 0, 0.0, 0, 0.0])
             if group == "Clock tree buffers and inverters":
-                tree[0] += 1
-                tree[1] += power
+                column = 2 if instance.startswith("clkload") else 0
             elif group == "Flip-flops and latches":
-                tree[2] += 1
-                tree[3] += power
+                column = 4
             else:
-                tree[4] += 1
-                tree[5] += power
+                column = 6
+            tree[column] += 1
+            tree[column + 1] += power
         tree_cells = [name for name, (cell, *_) in rows.items()
                       if group_of(name, cell) == "Clock tree buffers and inverters"]
         loose = [name for name in tree_cells if name not in roots]
@@ -207,12 +206,13 @@ def report(rows, roots, source, label):
             raise SplitError("%d clock tree cells have no clock root, for example %s" % (len(loose), loose[0]))
         body = []
         for root in sorted(trees, key=lambda name: -trees[name][1]):
-            cells, cell_power, flops, flop_power, others, other_power = trees[root]
+            buffers, buffer_power, loads, load_power, flops, flop_power, others, other_power = trees[root]
             per_flop = "%.2f" % (flop_power * 1e6 / flops) if flops else ""
-            body.append([root, cells, mw(cell_power), flops, mw(flop_power), per_flop, others, mw(other_power)])
+            body.append([root, buffers, mw(buffer_power), loads, mw(load_power), flops, mw(flop_power), per_flop,
+                         others, mw(other_power)])
         out += ["", "By clock root (cells whose clock input lies on the tree, leakage included):", "",
-                table(["Root", "Tree cells", "Tree mW", "Flops", "Flop mW", "uW/flop", "Other sinks",
-                       "Sink mW"], body)]
+                table(["Root", "Buffers", "Buffer mW", "Dummy loads", "Load mW", "Flops", "Flop mW", "uW/flop",
+                       "Other sinks", "Sink mW"], body)]
     return "\n".join(out) + "\n"
 
 
