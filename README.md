@@ -139,6 +139,7 @@ Other targets:
 | `make feed-points` | Regenerates `signoff/feed_points.toml`, the supply feed points at the SoC strap crossings |
 | `make model` | Reference model self-test and comparison with the committed cases |
 | `make power-rate VARIANT=NAME` | Sign-off's power check on one line cycle of the `rate` case (`signoff/yorktona_hme_rate.toml`), into `build/power-rate-NAME` |
+| `make power-split VARIANT=NAME POWER_RUN=FOLDER` | Power of a sign-off run by group, unit and clock root (`scripts/power_split.py`); `power-split-bad` shows it failing on a foreign table |
 
 `build/` is a work area. It can be a link to a folder elsewhere, and every
 result is rebuilt from the committed files.
