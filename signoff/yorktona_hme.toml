@@ -95,6 +95,16 @@ driver  = "sg13g2_buf_4"
 load_ff = 20
 
 # ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+# Release 1.1 recovers clock power: the workload case at the typical corner
+# stays at or under 40 mW (release 1.0, run rel: 63.8 mW)
+[[goal]]
+figure = "power_mw"
+max    = 40.0
+
+# ------------------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------------------
 

@@ -12,3 +12,9 @@ include = ["signoff/yorktona_hme.toml"]
 workload = "case=rate"
 from_ns  = 471075.36
 to_ns    = 20470665.76
+
+# At most 40% of release 1.0's figure on this case and window, 55.208 mW
+# (run rel, runs/power_baseline.rst)
+[[goal]]
+figure = "power_mw"
+max    = 22.08
