@@ -6,6 +6,8 @@ module hme_bin_lane #(
   parameter bit VOLTAGE = 1'b1
 ) (
   input  logic        clk,
+  input  logic        gclk,
+  input  logic        gate_open,
   input  logic        rst_n,
 
   // State macro command, registered at the pins
@@ -37,7 +39,7 @@ module hme_bin_lane #(
 
   // Each lane keeps its own pin registers next to its macros
   (* keep *)
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       men_q  <= 1'b0;
       wen_q  <= 1'b0;
@@ -61,7 +63,7 @@ module hme_bin_lane #(
   // Each lane keeps its own copy, which synthesis would otherwise share with
   // the other lane and the trace port
   (* keep *)
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       phase_q <= 2'd0;
     end else begin
@@ -79,14 +81,14 @@ module hme_bin_lane #(
   logic [40:0] product_im;
 
   hme_mul25x16 u_mul_re (
-    .clk          (clk),
+    .clk          (gclk),
     .multiplicand (selected),
     .multiplier   (twiddle_re),
     .product      (product_re)
   );
 
   hme_mul25x16 u_mul_im (
-    .clk          (clk),
+    .clk          (gclk),
     .multiplicand (selected),
     .multiplier   (twiddle_im),
     .product      (product_im)
@@ -154,12 +156,12 @@ module hme_bin_lane #(
   logic [47:0] held_re;
   logic [47:0] held_im;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     read_re <= dout_re;
     read_im <= dout_im;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     held_re <= read_re;
     held_im <= read_im;
   end
@@ -171,7 +173,7 @@ module hme_bin_lane #(
   logic [47:0] sum_re;
   logic [47:0] sum_im;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     sum_re <= held_re + {{7{product_re[40]}}, product_re};
     sum_im <= held_im + {{7{product_im[40]}}, product_im};
   end
@@ -180,12 +182,24 @@ module hme_bin_lane #(
   // Move: write registers at the pins
   // ==========================================================================
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     din_re <= ram_clear ? 48'd0 : sum_re;
     din_im <= ram_clear ? 48'd0 : sum_im;
   end
 
   assign state_re = din_re;
   assign state_im = din_im;
+
+  // ==========================================================================
+  // Gate check
+  // ==========================================================================
+
+  // The macros run on clk, so the pin registers must also load the edge
+  // that ends an access
+  always_ff @(posedge clk) begin
+    if (rst_n && (ram_men || men_q)) begin
+      assert (gate_open) else $error("bin engine gate shut on a state macro access");
+    end
+  end
 
 endmodule

@@ -7,8 +7,14 @@ module hme_bin_seq #(
 ) (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
+
+  // Engine clock
+  output logic       gclk,
+  output logic       gate_open,
 
   // Window
+  input  logic       admitting,
   input  logic       sweep_go,
   input  logic [6:0] sample_n,
 
@@ -96,6 +102,29 @@ module hme_bin_seq #(
   end
 
   // ==========================================================================
+  // Engine clock gate
+  // ==========================================================================
+
+  // The enable resets open, so that the lanes write the clear sweep into
+  // the state macros after every reset. It follows busy by one edge, which
+  // returns the macro enables and the trace strobes to idle before the gate
+  // shuts.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gate_open <= 1'b1;
+    end else begin
+      gate_open <= clear_command | admitting | busy;
+    end
+  end
+
+  hme_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (gate_open),
+    .test_enable (scan_en),
+    .gclk        (gclk)
+  );
+
+  // ==========================================================================
   // Issue order
   // ==========================================================================
 
@@ -114,7 +143,7 @@ module hme_bin_seq #(
   assign issue_first = (issue_phase == 2'd0) & (issue_harmonic == 6'd1);
   assign issue_last  = (issue_phase == 2'd3) & (issue_harmonic == LAST_HARMONIC);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       sweeping       <= 1'b0;
       slot           <= 1'b0;
@@ -164,7 +193,7 @@ module hme_bin_seq #(
   assign write_next = stage_valid[4];
   assign write_last = (write_phase == 2'd3) & (write_harmonic == LAST_HARMONIC);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid <= 5'd0;
     end else begin
@@ -172,7 +201,7 @@ module hme_bin_seq #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       write_phase    <= 2'd0;
       write_harmonic <= 6'd1;
@@ -213,7 +242,7 @@ module hme_bin_seq #(
   // Kept apart from the phase registers of the lanes, which have the same
   // input
   (* keep *)
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       trace_issue     <= 1'b0;
       trace_issue_bin <= 8'd0;
@@ -236,5 +265,17 @@ module hme_bin_seq #(
 
   // Busy until the last write of the sweep
   assign busy = sweeping | (|stage_valid) | trace_write;
+
+  // ==========================================================================
+  // Gate check
+  // ==========================================================================
+
+  // Counters, stage valids and trace registers load on these, and so do the
+  // lane registers that stage_valid times
+  always_ff @(posedge clk) begin
+    if (rst_n && (clear_command || sweep_go || sweeping || (|stage_valid) || trace_issue || trace_write)) begin
+      assert (gate_open) else $error("bin engine gate shut while the engine loads");
+    end
+  end
 
 endmodule

@@ -10,6 +10,7 @@ module hme_resampler (
   input  logic [191:0] frame_data,
   input  logic         sample_due,
   input  logic [15:0]  mu,
+  output logic         smp_coming,
   output logic         smp_valid,
   output logic [191:0] smp_data
 );
@@ -366,6 +367,7 @@ module hme_resampler (
   end
 
   assign sample_done = output_load[7];
+  assign smp_coming  = sample_done;
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin

@@ -403,6 +403,7 @@ module hme_result (
   hme_result_square u_square (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .smp_accept     (smp_accept),
     .smp_data       (smp_data),
     .rms_store_next (rms_store_next),

@@ -5,6 +5,7 @@
 module hme_result_square (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         smp_accept,
   input  logic [191:0] smp_data,
   input  logic         rms_store_next,
@@ -163,6 +164,31 @@ module hme_result_square (
   end
 
   // ==========================================================================
+  // Squarer clock gate
+  // ==========================================================================
+
+  // Digits, terms and sums run on gclk from the edge after smp_accept to
+  // one edge past the last sum. The hold registers stay on clk, because the
+  // root unit stores into them during the tap.
+  logic gate_open;
+  logic gclk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gate_open <= 1'b1;
+    end else begin
+      gate_open <= smp_accept | start | busy | sum_add[0];
+    end
+  end
+
+  hme_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (gate_open),
+    .test_enable (scan_en),
+    .gclk        (gclk)
+  );
+
+  // ==========================================================================
   // Two Booth digits times shifted sample
   // ==========================================================================
 
@@ -177,7 +203,7 @@ module hme_result_square (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (load[0]) begin
       digits <= sample;
     end else if (shift[0]) begin
@@ -185,7 +211,7 @@ module hme_result_square (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (load[1]) begin
       multiple[23:0] <= sample;
     end else if (shift[1]) begin
@@ -193,7 +219,7 @@ module hme_result_square (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (load[2]) begin
       multiple[47:24] <= {24{sample[23]}};
     end else if (shift[2]) begin
@@ -213,7 +239,7 @@ module hme_result_square (
     logic [2:0] group;
 
     (* keep *)
-    always_ff @(posedge clk) begin
+    always_ff @(posedge gclk) begin
       if (load[0]) begin
         digit_copy[i] <= {sample[3:0], 1'b0};
       end else if (shift[0]) begin
@@ -244,7 +270,7 @@ module hme_result_square (
   assign partial_odd[24:0]   = (({25{one[2]}} & {extended[22:0], 2'b00}) | ({25{two[2]}} & {extended[21:0], 3'b000})) ^ {25{negative[2]}};
   assign partial_odd[49:25]  = (({25{one[3]}} & extended[47:23]) | ({25{two[3]}} & extended[46:22])) ^ {25{negative[3]}};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     term          <= partial_even + partial_odd + {49'd0, negative[0]};
     term_negative <= negative[2];
   end
@@ -266,7 +292,7 @@ module hme_result_square (
       localparam int LOW   = 27 * i;
       localparam int WIDTH = 27;
 
-      always_ff @(posedge clk or negedge rst_n) begin
+      always_ff @(posedge gclk or negedge rst_n) begin
         if (!rst_n) begin
           sums[c][LOW +: WIDTH] <= '0;
         end else if (sum_rotate[c][i]) begin
@@ -309,6 +335,17 @@ module hme_result_square (
 
   for (genvar c = 0; c < 8; c++) begin : g_rms
     assign rms[24*c +: 24] = hold[c][23:0];
+  end
+
+  // ==========================================================================
+  // Gate check
+  // ==========================================================================
+
+  // The term loads on every edge and is read on the next one while busy
+  always_ff @(posedge clk) begin
+    if (rst_n && ((|load) || (|shift) || busy || (|sum_add))) begin
+      assert (gate_open) else $error("squarer gate shut on a load");
+    end
   end
 
 endmodule

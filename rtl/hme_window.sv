@@ -5,6 +5,7 @@
 module hme_window (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // Clear sweep and engine state
   input  logic         clear_active,
@@ -13,12 +14,14 @@ module hme_window (
   input  logic         engine_busy,
 
   // Resampled sample
+  input  logic         smp_coming,
   input  logic         smp_valid,
   input  logic [191:0] smp_data,
   output logic         smp_accept,
   output logic         sample_drop,
 
   // Bin engine
+  output logic         admitting,
   output logic         sweep_go,
   output logic [6:0]   sample_n,
   output logic [99:0]  difference_v,
@@ -61,6 +64,33 @@ module hme_window (
       sample_n <= sample_n + 7'd1;
     end
   end
+
+  // ==========================================================================
+  // Load clock gate
+  // ==========================================================================
+
+  // smp_coming opens the gate on the edge before the accept, and step
+  // keeps it open one edge past the last difference load. A sample that is
+  // then dropped opens it for two edges.
+  logic gate_open;
+  logic gclk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gate_open <= 1'b1;
+    end else begin
+      gate_open <= smp_coming | smp_valid | (|step);
+    end
+  end
+
+  hme_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (gate_open),
+    .test_enable (scan_en),
+    .gclk        (gclk)
+  );
+
+  assign admitting = gate_open;
 
   // ==========================================================================
   // Macro pin registers
@@ -142,12 +172,12 @@ module hme_window (
   // Leaving samples and differences
   // ==========================================================================
 
-  // The capture registers take DOUT in every cycle. Only the values in
+  // The capture registers take DOUT on every open edge. Only the values in
   // cycles 3 and 5 are used, one edge after each read.
   logic [47:0] leaving0;
   logic [47:0] leaving1;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     leaving0 <= dout0;
     leaving1 <= dout1;
   end
@@ -201,7 +231,7 @@ module hme_window (
   // the subtraction starts from local registers and not from the
   // resampler's output, which also feeds the macros and the squarer. They
   // hold phases A and C in cycle 3 and phases B and N in cycle 5.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     entering0_v <= select_odd[0] ? new_v[1] : new_v[0];
     entering0_i <= select_odd[1] ? new_i[1] : new_i[0];
     entering1_v <= select_odd[2] ? new_v[3] : new_v[2];
@@ -217,7 +247,7 @@ module hme_window (
   logic [24:0] d_v [4];
   logic [24:0] d_i [4];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (load_even[0]) begin
       d_v[0] <= diff0_v;
     end
@@ -246,5 +276,17 @@ module hme_window (
 
   assign difference_v = {d_v[3], d_v[2], d_v[1], d_v[0]};
   assign difference_i = {d_i[3], d_i[2], d_i[1], d_i[0]};
+
+  // ==========================================================================
+  // Gate check
+  // ==========================================================================
+
+  // Entering and leaving samples count only on the edges before a
+  // difference load, since nothing reads their other values
+  always_ff @(posedge clk) begin
+    if (rst_n && (step[2] || step[4] || (|load_even) || (|load_odd))) begin
+      assert (gate_open) else $error("window load gate shut on a load");
+    end
+  end
 
 endmodule

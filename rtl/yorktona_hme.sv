@@ -75,6 +75,7 @@ module yorktona_hme #(
   logic         sample_due;
   logic [15:0]  mu;
   logic         clamped;
+  logic         smp_coming;
   logic         smp_valid;
   logic [191:0] smp_data;
 
@@ -99,6 +100,9 @@ module yorktona_hme #(
   logic         overrun;
 
   // Bin engine
+  logic         engine_clk;
+  logic         engine_open;
+  logic         admitting;
   logic         ready;
   logic         engine_busy;
   logic         clear_active;
@@ -185,6 +189,7 @@ module yorktona_hme #(
     .frame_data  (frame_data),
     .sample_due  (sample_due),
     .mu          (mu),
+    .smp_coming  (smp_coming),
     .smp_valid   (smp_valid),
     .smp_data    (smp_data)
   );
@@ -196,14 +201,17 @@ module yorktona_hme #(
   hme_window u_window (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .clear_active (clear_active),
     .clear_addr   (clear_addr),
     .ready        (ready),
     .engine_busy  (engine_busy),
+    .smp_coming   (smp_coming),
     .smp_valid    (smp_valid),
     .smp_data     (smp_data),
     .smp_accept   (smp_accept),
     .sample_drop  (sample_drop),
+    .admitting    (admitting),
     .sweep_go     (sweep_go),
     .sample_n     (sample_n),
     .difference_v (difference_v),
@@ -215,6 +223,10 @@ module yorktona_hme #(
   ) u_bin_seq (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
+    .gclk            (engine_clk),
+    .gate_open       (engine_open),
+    .admitting       (admitting),
     .sweep_go        (sweep_go),
     .sample_n        (sample_n),
     .clear_active    (clear_active),
@@ -240,7 +252,7 @@ module yorktona_hme #(
   );
 
   hme_twiddle u_twiddle (
-    .clk        (clk),
+    .clk        (engine_clk),
     .index      (twiddle_index),
     .twiddle_re (twiddle_re),
     .twiddle_im (twiddle_im)
@@ -250,6 +262,8 @@ module yorktona_hme #(
     .VOLTAGE (1'b1)
   ) u_lane_v (
     .clk        (clk),
+    .gclk       (engine_clk),
+    .gate_open  (engine_open),
     .rst_n      (core_rst_n),
     .ram_men    (ram_men),
     .ram_wen    (ram_wen),
@@ -268,6 +282,8 @@ module yorktona_hme #(
     .VOLTAGE (1'b0)
   ) u_lane_i (
     .clk        (clk),
+    .gclk       (engine_clk),
+    .gate_open  (engine_open),
     .rst_n      (core_rst_n),
     .ram_men    (ram_men),
     .ram_wen    (ram_wen),
