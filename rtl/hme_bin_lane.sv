@@ -198,7 +198,7 @@ module hme_bin_lane #(
   // that ends an access
   always_ff @(posedge clk) begin
     if (rst_n && (ram_men || men_q)) begin
-      assert (gate_open) else $error("bin engine gate shut on a state macro access");
+      engine_pin_gate_check: assert (gate_open) else $error("bin engine gate shut on a state macro access");
     end
   end
 

@@ -274,7 +274,7 @@ module hme_bin_seq #(
   // lane registers that stage_valid times
   always_ff @(posedge clk) begin
     if (rst_n && (clear_command || sweep_go || sweeping || (|stage_valid) || trace_issue || trace_write)) begin
-      assert (gate_open) else $error("bin engine gate shut while the engine loads");
+      engine_gate_check: assert (gate_open) else $error("bin engine gate shut while the engine loads");
     end
   end
 

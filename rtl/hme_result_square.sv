@@ -344,7 +344,7 @@ module hme_result_square (
   // The term loads on every edge and is read on the next one while busy
   always_ff @(posedge clk) begin
     if (rst_n && ((|load) || (|shift) || busy || (|sum_add))) begin
-      assert (gate_open) else $error("squarer gate shut on a load");
+      squarer_gate_check: assert (gate_open) else $error("squarer gate shut on a load");
     end
   end
 

@@ -285,7 +285,7 @@ module hme_window (
   // difference load, since nothing reads their other values
   always_ff @(posedge clk) begin
     if (rst_n && (step[2] || step[4] || (|load_even) || (|load_odd))) begin
-      assert (gate_open) else $error("window load gate shut on a load");
+      window_gate_check: assert (gate_open) else $error("window load gate shut on a load");
     end
   end
 
