@@ -20,7 +20,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Mode
 # ------------------------------------------------------------------------------
 
-# Shift mode: every scan flop takes its scan input, both clock gates open
+# Shift mode: every scan flop takes its scan input, every clock gate open
 set_case_analysis 1 [get_ports scan_en]
 # Shift mode: reset synchronizers bypassed, rst_n reaches the registers
 set_case_analysis 1 [get_ports test_mode]

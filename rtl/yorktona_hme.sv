@@ -342,6 +342,7 @@ module yorktona_hme #(
   ) u_host (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .host_rx_data  (host_rx_data),
     .host_rx_first (host_rx_first),
     .host_rx_valid (host_rx_valid),

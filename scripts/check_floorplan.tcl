@@ -378,17 +378,19 @@ if {$open_supplies == 0} {
 
 set gates 0
 foreach inst [$block getInsts] {
-    if {[regexp {u_clock_gate[./]u_cell$} [$inst getName]]} {
+    if {[regexp {u_[a-z]*_?gate[./]u_cell$} [$inst getName]]} {
         if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
             fail "clock gate" "[$inst getName] is [[$inst getMaster] getName]"
         }
         incr gates
     }
 }
-if {$gates != 2} {
-    fail "clock gate" "found $gates instances of the clock gate, want 2"
+# Resampler, result unit, bin engine, window load, squarer, energy datapath
+# and host packets
+if {$gates != 7} {
+    fail "clock gate" "found $gates instances of the clock gate, want 7"
 } else {
-    pass "clock gate" "both gates are sg13g2_slgcp_1"
+    pass "clock gate" "all 7 gates are sg13g2_slgcp_1"
 }
 
 # ------------------------------------------------------------------------------
