@@ -56,7 +56,8 @@ Module                  Instance         Function
 ``hme_nco``             ``u_nco``        Step, phase accumulator, mu
 ``hme_resampler``       ``u_resampler``  Farrow filter, squarer feed
 ``hme_window``          ``u_window``     Window macros, differences d
-``hme_bin_seq``         ``u_bin_seq``    Bin order, twiddle index, cadence
+``hme_bin_seq``         ``u_bin_seq``    Bin order, twiddle index, cadence,
+                                         engine clock gate
 ``hme_twiddle``         ``u_twiddle``    128-entry twiddle table
 ``hme_bin_lane``        ``u_lane_v``,    State macros, multipliers, adders
                         ``u_lane_i``
@@ -68,7 +69,7 @@ Module                  Instance         Function
 ``hme_host_if``         ``u_host``       Packets, registers, arbitration
 ``hme_sram_256x48``     six              RM_IHPSG13_1P_256x48_c2_bm_bist
 ``hme_sram_256x64``     two              RM_IHPSG13_1P_256x64_c2_bm_bist
-``hme_clock_gate``      two              sg13g2_slgcp_1, test enable ``scan_en``
+``hme_clock_gate``      seven            sg13g2_slgcp_1, test enable ``scan_en``
 ``hme_sync``            several          Synchronizer, parameter ``STAGES``
 ``hme_reset_sync``      two              Reset synchronizer, ``test_mode`` bypass
 ======================  ===============  ========================================
@@ -358,8 +359,9 @@ A read returns data 5.3 to 5.5 ns after the clock edge at the slow corner, so
 every DOUT is captured by a register at the macro pins with no logic in
 between. Macro contents are random at power-up and reset does not clear them.
 After ``rst_n`` the block therefore runs a clear sweep of 256 cycles that
-writes zero to every word of all eight macros. No host command is accepted
-and no frame is taken until the sweep ends (status ``READY``).
+writes zero to every word of all eight macros, with the bin engine and
+energy clock gates open (section 7.2). No host command is accepted and no
+frame is taken until the sweep ends (status ``READY``).
 
 6. Result unit
 ==============
@@ -398,18 +400,6 @@ packet has not been sent completely, the new record is discarded in full,
 status ``OVERRUN`` is set, and the readable result registers keep the old
 record. The tap and the energy accumulation never wait for the host.
 
-6.3 Clock gating
-----------------
-
-The resampler and the line-cycle part of the result unit run on clocks
-gated by ``hme_clock_gate``. The resampler clock runs from a complete frame
-until its sample has been handed on. In the result unit, the tap operand
-registers, the four 24x24 multipliers, the square root and divider and the
-record registers run on the gated clock, which runs from the start of the
-``n = 127`` sweep until the result record has been offered. The squarer,
-the energy read-add-write with ``u_ep`` and ``u_eq``, the clear sweep and
-the host energy reads stay on ``clk``. Scan enable forces both gates open.
-
 7. Clocks, resets and test
 ==========================
 
@@ -417,11 +407,197 @@ the host energy reads stay on ``clk``. Scan enable forces both gates open.
 ----------
 
 ``clk`` and ``afe_clk`` are asynchronous. The only crossing is the AFE word
-crossing and the reset crossings of section 7.2. The SRAM macros are clocked
+crossing and the reset crossings of section 7.3. The SRAM macros are clocked
 about 0.6 ns ahead of their pin registers by the clock tree, because their
 address and data inputs need up to 0.85 ns of hold at the slow corner.
 
-7.2 AFE crossing
+7.2 Clock gating
+----------------
+
+Seven clock gates, each an ``hme_clock_gate`` with ``scan_en`` on its test
+enable, stop the clock of units that hold their values for long stretches.
+Each gate must drive the root of its own subtree of the clock tree. The
+resampler and the tap part of the result unit have been gated since
+release 1.0. Release 1.1 adds gates on the bin engine, the window load
+registers, the squarer, the energy datapath and the host packet logic.
+
+The gates and their registers are listed in the following table. The flop
+counts come from the flow's synthesis of the RTL of commit e4f9130, in which
+``clk`` drives the remaining 1,356 of the 9,227 core flops directly.
+
+====================================  ===========================  =====  ==========================================
+Gate instance                         Gated clock                  Flops  Registers
+====================================  ===========================  =====  ==========================================
+``u_resampler.u_clock_gate``          ``u_resampler.gclk``         1,749  Frame history, Farrow multiply-add
+                                                                          pipeline, ``smp_data``
+``u_result.u_clock_gate``             ``u_result.gclk``            2,703  Tap operands and order, the four 24x24
+                                                                          multipliers, divider and square root
+                                                                          (``u_root``), record registers
+``u_bin_seq.u_clock_gate``            ``engine_clk``               1,750  In both lanes the pin registers
+                                                                          (``men_q``, ``wen_q``, ``ren_q``,
+                                                                          ``addr_q``), ``phase_q``, the
+                                                                          multipliers, ``read_*``, ``held_*``,
+                                                                          ``sum_*`` and ``din_*``. The twiddle
+                                                                          registers. The sequencer's issue order,
+                                                                          write order, trace and tap registers.
+``u_window.u_clock_gate``             ``u_window.gclk``              392  ``entering0_v``, ``entering0_i``,
+                                                                          ``entering1_v``, ``entering1_i``,
+                                                                          ``leaving0``, ``leaving1``, ``d_v``,
+                                                                          ``d_i``
+``u_result.u_square.u_clock_gate``    ``u_result.u_square.gclk``     557  ``digits``, ``multiple``, ``digit_copy``,
+                                                                          ``term``, ``term_negative``, ``sums``
+``u_result.u_energy_gate``            ``u_result.energy_gclk``       260  ``ep_din``, ``eq_din``, ``ep_read``,
+                                                                          ``eq_read``, ``tap_write``
+``u_host.u_packet_gate``              ``u_host.packet_gclk``         460  Parser and register write path
+                                                                          (``parse_state``, ``write_addr``,
+                                                                          ``write_left``, ``step_settle``,
+                                                                          ``eread_addr``, ``fll_en``,
+                                                                          ``result_en``, ``zcd_hyst``,
+                                                                          ``step_data``, ``phase_data``),
+                                                                          response (``resp_*``, ``energy_p``,
+                                                                          ``energy_q``) and packing (``send_*``,
+                                                                          ``read_select``, ``read_addr``,
+                                                                          ``read_word_*``, ``stage_word``)
+====================================  ===========================  =====  ==========================================
+
+Each gate passes the edges given in the following table. Cycle 0 is the
+cycle in which the window accepts a sample, and edge eN ends cycle N, so e0
+is the accept edge.
+
+================  ==============================================================
+Gate              Open
+================  ==============================================================
+Resampler         From a complete frame until its sample has been handed on
+Tap               From the start of the ``n = 127`` sweep until the result
+                  record has been offered
+Bin engine        From reset through the clear sweep, up to the edge that
+                  writes address 255 and returns ``men_q`` to 0. For a sample,
+                  e1 to e411. The sweep starts at e5 and writes its last state
+                  at e410.
+Window load       e0 to e6 for an accepted sample, whose differences load at
+                  e3 (phases A and C) and e5 (phases B and N). e0 and e1 for a
+                  dropped sample.
+Squarer           e2 to e52. The first digits load at e2 and the last sum at
+                  e51.
+Energy datapath   From reset through the clear sweep and one edge past it. In
+                  a tap, from the second edge after ``tap_start`` to one edge
+                  after the last load of the write data. For an energy read,
+                  on the edge that loads the read buffer and the edge after
+                  it.
+Host packets      From the edge after a word enters the command buffer, or
+                  after a response or a result record becomes pending, to one
+                  edge after the last of them has been parsed or sent
+================  ==============================================================
+
+The five gates of release 1.1 take their enable from a register on ``clk``
+that resets to 1, so every one of them is open from reset and through the
+clear sweep. The enable is the OR of the release 1.0 load conditions of the
+registers under the gate. It rises at least one edge before the first load
+and holds for one edge after the last, so that the macro enables and
+strobes under the gate are back at their idle values when it closes. A gate
+must pass every edge on which one of its registers loads under its release
+1.0 load enable. For a register without an enable, only the edges whose new
+value is later read count. The entering and leaving samples of the window
+therefore count on the edges before a difference load, the squarer term
+while the squarer is busy, and the host stage and read words while a packet
+is primed or sent. The enable registers are listed in the following table.
+
+===================================  ==================================================
+Enable register                      Next value
+===================================  ==================================================
+``u_bin_seq.gate_open``              ``clear_command | admitting | busy``, where
+                                     ``admitting`` is ``u_window.gate_open`` and
+                                     ``busy`` is ``sweeping | (|stage_valid) |
+                                     trace_write``
+``u_window.gate_open``               ``smp_coming | smp_valid | (|step)``
+``u_result.u_square.gate_open``      ``smp_accept | start | busy | sum_add[0]``
+``u_result.energy_enable``           ``clear_active | tap_hold | (|read_stage)``,
+                                     where ``tap_hold`` is ``tap_sweep | (|stage)``
+``u_host.packet_enable``             ``rx_push | head_valid | (step_settle != 0) |
+                                     resp_pending | rec_valid | rec_pending |
+                                     send_prime | send_busy``
+===================================  ==================================================
+
+The two gates of release 1.0 keep their enables. The resampler gate takes
+``frame_valid | sample_due | busy`` without a register, and the tap gate
+takes the ``window`` register of the result unit, which resets to 0.
+
+The following registers stay on the free-running ``clk``.
+
+===================  ========================================  ==============================================
+Group                Registers                                 Reason
+===================  ========================================  ==============================================
+SRAM clock pins      Clock pins of the eight macros            They are clocked about 0.6 ns ahead of their
+                                                               pin registers (section 7.1), which a gate in
+                                                               their path would upset.
+Host ports           ``rx_valid_pin``, ``rx_first_pin``,       They sample the input port or answer
+                     ``rx_data_pin``, ``rx_ready_sent``,       ``host_tx_ready`` on every edge.
+                     ``host_rx_ready``, the output buffer
+                     (``entry_*``, ``read_pointer``,
+                     ``write_pointer``, ``send_space``,
+                     ``read_space``)
+Command buffer       90 entry flops and 7 pointer flops        It loads on the edge after the pin capture.
+                                                               A registered enable for that edge would need
+                                                               ``host_rx_valid`` itself, a new path from the
+                                                               host input.
+Status flags         ``status_flag``                           Events from the AFE interface and the NCO
+                                                               arrive at any time.
+Strobes              ``step_write``, ``phase_write``,          Each must fall on the next edge, also when
+                     ``energy_clear``                          the packet gate is closed.
+Handshakes           ``eread_req``, ``rec_pending``            One unit sets them and another clears them.
+Energy clear flags   ``clear_pending``, ``clear_in_tap``,      They load on a host clear between taps and
+                     ``add_stored``                            on the tap start, before the energy gate
+                                                               opens.
+Energy read issue    ``ram_men``, ``ram_wen``, ``ram_ren``,    A read is issued in the first cycle of
+                     ``ram_addr``, ``read_stage``,             ``eread_req``, which no register sees one
+                     ``eread_ack``, ``read_zero``              edge ahead.
+Clear sweep          ``clear_active``, ``clear_command``,      They run from reset, are read by the window
+                     ``ram_clear``, ``clear_addr``,            and the result unit, and drive the bin engine
+                     ``ready``                                 and energy enables.
+Window admission     Window macro pin registers, ``step``,     They run the admission and drive the window,
+                     ``smp_accept``, ``sample_drop``,          bin engine and squarer enables.
+                     ``sample_n``, ``select_odd``,
+                     ``load_even``, ``load_odd``
+Squarer control      Sequencer, enable copies, ``pick``,       The sequencer drives the enable, and the root
+                     hold registers (376 flops)                unit stores into the hold registers during
+                                                               the tap, outside the squarer's window.
+Gate enables         The five enable registers                 Each must see the next request while its gate
+                                                               is closed.
+===================  ========================================  ==============================================
+
+A closed gate stops its registers, and they keep their state. The sample
+index of a sweep (``sweep_n``), which the tap reads, the squarer sums
+between samples, the sample differences and the host's ``CTRL``,
+``ZCD_HYST``, ``NCO_STEP`` and ``NCO_PHASE`` data registers hold through any
+number of closed cycles. ``scan_en`` forces every gate open, so that scan
+shift clocks every flop.
+
+Each gated group of release 1.1 carries an immediate assertion, sampled on
+``clk`` outside reset, that stops the testbench when a register of the
+group would load behind a closed gate. The assertions are checked in every
+bench run on the RTL, and synthesis leaves them out. Each checks that the
+gate enable is high whenever one of the signals in the following table is
+high.
+
+=========================  =====================  ==================================================
+Assertion                  Module                 Signals
+=========================  =====================  ==================================================
+``engine_gate_check``      ``hme_bin_seq``        ``clear_command``, ``sweep_go``, ``sweeping``, any
+                                                  ``stage_valid``, ``trace_issue``, ``trace_write``
+``engine_pin_gate_check``  ``hme_bin_lane``,      ``ram_men``, ``men_q``, so that the pin registers
+                           both lanes             also load on the edge that ends an access
+``window_gate_check``      ``hme_window``         ``step[2]``, ``step[4]``, any ``load_even`` or
+                                                  ``load_odd``
+``squarer_gate_check``     ``hme_result_square``  any ``load``, any ``shift``, ``busy``, any
+                                                  ``sum_add``
+``energy_gate_open``       ``hme_result``         ``clear_active``, ``stage[3]``, ``stage[4]``,
+                                                  ``read_stage[2]``
+``packet_gate_open``       ``hme_host_if``        ``head_pop``, ``eread_start``, ``eread_ack``,
+                                                  ``step_settle != 0``, ``send_start``,
+                                                  ``send_prime``, ``send_busy``
+=========================  =====================  ==================================================
+
+7.3 AFE crossing
 ----------------
 
 The bus is registered at the west pins on every ``afe_clk`` edge. A captured
@@ -440,7 +616,7 @@ always asserted before a toggle cleared by an AFE reset can reach the
 comparison, so an AFE reset alone can only drop the word in flight and never
 creates one. The block also discards the partial frame.
 
-7.3 Resets
+7.4 Resets
 ----------
 
 Both resets are active low, asserted asynchronously and released through
@@ -451,8 +627,11 @@ following effect.
 ==============  ===========================================================
 Reset           Effect
 ==============  ===========================================================
-``rst_n``       Clears every ``clk`` register, both ends of the AFE crossing
-                and the partial frame, then runs the clear sweep. A command
+``rst_n``       Clears both ends of the AFE crossing, the partial frame and
+                every ``clk`` register that has a reset, whether on ``clk``
+                or on a gated clock. The enables of the five release 1.1
+                gates reset to 1, so these gates are open when the clear
+                sweep starts. A command
                 packet in progress is dropped, and the parser drops words
                 until one has ``host_rx_first`` set. A result or response
                 packet cut by the reset is never resumed.
@@ -467,15 +646,16 @@ cycles for ``afe_rst_n``. Both are longer than the two-stage release of the
 own domain, and the AFE end's reset state lasts at least one ``afe_clk``
 cycle (122 ns), which the two-stage ``clk`` synchronizer always samples.
 
-7.4 Test
+7.5 Test
 --------
 
 Scan is full scan with 32 chains of at most 400 flops on ``scan_in[31:0]``
 and ``scan_out[31:0]``. The ``afe_clk`` flops form chain 31 of their own, and
 no chain ends on a synchronizer's first stage. In scan shift both clocks run
 at 25 MHz. ``test_mode`` bypasses both reset synchronizers, so the reset
-ports control every flop directly. ``scan_en`` opens both clock gates. The
-scan ports exist in the RTL, and the chains are stitched after synthesis.
+ports control every flop directly. ``scan_en`` opens all seven clock gates
+(section 7.2). The scan ports exist in the RTL, and the chains are stitched
+after synthesis.
 
 8. Floorplan
 ============
@@ -665,10 +845,11 @@ rel.
 Count          Run ps     Release             Includes
 =============  =========  ==================  ==============================================
 Synthesis      136,134    138,660             Every standard cell of the flow's flat
-                                              netlist: logic, inverters, flops, the two
-                                              clock gates, the buffers that ABC inserts
-                                              (65,303 on ps, 66,569 on release) and 2 tie
-                                              cells. Macros are not counted.
+                                              netlist: logic, inverters, flops, the
+                                              clock gates (two in both netlists), the
+                                              buffers that ABC inserts (65,303 on ps,
+                                              66,569 on release) and 2 tie cells. Macros
+                                              are not counted.
 Size check     70,829     72,089              The same netlist with buffers (``buf``,
                                               ``dlygate``) and tie cells aside. After the
                                               floorplan stage had removed ABC's buffers,
@@ -705,7 +886,8 @@ Module                 Ports
 ``hme_sram_256x48``    ``clk, men, wen, ren, addr[7:0], din[47:0]``,
                        out ``dout[47:0]``, kit macro instance ``u_macro``
 ``hme_sram_256x64``    as above with 64-bit ``din`` and ``dout``
-``hme_clock_gate``     ``clk, enable, test_enable``, out ``gclk``
+``hme_clock_gate``     ``clk, enable, test_enable``, out ``gclk``, kit cell
+                       instance ``u_cell``, seven instances (section 7.2)
 ``hme_sync``           parameters ``STAGES`` (2), ``WIDTH`` (1),
                        ``clk, rst_n, d``, out ``q``
 ``hme_reset_sync``     ``clk, arst_n, test_mode``, out ``rst_n``
@@ -727,15 +909,16 @@ Module             Ports
                    phase_data[21:0]``, out ``step[23:0], acc[23:0],
                    sample_due, mu[15:0], clamped``
 ``hme_resampler``  ``clk, rst_n, scan_en, frame_valid, frame_data[191:0],
-                   sample_due, mu[15:0]``, out ``smp_valid,
+                   sample_due, mu[15:0]``, out ``smp_coming, smp_valid,
                    smp_data[191:0]``
 =================  =========================================================
 
 ``rst_n_port`` is the raw ``rst_n`` pin, which resets the AFE end of the
 crossing together with ``afe_rst_n``. ``accept`` is ``READY``. ``frame_data``
 holds while ``frame_valid`` is low. ``sample_due`` and ``mu`` follow
-``frame_valid`` by one cycle. ``smp_data`` holds from ``smp_valid`` until the
-next one. ``va`` is channel 0 of ``frame_data``.
+``frame_valid`` by one cycle. ``smp_coming`` is high one cycle before
+``smp_valid`` and opens the window load gate. ``smp_data`` holds from
+``smp_valid`` until the next one. ``va`` is channel 0 of ``frame_data``.
 
 9.3 Host interface
 ------------------
@@ -756,6 +939,7 @@ Signals                                  Dir  Use
 ``ready``                                in   Clear sweep done
 ``frame_drop, sample_drop``              in   Status event pulses
 ``overrun, clamped``                     in   Status event pulses
+``scan_en``                              in   Packet gate test enable
 ``eread_req, eread_addr[7:0]``           out  Energy read request, held until
                                               ``eread_ack``
 ``eread_ack``                             in   Energy read acknowledge pulse
@@ -792,8 +976,29 @@ Signals                                    Dir  Use
                                                 on the last bin of the sweep
 ``wb_vre, wb_vim, wb_ire, wb_iim [47:0]``  in   New states of the bin
 ``smp_accept, smp_data[191:0]``            in   Accepted sample, for squares
-``scan_en``                                in   Clock gate test enable
+``scan_en``                                in   Test enable of the tap,
+                                                energy and squarer gates
 =========================================  ===  =============================
 
 ``sweep_start`` comes at least four cycles before the first write-back of
 the sweep. ``smp_accept`` comes before the ``sweep_start`` of its sample.
+
+9.5 Bin engine clock
+--------------------
+
+The window opens the bin engine gate, and the sequencer, the twiddle table
+and both lanes share its clock through the following top-level signals.
+Each lane clocks its state macros from ``clk`` and every register from
+``engine_clk``.
+
+===============  ====================================  ===================================
+Signal           From, to                              Use
+===============  ====================================  ===================================
+``admitting``    ``u_window`` to ``u_bin_seq``         Window load gate enable, which
+                                                       opens the bin engine gate one edge
+                                                       later
+``engine_clk``   ``u_bin_seq`` to ``u_twiddle``,       Bin engine gated clock
+                 ``u_lane_v``, ``u_lane_i``
+``engine_open``  ``u_bin_seq`` to ``u_lane_v``,        Bin engine gate enable, read by
+                 ``u_lane_i``                          the lanes' assertion
+===============  ====================================  ===================================
