@@ -176,7 +176,7 @@ specification alone. The review gave the following cases.
    * - F3
      - The specification said that the whole result unit runs on the gated clock from the ``n = 127`` sweep to the record. The squarer would then add no square, an energy read at ``n = 40`` would never be answered, and the clear sweep could not write ``u_ep`` and ``u_eq``.
      - high
-     - Specification section 6.3 corrected. The RTL already keeps the squarer, the energy path and the host energy reads on ``clk`` and gates only the tap multipliers, the square root and divider and the record registers.
+     - Specification corrected (clock gating, now section 7.2). The RTL already keeps the squarer, the energy path and the host energy reads on ``clk`` and gates only the tap multipliers, the square root and divider and the record registers. Release 1.1 gives the squarer and the energy path gates of their own (section 5 below).
      - ``signal`` (RMS), ``workload`` (energy reads and clear)
    * - F4
      - The floorplan sketch put ``u_win1`` at y = 801 um, the text at 793.80 um.
@@ -219,8 +219,8 @@ layout, run ``rel``.
    * - S4
      - The hand-off SDC sourced the sign-off tool's own Tcl and called ``at_mean_arrival``, so an integrator's STA stopped at its first line.
      - high
-     - ``make views`` writes ``func.sdc`` and ``shift.sdc`` with every value resolved, the port delays counted from the clock arrival at each corner as numbers, and the corner chosen by ``::hme_corner`` with no default.
-     - ``handoff-sdc`` and ``handoff-sdc-bad`` in ``scripts/checks.mk``, within 2 ps on run ``rel``
+     - ``make views`` writes one plain SDC file per mode and corner (``views/func_slow.sdc`` to ``views/shift_fast.sdc``) with every value resolved and the port delays counted from the clock arrival at that corner as numbers. No file holds a Tcl variable, control flow or a sourced file, and each exception carries its written reason.
+     - ``handoff-sdc`` in ``scripts/checks.mk``, which times each file at its own corner against the project's constraints, and ``handoff-sdc-bad``, which shows it failing on a Tcl file, an exception without a reason and a file timed at another corner
    * - S5
      - The integration notes listed SPEF at the slow and fast corners, and ``make views`` copied one file.
      - medium
@@ -241,3 +241,52 @@ layout, run ``rel``.
      - medium
      - ``dout-load`` reads every ``A_DOUT`` net's load at each corner from the final database and sign-off's SPEF against 64 fF.
      - ``dout-load`` and ``dout-load-bad`` in ``scripts/checks.mk``, 56.0 fF at the slow corner on run ``rel``
+
+5. Release 1.1 clock gating
+===========================
+
+The clock-gating plan of release 1.1 (specification section 7.2) was
+reviewed on the requirements, the plan and the specification and RTL of
+release 1.0. The cases found are listed in the following table. Each fix is
+in the RTL, and each gated group carries an RTL assertion of its rule,
+which every bench run checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 14
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - After ``rst_n`` the bin sequencer drives the state macros' enable and write for the 256 cycles of the clear sweep, and each lane registers them at its pins. A gate opened only at a sample's admission stays shut through the sweep, so ``men_q`` stays 0 and the macros keep their power-up contents (X in the testbench), or half-updated sums after a reset in mid-sweep. The sums are exact and never wash out.
+     - high
+     - The bin engine gate is open during the clear sweep and its enable resets to 1. The window and energy macro clocks stay free-running.
+     - ``core_resets`` with the bin engine gate assertions, the clear sweep at power-up in every case, and ``gate_resets`` (core resets inside the clear sweep and inside a window admission)
+   * - G2
+     - ``status_flag`` loads ``status_event | (status_flag & ~status_clear)`` on every edge, with events from the AFE interface (``frame_drop``) and the NCO (``clamped``) at any time. Behind a host gate that opens only for pending traffic, a frame drop with nothing pending sets no flag, and a later STATUS read returns bit 3 as 0 where the model gives 1.
+     - medium
+     - The status flags stay on the free-running clock.
+     - ``frames``
+   * - G3
+     - An ENERGY_CLEAR between taps pulses ``energy_clear`` for one cycle, and ``clear_pending`` must load on the next edge, when no tap, sweep or read holds the energy gate open, so the clear is lost. The tap's own flags load on the edge at which ``tap_start`` is high, one edge before a gate opened by the tap. In ``workload`` the read at sample 383 then returns 0 where the model gives the line cycle's energy.
+     - high
+     - ``clear_pending``, ``clear_in_tap`` and ``add_stored`` stay on the free-running clock.
+     - ``workload``
+   * - G4
+     - A one-word WRITE of ``NCO_PHASE`` sets ``phase_write`` at edge E, and at E+1 nothing is pending, so a shut gate holds it at 1 and ``sample_now`` stays 0 until the next command. At the end of the clear sweep and of every tap the energy macros' ``men`` must fall one edge after the window, and a shut gate holds it high, so both 256x64 macros write on every cycle (2 x 63.4 pJ x 133 MHz = 16.9 mW at the typical corner).
+     - high
+     - Each gate stays open for one edge after its window. Flags that one unit sets and another clears, the write strobes and the energy macro pin registers stay on the free-running clock.
+     - ``registers`` and ``nco`` with the gate assertions, and the macro power by instance on both power cases (``runs/power_release.rst``, written with the release 1.1 layout)
+   * - G5
+     - ``read_word_after`` in the host interface loads on every edge and, after a READ of ``NCO_PHASE``, follows ``nco_acc`` at every frame while the interface is idle. The window's entering registers take the new sample on the accept edge itself. A rule that a gate must be open wherever a register would change fires in ``frames`` and ``afe_resets`` on values that nothing reads.
+     - medium
+     - The rule is judged against the release 1.0 load enables, and for a register without an enable only on the edges whose value is later read.
+     - The group assertions in every bench run
+
+The review found no fault in the gating check at 7.52 ns, where an enable
+launched at 2.6 ns leaves about 4.8 ns, in the arithmetic stage spread,
+which is measured on data-path delay, or in the scan chains, which stay
+under 400 flops.
