@@ -480,10 +480,10 @@ Window load       e0 to e6 for an accepted sample, whose differences load at
 Squarer           e2 to e52. The first digits load at e2 and the last sum at
                   e51.
 Energy datapath   From reset through the clear sweep and one edge past it. In
-                  a tap, from the second edge after ``tap_start`` to one edge
-                  after the last load of the write data. For an energy read,
-                  on the edge that loads the read buffer and the edge after
-                  it.
+                  a tap, from the second edge after the cycle in which
+                  ``tap_start`` is high to one edge after the last load of the
+                  write data. For an energy read, on the edge that loads the
+                  read buffer and the edge after it.
 Host packets      From the edge after a word enters the command buffer, or
                   after a response or a result record becomes pending, to one
                   edge after the last of them has been parsed or sent
