@@ -123,6 +123,26 @@ export IO_PLACER_V         = Metal2
 export CTS_CLUSTER_SIZE       = 8
 export CTS_CLUSTER_DIAMETER   = 60
 export CTS_BUF_DISTANCE       = 100
+
+# Buffers sized for their loads. Without a list the tree builder infers
+# sg13g2_buf_16 for the root, the leaves and every level between. With a
+# list it builds every inner level from the largest buffer in it, and the
+# leaves from the sink buffer. leaf_drive.tcl sizes up the few leaves that
+# miss the clock-pin slew bound.
+export CTS_BUF_LIST           = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+export CTS_ROOT_BUF           = sg13g2_buf_16
+export CTS_LEAF_BUF           = sg13g2_buf_4
+
+# CTS_ARGS replaces every flag that the flow derives from the variables
+# above, so each one is repeated here
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+                  -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+                  -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
+                  -distance_between_buffers $(CTS_BUF_DISTANCE) \
+                  -buf_list {$(CTS_BUF_LIST)} \
+                  -root_buf $(CTS_ROOT_BUF) \
+                  -sink_clustering_buffer $(CTS_LEAF_BUF)
+
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/pre_cts.tcl
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl

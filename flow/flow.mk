@@ -13,7 +13,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=$(VARIANT)
 
 .PHONY: kit synth floorplan place clone cts grt route eco finish views ci synth-hierarchy outline \
-        check-floorplan check-floorplan-bad picture clean-flow
+        check-floorplan check-floorplan-bad picture clean-flow tree-report
 
 # ------------------------------------------------------------------------------
 # Run-time copies of the SRAM Liberty
@@ -105,6 +105,35 @@ synth-hierarchy: kit
 outline:
 	OUTLINE_ODB=$(RESULTS)/2_1_floorplan.odb OUTLINE_UTILIZATION=53 \
 	    openroad -no_init -no_splash -exit flow/outline.tcl
+
+# ------------------------------------------------------------------------------
+# Clock tree figures
+# ------------------------------------------------------------------------------
+
+# Power by group at the typical corner with sign-off's activity of a whole
+# run, and latency, skew, slew, SRAM advance and slack at each corner, all
+# on the tree stage's database with placement parasitics
+TREE_DB       ?= $(RESULTS)/4_cts.odb
+TREE_ACTIVITY ?= build/signoff/yorktona_hme/activity/activity.tcl
+TREE_OUT      ?= build/tree/$(VARIANT)
+
+TREE_LIBS_slow := $(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(filter %_slow_1p08V_125C.lib,$(SRAM_LIBS))
+TREE_LIBS_typ  := $(PLATFORM_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib $(filter %_typ_1p20V_25C.lib,$(SRAM_LIBS))
+TREE_LIBS_fast := $(PLATFORM_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib $(filter %_fast_1p32V_m55C.lib,$(SRAM_LIBS))
+
+tree-report: kit
+	@mkdir -p $(TREE_OUT)
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 TREE_POWER_DB=$(TREE_DB) TREE_POWER_LIBS="$(TREE_LIBS_typ)" \
+	    TREE_POWER_ACTIVITY=$(TREE_ACTIVITY) \
+	    openroad -no_init -no_splash -exit scripts/tree_power.tcl > $(TREE_OUT)/power.log 2>&1 \
+	    || { tail -20 $(TREE_OUT)/power.log; exit 1; }
+	$(foreach corner,slow typ fast,\
+	    PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 TREE_CLOCK_DB=$(TREE_DB) TREE_CLOCK_CORNER=$(corner) \
+	        TREE_CLOCK_LIBS="$(TREE_LIBS_$(corner))" \
+	        openroad -no_init -no_splash -exit scripts/tree_clock.tcl > $(TREE_OUT)/$(corner).log 2>&1 \
+	        || { tail -20 $(TREE_OUT)/$(corner).log; exit 1; };)
+	grep -h "^ACTIVITY\|^TREE\|^tree\|^dummy\|^gate\|^flop\|^logic\|^macro\|^design" $(TREE_OUT)/power.log
+	grep -h "^CELLS\|^SLEW\|^LATENCY\|^PORTS\|^SRAM\|^SLACK" $(foreach corner,slow typ fast,$(TREE_OUT)/$(corner).log)
 
 # ------------------------------------------------------------------------------
 # Floorplan checks

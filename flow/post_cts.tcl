@@ -13,6 +13,7 @@ if {[info exists ::sram_clock_pins]} {
 source $::env(FLOW_SDC)
 
 source [file join [file dirname [info script]] clock_leaves.tcl]
+source [file join [file dirname [info script]] leaf_drive.tcl]
 
 # Registers that capture from input ports and are clocked well ahead of the
 # mean lose that lead from their port budget. On run rows the tree stage's
