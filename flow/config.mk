@@ -134,14 +134,18 @@ export CTS_ROOT_BUF           = sg13g2_buf_16
 export CTS_LEAF_BUF           = sg13g2_buf_4
 
 # CTS_ARGS replaces every flag that the flow derives from the variables
-# above, so each one is repeated here
+# above, so each one is repeated here. The tree builder's dummy loads are
+# left out. They balanced branch loads of 16x inputs, and with buf_4 leaves
+# they took 0.7 mW of the free-running tree for 0.03 ns of skew (runs t3
+# and t4).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
                   -sink_clustering_size $(CTS_CLUSTER_SIZE) \
                   -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
                   -distance_between_buffers $(CTS_BUF_DISTANCE) \
                   -buf_list {$(CTS_BUF_LIST)} \
                   -root_buf $(CTS_ROOT_BUF) \
-                  -sink_clustering_buffer $(CTS_LEAF_BUF)
+                  -sink_clustering_buffer $(CTS_LEAF_BUF) \
+                  -dont_use_dummy_load
 
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/pre_cts.tcl
