@@ -63,6 +63,11 @@ rel    0759730         GRT           +0.05 ns  0.00 ns    n/r        0         n
 rel    0759730         route         -0.61 ns  -5.33 ns   -0.08 ns   n/a       0    1,434,035  59.1%  n/r
 rel    0759730         ECO           +0.13 ns  0.00 ns    +0.03 ns   n/a       0    n/r        n/r    n/r
 rel    0759730         sign-off      +0.13 ns  0.00 ns    +0.029 ns  n/a       0    1,434,695  59.1%  91,424
+t1     0759730         CTS           +0.11 ns  0.00 ns    +0.05 ns   n/a       n/r  1,350,897  56.7%  n/r
+t2     0759730         CTS           +0.14 ns  0.00 ns    +0.05 ns   n/a       n/r  1,342,660  56.5%  n/r
+t3     0759730         CTS           +0.11 ns  0.00 ns    +0.05 ns   n/a       n/r  1,350,897  56.7%  n/r
+t4     0759730         CTS           +0.11 ns  0.00 ns    +0.03 ns   n/a       n/r  1,342,005  56.4%  n/r
+t5     0759730         CTS           +0.11 ns  0.00 ns    +0.03 ns   n/a       n/r  1,342,005  56.4%  n/r
 =====  ==============  ============  ========  =========  =========  ========  ===  =========  =====  ======
 
 Cell area is in um2 and excludes the eight macros (611,460 um2) and the
@@ -139,3 +144,10 @@ the placement repair's own report, the route row the ECO stage's extraction
 before repair, and the ECO row that of its second round. Its sign-off row
 is the whole sign-off run (``runs/signoff_rel.rst``), which ended SIGNOFF
 PASS.
+
+t1 to t5 rerun only the tree stage on a copy of the placed database of
+rel, with the clock tree built from sized buffers in place of 16x buffers
+throughout (``runs/clock_tree_power.rst``). Their rows are the flow's own
+after the tree stage's repair, with the cell area of its report before
+the hold repair. t5 is the committed setting and rebuilt the database of
+t4 byte for byte.

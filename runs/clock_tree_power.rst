@@ -1,0 +1,251 @@
+.. ===========================================================================
+.. clock_tree_power.rst : clock tree sizing for power, runs t1 to t5
+.. ===========================================================================
+
+===================================
+Clock tree sizing for power (t1-t5)
+===================================
+
+1. Starting point
+=================
+
+The tree of run ``rel`` was built with no buffer list. The tree builder
+then infers ``sg13g2_buf_16`` for the root and the leaves, and every level
+between takes the same cell, so the free-running ``clk`` tree has 694 leaf
+and 276 inner 16x buffers and 290 dummy loads. Their inputs load the tree
+more than the 9,300 clock pins do, and sign-off's power check gives the
+tree 31.8 mW of the 63.8 mW of the ``workload`` case at the typical
+corner.
+
+Every run below starts from a copy of the placed database of ``rel``
+(``3_place.odb``, RTL 0759730) and reruns only the tree stage
+(``make -f $FLOW_HOME/Makefile ... do-cts``) at 3 or 4 threads. Each idea was
+judged on the tree stage's database with ``make -f flow/flow.mk
+tree-report``, which runs ``scripts/tree_power.tcl`` once and
+``scripts/tree_clock.tcl`` at each corner, both with placement
+parasitics.
+
+2. Power estimate before routing
+================================
+
+``scripts/tree_power.tcl`` reads the typical Liberty of the cells and the
+SRAMs, sets the ports as sign-off's power check does, and reads the
+activity that this check wrote for the ``workload`` case on the sign-off
+run of ``rel`` (gate-level simulation of the final netlist). The tree is
+walked from the clock ports through buffers and clock gates, and each
+branch takes the activity of its port or gate output, because the tree's
+own cell names do not match the final netlist. On the tree stage of
+``rel`` the estimate lies within 1% of sign-off's figures, as the following
+table shows.
+
+===========================  ===============  ===================
+Group                        Sign-off, rel    Tree stage, rel
+===========================  ===============  ===================
+Clock tree                   31.8 mW          32.00 mW
+Flip-flops                   25.6 mW          25.55 mW
+Combinational cells          2.9 mW           2.85 mW
+SRAM macros                  3.6 mW           3.57 mW
+Total                        63.8 mW          63.95 mW
+===========================  ===============  ===================
+
+Of the 288,598 activity names, 715 are missing in the tree stage of
+``rel``, 1,193 in ``t3`` and 2,555 in ``t5``. They are the pins of cells
+that routing and the ECO added or renamed, and in ``t5`` also the 773
+dummy loads that it no longer has. The tree's pins take the activity of
+their root, so the missing names touch only data nets, whose new cells
+take the activity that the timer propagates to them.
+
+3. Runs
+=======
+
+The settings of each run are listed in the following table. The list
+and the buffers are flags of ``CTS_ARGS``, which replaces every flag that
+the flow derives from ``CTS_CLUSTER_SIZE``, ``CTS_CLUSTER_DIAMETER`` and
+``CTS_BUF_DISTANCE``, so those are repeated in it.
+
+=====  ==================  =========  ======  ======  ==================
+Run    Buffer list         Root       Leaf    Dummy   Hooks added
+=====  ==================  =========  ======  ======  ==================
+rel    none (inferred)     buf_16     buf_16  yes     none
+t1     buf_2 buf_4 buf_8   buf_16     buf_4   yes     none
+t2     buf_2 buf_4         buf_16     buf_4   yes     leaf sizing
+t3     buf_2 buf_4 buf_8   buf_16     buf_4   yes     leaf sizing
+t4     buf_2 buf_4 buf_8   buf_16     buf_4   no      leaf sizing, SRAM
+                                                      feed correction
+t5     as t4, from the committed ``flow/config.mk``
+=====  ==================================================================
+
+With a list, the tree builder builds every inner level from the largest
+buffer in it and the leaves from ``-sink_clustering_buffer``. ``t1``
+therefore had all inner buffers at ``buf_8`` and ``t2`` all at ``buf_4``.
+``t5`` rebuilt the database of ``t4`` byte for byte, so the figures of
+``t4`` are those of ``t5``.
+
+``t1`` left 31 tree nets with clock pins over 100 ps at the slow corner
+and two over 200 ps (``clknet_leaf_450_clk_regs`` and
+``clknet_leaf_216_u_result.gclk``), both leaves that
+``flow/clock_leaves.tcl`` had stretched to a distant register. The
+clock-pin slew of ``rel`` at the tree stage matched its routed slew at
+sign-off within 5% for 99% of its 9,308 clock pins, but one pin
+(``u_window.entering0_i[22]``) went from 49 to 96.5 ps. ``flow/leaf_drive.tcl``
+therefore sizes a tree buffer up one step at a time until the clock pins
+that it drives lie under 120 ps at the slow corner. In ``t3`` it made 9
+steps on 6 buffers.
+
+``t2`` saved a further 2 mW, but its ``buf_4`` levels added 0.65 ns of
+insertion delay at the slow corner, raised the skew from 0.64 to 0.86 ns
+and the hold buffers from 675 to 974, and left 52 trunk buffers for the
+sizing step. It was not kept.
+
+The dummy loads balance the branch loads of the H-tree. With ``buf_4``
+leaves of 3.7 fF they took 0.7 mW in the free-running tree, and ``t4``
+without them had 0.03 ns more skew at every corner, so they are left out.
+
+``flow/sram_clock.tcl`` picks each macro's feed point from a buffer
+estimate that leaves out the wire from the feed point to the macro. In
+``t3`` ``u_si_re`` was fed over 886 um and came 0.21 ns ahead of its pin
+registers. The hook now measures each macro after hanging it, and a macro
+that misses 0.6 ns by more than 0.1 ns moves its feed to the tree buffer
+nearest the target shifted by the miss. In ``t4`` three macros moved, as
+the flow reports::
+
+    sram_clock.tcl: u_lane_i.g_current.u_si_im.u_macro       missed the advance by +0.214 ns, now fed from clkbuf_3_3_0_clk_regs, 857 um away
+    sram_clock.tcl: u_lane_i.g_current.u_si_re.u_macro       missed the advance by +0.413 ns, now fed from clkbuf_3_2_1_clk_regs, 1238 um away
+    sram_clock.tcl: u_result.u_eq.u_macro                    missed the advance by +0.161 ns, now fed from clkbuf_3_5_1_clk_regs, 730 um away
+
+4. Power
+========
+
+The power of each run at the typical corner with the ``workload``
+activity is listed in the following table, in mW.
+
+===========================  ======  ======  ======  ======  ======
+Group                        rel     t1      t2      t3      t5
+===========================  ======  ======  ======  ======  ======
+``clk`` tree, free-running   29.75   14.61   13.08   14.65   14.21
+Dummy loads                  1.47    0.74    0.39    0.74    0
+Gated trees                  0.74    0.35    0.30    0.35    0.34
+``afe_clk`` tree             0.035   0.033   0.033   0.033   0.033
+Clock tree                   32.00   15.73   13.81   15.77   14.58
+Clock gates                  0.004   0.004   0.004   0.004   0.004
+Flip-flops                   25.55   25.32   25.31   25.32   25.34
+Combinational cells          2.85    2.83    2.85    2.83    2.83
+SRAM macros                  3.57    3.57    3.57    3.57    3.57
+Total                        63.95   47.45   45.54   47.49   46.31
+===========================  ======  ======  ======  ======  ======
+
+In ``t5`` the free-running tree splits into 8.15 mW in 692 ``buf_4``
+leaves, 5.82 mW in 287 ``buf_8`` buffers and 0.23 mW in 7 ``buf_16``.
+The leaves' switching power, 4.7 mW, is mostly the clock pins of the
+flip-flops, which only gating can reduce.
+
+5. Tree cells
+=============
+
+The tree cells of all three clocks are listed in the following table. A
+leaf drives at least one register or macro clock pin, and an inner buffer
+drives only tree cells.
+
+=======  ==========  =====  =====  =====  =====  =====
+Role     Cell        rel    t1     t2     t3     t5
+=======  ==========  =====  =====  =====  =====  =====
+Leaf     buf_4       0      1,461  1,493  1,457  1,457
+Leaf     buf_8       8      73     24     72     71
+Leaf     buf_16      1,542  16     34     21     21
+Inner    buf_4       0      0      608    0      0
+Inner    buf_8       0      609    0      609    610
+Inner    buf_16      616    8      8      8      8
+Dummy    all sizes   773    773    773    773    0
+=======  ==========  =====  =====  =====  =====  =====
+
+The 8 ``buf_8`` leaves of ``rel`` and ``t5`` that drive macros are the
+SRAM clock buffers. Of the 29 cells at 16x in ``t5``, 18 form the
+``afe_clk`` tree (0.03 mW), which the tree builder builds from the root
+buffer because its 59 registers form no leaf clusters. The sizing step
+took 5 buffers to 16x, and the other 6 are the roots of the ``clk``,
+register and gated trees and one delay buffer of the latency balancing.
+
+Each clock gate drives a ``buf_16`` root of its own, placed beside it,
+and its clock input comes from a ``buf_8`` of the ``clk`` macro tree.
+
+6. Timing per corner
+====================
+
+The insertion delay and skew of ``clk`` at its 9,241 register clock pins,
+the worst of its 75 port registers against the mean, and the worst
+clock-pin slew are listed in the following table. Each register's latency
+is taken midway between its early and late arrival, as sign-off takes it
+for the port budgets.
+
+======  ======  ==========  ==========  ==========  ========  ==========  =========
+Corner  Run     Min         Max         Mean        Skew      Port reg.   Slew
+======  ======  ==========  ==========  ==========  ========  ==========  =========
+slow    rel     2.272 ns    2.947 ns    2.547 ns    0.675 ns  +0.245 ns   97.2 ps
+slow    t2      2.944 ns    3.805 ns    3.358 ns    0.861 ns  +0.315 ns   117.2 ps
+slow    t3      2.445 ns    3.083 ns    2.708 ns    0.638 ns  +0.209 ns   119.6 ps
+slow    t5      2.443 ns    3.114 ns    2.712 ns    0.671 ns  -0.226 ns   117.7 ps
+typ     rel     1.530 ns    2.084 ns    1.721 ns    0.553 ns  +0.214 ns   69.5 ps
+typ     t2      1.886 ns    2.448 ns    2.132 ns    0.562 ns  +0.200 ns   74.9 ps
+typ     t3      1.611 ns    2.053 ns    1.777 ns    0.442 ns  +0.159 ns   73.9 ps
+typ     t5      1.610 ns    2.078 ns    1.778 ns    0.469 ns  +0.149 ns   72.2 ps
+fast    rel     1.105 ns    1.593 ns    1.254 ns    0.488 ns  +0.192 ns   56.0 ps
+fast    t2      1.288 ns    1.688 ns    1.446 ns    0.400 ns  +0.141 ns   56.1 ps
+fast    t3      1.138 ns    1.468 ns    1.254 ns    0.330 ns  +0.127 ns   55.8 ps
+fast    t5      1.137 ns    1.492 ns    1.253 ns    0.355 ns  +0.117 ns   54.8 ps
+======  ======  ==========  ==========  ==========  ========  ==========  =========
+
+``t1`` had the latency of ``t3`` and a clock-pin slew of 217.7 ps at the
+slow corner and 139.0 ps at the typical corner. The ``afe_clk`` tree kept
+its skew under 0.05 ns in every run.
+
+The SRAM clock advance at the slow corner is listed in the following
+table.
+
+=======================  ========  ========  ========
+Macro                    rel       t3        t5
+=======================  ========  ========  ========
+``u_si_im``              0.388 ns  0.421 ns  0.689 ns
+``u_si_re``              0.257 ns  0.206 ns  0.529 ns
+``u_sv_im``              0.537 ns  0.599 ns  0.594 ns
+``u_sv_re``              0.498 ns  0.577 ns  0.574 ns
+``u_ep``                 0.628 ns  0.705 ns  0.681 ns
+``u_eq``                 0.454 ns  0.500 ns  0.590 ns
+``u_win0``               0.531 ns  0.592 ns  0.549 ns
+``u_win1``               0.589 ns  0.647 ns  0.459 ns
+=======================  ========  ========  ========
+
+The flow's own slack after the tree stage's repair, with both corners
+loaded, and its hold buffers are listed in the following table.
+
+=====  =========  =========  ============  ==========
+Run    Setup      Hold       Hold buffers  Cell area
+=====  =========  =========  ============  ==========
+rel    +0.11 ns   +0.05 ns   858           1,414,772
+t1     +0.11 ns   +0.05 ns   672           1,350,897
+t2     +0.14 ns   +0.05 ns   974           1,342,660
+t3     +0.11 ns   +0.05 ns   675           1,350,897
+t5     +0.11 ns   +0.03 ns   715           1,342,005
+=====  =========  =========  ============  ==========
+
+The cell area is that of the flow's report before the hold repair, in
+um2 without the macros. The hold slack of ``t5`` is +0.050 ns after the
+repair and +0.03 ns after the legalization that follows it, on
+``u_win0`` ``A_ADDR[3]`` at the fast corner.
+
+7. Not checked
+==============
+
+- No run was routed or signed off. The power and timing above rest on
+  placement parasitics and on the ``workload`` activity of ``rel``. The
+  ``rate`` case does not exist yet, so the tree was not judged on it.
+- The sizing step reads the slew in the flow's session, which read
+  144.8 ps at ``u_resampler.history3[23]`` where a fresh session on the
+  written database reads 47 ps. The difference was not traced. It errs
+  toward a larger buffer, and 5 buffers went to 16x.
+- ``u_si_re`` is fed over 1,238 um, and its SRAM clock buffer sees 577 ps
+  of slew at its input at the slow corner. No clock-pin limit applies
+  there, but the wire carries the advance of one macro.
+- The hold slack of ``t5`` at the tree stage is 0.02 ns under the flow's
+  margin, which the global-route repair and the ECO are left to recover.
+- The new RTL's five clock gates were not tried. The settings and hooks
+  find gates, leaves and macros by query and name no instance.
