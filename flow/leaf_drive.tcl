@@ -36,7 +36,11 @@ for {set round 0} {$round < $leaf_rounds} {incr round} {
         if {[get_property $pin slew_max] <= $leaf_slew} {
             continue
         }
-        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        set net [get_nets -of_objects $pin]
+        if {$net eq "" || $net eq "NULL"} {
+            continue
+        }
+        set driver [get_pins -of_objects $net -filter "direction == output"]
         if {[llength $driver] != 1} {
             continue
         }

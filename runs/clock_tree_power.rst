@@ -167,38 +167,65 @@ register and gated trees and one delay buffer of the latency balancing.
 
 Each clock gate drives a ``buf_16`` root of its own, placed beside it,
 and its clock input comes from a ``buf_8`` of the ``clk`` macro tree.
+Every clock net of ``t5`` has at most 8 loads, the kit's fanout limit.
 
 6. Timing per corner
 ====================
 
-The insertion delay and skew of ``clk`` at its 9,241 register clock pins,
-the worst of its 75 port registers against the mean, and the worst
-clock-pin slew are listed in the following table. Each register's latency
-is taken midway between its early and late arrival, as sign-off takes it
-for the port budgets.
+Each corner was timed in a session of its own, as sign-off times it,
+with the flow's constraints and placement parasitics. The insertion delay
+and skew of ``clk`` at its 9,241 register clock pins and the worst of its
+75 port registers against the mean are listed in the following table.
+Each register's latency is taken midway between its early and late
+arrival, as sign-off takes it for the port budgets.
 
-======  ======  ==========  ==========  ==========  ========  ==========  =========
-Corner  Run     Min         Max         Mean        Skew      Port reg.   Slew
-======  ======  ==========  ==========  ==========  ========  ==========  =========
-slow    rel     2.272 ns    2.947 ns    2.547 ns    0.675 ns  +0.245 ns   97.2 ps
-slow    t2      2.944 ns    3.805 ns    3.358 ns    0.861 ns  +0.315 ns   117.2 ps
-slow    t3      2.445 ns    3.083 ns    2.708 ns    0.638 ns  +0.209 ns   119.6 ps
-slow    t5      2.443 ns    3.114 ns    2.712 ns    0.671 ns  -0.226 ns   117.7 ps
-typ     rel     1.530 ns    2.084 ns    1.721 ns    0.553 ns  +0.214 ns   69.5 ps
-typ     t2      1.886 ns    2.448 ns    2.132 ns    0.562 ns  +0.200 ns   74.9 ps
-typ     t3      1.611 ns    2.053 ns    1.777 ns    0.442 ns  +0.159 ns   73.9 ps
-typ     t5      1.610 ns    2.078 ns    1.778 ns    0.469 ns  +0.149 ns   72.2 ps
-fast    rel     1.105 ns    1.593 ns    1.254 ns    0.488 ns  +0.192 ns   56.0 ps
-fast    t2      1.288 ns    1.688 ns    1.446 ns    0.400 ns  +0.141 ns   56.1 ps
-fast    t3      1.138 ns    1.468 ns    1.254 ns    0.330 ns  +0.127 ns   55.8 ps
-fast    t5      1.137 ns    1.492 ns    1.253 ns    0.355 ns  +0.117 ns   54.8 ps
-======  ======  ==========  ==========  ==========  ========  ==========  =========
+======  ======  ==========  ==========  ==========  ========  ==========
+Corner  Run     Min         Max         Mean        Skew      Port reg.
+======  ======  ==========  ==========  ==========  ========  ==========
+slow    rel     2.272 ns    2.947 ns    2.547 ns    0.675 ns  +0.245 ns
+slow    t1      2.445 ns    3.083 ns    2.709 ns    0.638 ns  +0.208 ns
+slow    t2      2.944 ns    3.805 ns    3.358 ns    0.861 ns  +0.315 ns
+slow    t3      2.445 ns    3.083 ns    2.708 ns    0.638 ns  +0.209 ns
+slow    t5      2.443 ns    3.114 ns    2.712 ns    0.671 ns  -0.226 ns
+typ     rel     1.530 ns    2.084 ns    1.721 ns    0.553 ns  +0.214 ns
+typ     t1      1.611 ns    2.053 ns    1.777 ns    0.442 ns  +0.159 ns
+typ     t2      1.886 ns    2.448 ns    2.132 ns    0.562 ns  +0.200 ns
+typ     t3      1.611 ns    2.053 ns    1.777 ns    0.442 ns  +0.159 ns
+typ     t5      1.610 ns    2.078 ns    1.778 ns    0.469 ns  +0.149 ns
+fast    rel     1.105 ns    1.593 ns    1.254 ns    0.488 ns  +0.192 ns
+fast    t1      1.138 ns    1.468 ns    1.254 ns    0.330 ns  +0.127 ns
+fast    t2      1.288 ns    1.688 ns    1.446 ns    0.400 ns  +0.141 ns
+fast    t3      1.138 ns    1.468 ns    1.254 ns    0.330 ns  +0.127 ns
+fast    t5      1.137 ns    1.492 ns    1.253 ns    0.355 ns  +0.117 ns
+======  ======  ==========  ==========  ==========  ========  ==========
 
-``t1`` had the latency of ``t3`` and a clock-pin slew of 217.7 ps at the
-slow corner and 139.0 ps at the typical corner. The ``afe_clk`` tree kept
-its skew under 0.05 ns in every run.
+The worst clock-pin slew of the registers and macros, the range of the
+eight SRAM clock advances, and the worst setup and hold slack of the same
+sessions are listed in the following table. The advance is set at the
+slow corner and shrinks with the tree's delay at the faster corners.
 
-The SRAM clock advance at the slow corner is listed in the following
+======  ======  ========  ==================  ==========  ==========
+Corner  Run     Slew      SRAM advance        Setup       Hold
+======  ======  ========  ==================  ==========  ==========
+slow    rel     97.2 ps   0.257 to 0.628 ns   +0.117 ns   +0.069 ns
+slow    t1      217.7 ps  0.206 to 0.706 ns   +0.119 ns   +0.083 ns
+slow    t2      117.2 ps  0.310 to 0.580 ns   +0.148 ns   +0.100 ns
+slow    t3      119.6 ps  0.206 to 0.705 ns   +0.119 ns   +0.083 ns
+slow    t5      117.7 ps  0.459 to 0.689 ns   +0.123 ns   +0.139 ns
+typ     rel     69.5 ps   0.210 to 0.409 ns   +0.976 ns   +0.058 ns
+typ     t1      139.0 ps  0.147 to 0.432 ns   +0.990 ns   +0.072 ns
+typ     t2      74.9 ps   0.205 to 0.358 ns   +1.010 ns   +0.074 ns
+typ     t3      73.9 ps   0.147 to 0.432 ns   +0.990 ns   +0.072 ns
+typ     t5      72.2 ps   0.266 to 0.423 ns   +0.991 ns   +0.064 ns
+fast    rel     56.0 ps   0.182 to 0.294 ns   +1.460 ns   +0.050 ns
+fast    t1      92.9 ps   0.112 to 0.287 ns   +1.467 ns   +0.050 ns
+fast    t2      56.1 ps   0.143 to 0.239 ns   +1.481 ns   +0.050 ns
+fast    t3      55.8 ps   0.112 to 0.287 ns   +1.467 ns   +0.050 ns
+fast    t5      54.8 ps   0.165 to 0.281 ns   +1.467 ns   +0.028 ns
+======  ======  ========  ==================  ==========  ==========
+
+The ``afe_clk`` tree kept its skew under 0.05 ns in every run. The SRAM
+clock advance of each macro at the slow corner is listed in the following
 table.
 
 =======================  ========  ========  ========
