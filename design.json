@@ -67,7 +67,8 @@
       "+case=core_resets",
       "+case=nco",
       "+case=exact",
-      "+case=rate"
+      "+case=rate",
+      "+case=gate_resets"
     ]
   },
   "spec": "doc/spec.rst",

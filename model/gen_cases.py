@@ -1681,6 +1681,141 @@ def case_rate():
     return case
 
 
+# Core resets timed against the clock gates. Delays count clk cycles from the
+# release of a first reset, from the ENERGY_READ or READ word, or from the
+# last bin issue of a sweep.
+CLEAR_DELAYS     = [1, 2, 3, 130, 254, 255, 256, 257]
+CLEAR_HIT_DELAY  = 12
+SWEEP_END_DELAYS = list(range(0, 6))
+READ_DELAYS      = list(range(0, 10))
+RESPONSE_DELAYS  = [1, 3, 6, 12, 16]
+RECORD_DELAY     = 3000
+
+# The window accepts a sample at the 55th clk edge after the afe_clk edge that
+# follows the capture of the frame's channel 7 word. A hit offset of one
+# afe_clk period and 54 clk periods, plus K periods, therefore places the
+# reset right after accept edge K whatever the phase of the two clocks.
+ACCEPT_PS        = 2 * 61035 + 54 * 7520
+ADMIT_EDGES      = list(range(-2, 8))
+SQUARE_EDGES     = [26, 50, 51, 52]
+
+
+def reset_after_frame(case, kind, offset_ps, note):
+    """Frames up to one that brings a sample, and a reset offset_ps after the
+    capture of its channel 7 word. The core reset discards the frame whatever
+    the offset, so the model needs no choice of outcomes."""
+    while case.pending:
+        case.apply_one()
+    samples = case.model.samples
+    index = case.probe_frames(8, lambda model: model.samples > samples)[0]
+    if index:
+        case.frames(index)
+        case.afe_wait()
+
+    flags = kind | POST_HOST
+    post_word = 0
+    if kind & AFE:
+        flags |= POST_AFE
+        post_word = 0x00123456
+    # The bench's own source is not advanced by a word job, so neither is the model's
+    frame = copy.deepcopy(case.source).next_frame()
+    case.op(OP_HIT, 0, [flags, 7, offset_ps, post_word], note)
+    for channel, value in frame_items(frame)[:7]:
+        case.pending.append(("word", (channel, value)))
+    case.pending.append(("core_reset", None))
+    case.busy = True
+    case.op(OP_WORDS, 8, [((c & 7) << 24) | (v & 0xFFFFFF) for c, v in frame_items(frame)],
+            "frame with a sample, reset after its last word")
+    case.afe_wait()
+    case.expect([header(0x82, 1, hm.REG_STATUS), hm.READY], note="status after reset")
+    case.drain()
+
+
+def fixed_step_frames(case, count=3):
+    setup_fixed_step(case)
+    case.frames(count)
+    case.afe_wait()
+    case.read(hm.REG_NCO_PHASE)
+
+
+def case_gate_resets():
+    """Core resets in the clear sweep, a sample admission, squaring, a sweep
+    end, an energy read and pending host packets."""
+    case = Case("gate_resets", 20)
+    meter_waves(case)
+    case.signal(65.0, phase=0x5A000000, seed=31)
+    setup_fixed_step(case)
+    fixed_step_frames(case, 4)
+
+    # Second reset in the clear sweep of the first
+    for delay in CLEAR_DELAYS:
+        case.reset(CORE, post_host=False, note="reset before the clear sweep")
+        case.cycles(delay)
+        case.reset(CORE, note="reset %d cycles after the release of the first" % delay)
+        fixed_step_frames(case)
+
+    # Window admission and squaring
+    for index, edge in enumerate(ADMIT_EDGES + SQUARE_EDGES):
+        kind = BOTH if index % 4 == 3 else CORE
+        reset_after_frame(case, kind, ACCEPT_PS + 7520 * edge, "%s reset after accept edge %d" %
+                          ("core" if kind == CORE else "both", edge))
+        fixed_step_frames(case)
+
+    # Last write-backs of a sweep, where the engine gate closes
+    for delay in SWEEP_END_DELAYS:
+        setup_fixed_step(case)
+        sample = case.model.samples + 1
+        case.frames(case.frames_to_sample(sample, margin=0), "frames to sample %d" % sample)
+        case.wait_sample(sample, 3, hm.H_DEFAULT)
+        case.job_done()
+        case.cycles(delay)
+        case.reset(CORE, note="reset %d cycles after the last issue" % delay)
+        fixed_step_frames(case)
+
+    # The line-1 record waits behind a host that takes no word. A reset then
+    # hits the pending packet, and a second one lands early in the clear
+    # sweep, when the state and energy macros still hold line 1. Line 1 of
+    # the next run must come from cleared macros.
+    setup_fixed_step(case)
+    case.drain()
+    case.txmode(TX_LOW)
+    case.frames(case.frames_to_sample(127, margin=0), "line cycle held by the host")
+    case.wait_sample(127, 3, hm.H_DEFAULT)
+    case.job_done()
+    case.cycles(RECORD_DELAY)
+    case.reset(CORE, post_host=False, note="reset with the result packet pending")
+    case.txmode(TX_ALWAYS)
+    case.cycles(CLEAR_HIT_DELAY)
+    case.reset(CORE, note="reset early in the clear sweep")
+    setup_fixed_step(case)
+    case.frames(case.frames_to_sample(130), "line cycle from cleared macros")
+    case.afe_wait()
+    bins = [0x01, 0x03, 0x05, 0x32, 0x41, 0x47, 0x8B, 0xC1, 0xC2, 0xF2, 0x00, 0xFF]
+    for address in bins:
+        case.energy_read(address)
+    case.read_record(case.model.record)
+
+    # Energy read in flight
+    case.drain()
+    for delay in READ_DELAYS:
+        case.energy_read(0x01)
+        case.cycles(delay)
+        case.reset(CORE, note="reset %d cycles after an energy read" % delay)
+        case.energy_read(0x01)
+        case.drain()
+
+    # Read response in flight
+    for delay in RESPONSE_DELAYS:
+        case.read(hm.REG_ID, 16)
+        case.cycles(delay)
+        case.reset(CORE, note="reset %d cycles after a read" % delay)
+        case.drain()
+    fixed_step_frames(case)
+    register_dump(case)
+    case.end()
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "registers": case_registers,
@@ -1691,6 +1826,7 @@ CASES = {
     "nco": case_nco,
     "exact": case_exact,
     "rate": case_rate,
+    "gate_resets": case_gate_resets,
 }
 
 
