@@ -72,22 +72,23 @@ t2     buf_2 buf_4         buf_16     buf_4   yes     leaf sizing
 t3     buf_2 buf_4 buf_8   buf_16     buf_4   yes     leaf sizing
 t4     buf_2 buf_4 buf_8   buf_16     buf_4   no      leaf sizing, SRAM
                                                       feed correction
-t5     as t4, from the committed ``flow/config.mk``
-=====  ==================================================================
+t5     buf_2 buf_4 buf_8   buf_16     buf_4   no      as t4, committed
+=====  ==================  =========  ======  ======  ==================
 
 With a list, the tree builder builds every inner level from the largest
 buffer in it and the leaves from ``-sink_clustering_buffer``. ``t1``
 therefore had all inner buffers at ``buf_8`` and ``t2`` all at ``buf_4``.
 ``t5`` rebuilt the database of ``t4`` byte for byte, so the figures of
-``t4`` are those of ``t5``.
+``t4`` are those of ``t5``, and run ``t6`` rebuilt it once more from the
+flow as committed.
 
 ``t1`` left 31 tree nets with clock pins over 100 ps at the slow corner
 and two over 200 ps (``clknet_leaf_450_clk_regs`` and
 ``clknet_leaf_216_u_result.gclk``), both leaves that
 ``flow/clock_leaves.tcl`` had stretched to a distant register. The
 clock-pin slew of ``rel`` at the tree stage matched its routed slew at
-sign-off within 5% for 99% of its 9,308 clock pins, but one pin
-(``u_window.entering0_i[22]``) went from 49 to 96.5 ps. ``flow/leaf_drive.tcl``
+sign-off within 5% for 99% of its 9,308 clock pins at the typical corner,
+but one pin (``u_window.entering0_i[22]``) went from 49 to 96.5 ps. ``flow/leaf_drive.tcl``
 therefore sizes a tree buffer up one step at a time until the clock pins
 that it drives lie under 120 ps at the slow corner. In ``t3`` it made 9
 steps on 6 buffers.
