@@ -260,16 +260,39 @@ um2 without the macros. The hold slack of ``t5`` is +0.050 ns after the
 repair and +0.03 ns after the legalization that follows it, on
 ``u_win0`` ``A_ADDR[3]`` at the fast corner.
 
-7. Not checked
+7. Global route of t5
+=====================
+
+``t5`` was taken through global routing with the flow's own stage
+(``do-5_1_grt``) to see whether the smaller tree costs timing there. The
+figures are compared with those of ``rel`` in the following table.
+
+=========================  ===========  ===========
+Figure                     rel          t5
+=========================  ===========  ===========
+Overflow                   0            0
+Setup WNS, TNS             +0.05 ns, 0  +0.04 ns, 0
+Hold buffers added         67           3
+Cell area                  1,433,894    1,362,103
+Power, tree stage method   n/r          46.34 mW
+=========================  ===========  ===========
+
+The power is that of ``scripts/tree_power.tcl`` on ``5_1_grt.odb`` with
+placement parasitics, of which 14.58 mW is the clock tree.
+
+8. Not checked
 ==============
 
-- No run was routed or signed off. The power and timing above rest on
-  placement parasitics and on the ``workload`` activity of ``rel``. The
+- No run was detail-routed or signed off. The power and timing above rest
+  on placement parasitics and on the ``workload`` activity of ``rel``. The
   ``rate`` case does not exist yet, so the tree was not judged on it.
 - The sizing step reads the slew in the flow's session, which read
   144.8 ps at ``u_resampler.history3[23]`` where a fresh session on the
-  written database reads 47 ps. The difference was not traced. It errs
-  toward a larger buffer, and 5 buffers went to 16x.
+  written database reads 47 ps. The difference was not traced. Run ``t7``
+  legalized after every round of resizing, which moved the resized
+  buffers by at most 9.5 um and left the reading as it was, so the
+  legalizer is not its cause. It errs toward a larger buffer, and 5
+  buffers went to 16x.
 - ``u_si_re`` is fed over 1,238 um, and its SRAM clock buffer sees 577 ps
   of slew at its input at the slow corner. No clock-pin limit applies
   there, but the wire carries the advance of one macro.

@@ -68,6 +68,7 @@ t2     0759730         CTS           +0.14 ns  0.00 ns    +0.05 ns   n/a       n
 t3     0759730         CTS           +0.11 ns  0.00 ns    +0.05 ns   n/a       n/r  1,350,897  56.7%  n/r
 t4     0759730         CTS           +0.11 ns  0.00 ns    +0.03 ns   n/a       n/r  1,342,005  56.4%  n/r
 t5     0759730         CTS           +0.11 ns  0.00 ns    +0.03 ns   n/a       n/r  1,342,005  56.4%  n/r
+t5     0759730         GRT           +0.04 ns  0.00 ns    n/r        0         n/r  1,362,103  57.0%  n/r
 =====  ==============  ============  ========  =========  =========  ========  ===  =========  =====  ======
 
 Cell area is in um2 and excludes the eight macros (611,460 um2) and the
