@@ -288,11 +288,15 @@ placement parasitics, of which 14.58 mW is the clock tree.
   ``rate`` case does not exist yet, so the tree was not judged on it.
 - The sizing step reads the slew in the flow's session, which read
   144.8 ps at ``u_resampler.history3[23]`` where a fresh session on the
-  written database reads 47 ps. The difference was not traced. Run ``t7``
-  legalized after every round of resizing, which moved the resized
-  buffers by at most 9.5 um and left the reading as it was, so the
-  legalizer is not its cause. It errs toward a larger buffer, and 5
-  buffers went to 16x.
+  written database reads 44 ps. The register was moved there by
+  ``flow/clock_leaves.tcl``. In both sessions its net
+  ``clknet_leaf_221_u_resampler.gclk`` has 44.1 fF, but the flow's session
+  reads 60 ps at the other three loads and 144.8 ps at this one, so its
+  wire model for the moved pin differs (run ``t8``, with the reading
+  printed from a copy of the hook). Run ``t7`` legalized after every round
+  of resizing, which moved the resized buffers by at most 9.5 um and left
+  the reading as it was. The cause was not found. The step errs toward a
+  larger buffer, and 5 buffers went to 16x.
 - ``u_si_re`` is fed over 1,238 um, and its SRAM clock buffer sees 577 ps
   of slew at its input at the slow corner. No clock-pin limit applies
   there, but the wire carries the advance of one macro.
