@@ -7,9 +7,9 @@
 # stretched to a distant register, or a trunk buffer that the tree builder
 # left driving registers, goes up one size at a time until every clock pin
 # it drives lies under leaf_slew. The bound is 120 ps against the limit of
-# 150 ps, because on run rel the routed slew of a few clock pins came out
-# up to twice this stage's estimate (runs/clock_tree_power.rst).
-set leaf_slew   0.120
+# 150 ps. On run rel 99% of the clock pins were routed within 5% of this
+# stage's estimate, but one came out at twice it (runs/clock_tree_power.rst).
+set leaf_slew   0.120   ;# ns
 set leaf_rounds 3
 set leaf_sizes  {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 

@@ -176,7 +176,7 @@ foreach entry $::sram_clock_pins {
     puts [format "sram_clock.tcl: %-40s %3d pin registers at %.3f ns, fed from %s at %.3f ns, %.0f um away" \
         $macro_name [llength $registers] [expr {$mean * 1e9}] [$best getName] \
         [expr {[lindex [lsearch -inline -index 0 $tree_arrival $best] 1] * 1e9}] [expr {double($best_distance) / $dbu}]]
-    lappend ::sram_clock_report [list $macro_name $mean $driver $target]
+    lappend ::sram_clock_report [list $macro_name $mean $driver]
 }
 
 detailed_placement
@@ -191,43 +191,53 @@ worst_slack -max
 # The buffer estimate leaves out the wire from the feed point to the macro,
 # which reached 890 um on run t3 and cost up to 0.4 ns of the advance. A
 # macro that misses the advance by more than advance_tolerance moves its
-# buffer's input to the tree buffer nearest the target shifted by the miss.
-# Only the input net changes, so the placement stays legal.
+# buffer's input to the tree buffer nearest its feed's arrival shifted by
+# the miss. A long feed wire also slows the other loads of its tree net, so
+# every macro is measured again after each round. Only input nets change,
+# so the placement stays legal.
 set advance_tolerance 0.10e-9
-set corrected 0
-foreach item $::sram_clock_report {
-    lassign $item macro_name mean driver target
-    set miss [expr {$sram_advance - ($mean - [rise_arrival "$macro_name/A_CLK"])}]
-    if {abs($miss) <= $advance_tolerance} {
-        continue
-    }
-    set target [expr {$target - $miss}]
-    set box [$driver getBBox]
-    set best ""
-    set best_distance 1e30
-    foreach entry $tree_arrival {
-        lassign $entry buffer arrival
-        if {abs($arrival - $target) > $window} {
+set advance_rounds    3
+for {set round 0} {$round < $advance_rounds} {incr round} {
+    set corrected 0
+    foreach item $::sram_clock_report {
+        lassign $item macro_name mean driver
+        set miss [expr {$sram_advance - ($mean - [rise_arrival "$macro_name/A_CLK"])}]
+        if {abs($miss) <= $advance_tolerance} {
             continue
         }
-        set buffer_box [$buffer getBBox]
-        set distance [expr {abs([$buffer_box xMin] - [$box xMin]) + abs([$buffer_box yMin] - [$box yMin])}]
-        if {$distance < $best_distance} {
-            set best $buffer
-            set best_distance $distance
+        set input [$driver findITerm A]
+        set feed [lsearch -inline -index 0 $tree_arrival [[[$input getNet] getFirstOutput] getInst]]
+        if {$feed eq ""} {
+            continue
         }
+        set target [expr {[lindex $feed 1] - $miss}]
+        set box [$driver getBBox]
+        set best ""
+        set best_distance 1e30
+        foreach entry $tree_arrival {
+            lassign $entry buffer arrival
+            if {abs($arrival - $target) > $window} {
+                continue
+            }
+            set buffer_box [$buffer getBBox]
+            set distance [expr {abs([$buffer_box xMin] - [$box xMin]) + abs([$buffer_box yMin] - [$box yMin])}]
+            if {$distance < $best_distance} {
+                set best $buffer
+                set best_distance $distance
+            }
+        }
+        if {$best eq "" || $best eq [lindex $feed 0]} {
+            continue
+        }
+        $input disconnect
+        $input connect [[$best findITerm X] getNet]
+        incr corrected
+        puts [format "sram_clock.tcl: %-40s missed the advance by %+.3f ns, now fed from %s, %.0f um away" \
+            $macro_name [expr {$miss * 1e9}] [$best getName] [expr {double($best_distance) / $dbu}]]
     }
-    if {$best eq ""} {
-        continue
+    if {$corrected == 0} {
+        break
     }
-    set input [$driver findITerm A]
-    $input disconnect
-    $input connect [[$best findITerm X] getNet]
-    incr corrected
-    puts [format "sram_clock.tcl: %-40s missed the advance by %+.3f ns, now fed from %s, %.0f um away" \
-        $macro_name [expr {$miss * 1e9}] [$best getName] [expr {double($best_distance) / $dbu}]]
-}
-if {$corrected} {
     estimate_parasitics -placement
     worst_slack -max
 }

@@ -36,7 +36,8 @@ advanced macros.
 The buffer estimate leaves out the wire from the feed point to the macro,
 so on the sized tree of run t3 one macro came only 0.21 ns ahead. The hook
 now measures every macro once it hangs, and moves the feed of a macro that
-misses 0.6 ns by more than 0.1 ns (``runs/clock_tree_power.rst``).
+misses 0.6 ns by more than 0.1 ns, in up to three rounds
+(``runs/clock_tree_power.rst``).
 
 3. Results
 ==========

@@ -1,9 +1,9 @@
 .. ===========================================================================
-.. clock_tree_power.rst : clock tree sizing for power, runs t1 to t5
+.. clock_tree_power.rst : clock tree sizing for power, runs t1 to t9
 .. ===========================================================================
 
 ===================================
-Clock tree sizing for power (t1-t5)
+Clock tree sizing for power (t1-t9)
 ===================================
 
 1. Starting point
@@ -49,8 +49,8 @@ Total                        63.8 mW          63.95 mW
 ===========================  ===============  ===================
 
 Of the 288,598 activity names, 715 are missing in the tree stage of
-``rel``, 1,193 in ``t3`` and 2,555 in ``t5``. They are the pins of cells
-that routing and the ECO added or renamed, and in ``t5`` also the 773
+``rel``, 1,193 in ``t3`` and 2,637 in ``t9``. They are the pins of cells
+that routing and the ECO added or renamed, and in ``t9`` also the 773
 dummy loads that it no longer has. The tree's pins take the activity of
 their root, so the missing names touch only data nets, whose new cells
 take the activity that the timer propagates to them.
@@ -72,7 +72,9 @@ t2     buf_2 buf_4         buf_16     buf_4   yes     leaf sizing
 t3     buf_2 buf_4 buf_8   buf_16     buf_4   yes     leaf sizing
 t4     buf_2 buf_4 buf_8   buf_16     buf_4   no      leaf sizing, SRAM
                                                       feed correction
-t5     buf_2 buf_4 buf_8   buf_16     buf_4   no      as t4, committed
+t5     buf_2 buf_4 buf_8   buf_16     buf_4   no      as t4
+t9     buf_2 buf_4 buf_8   buf_16     buf_4   no      as t4, SRAM feeds
+                                                      in up to 3 rounds
 =====  ==================  =========  ======  ======  ==================
 
 With a list, the tree builder builds every inner level from the largest
@@ -80,7 +82,7 @@ buffer in it and the leaves from ``-sink_clustering_buffer``. ``t1``
 therefore had all inner buffers at ``buf_8`` and ``t2`` all at ``buf_4``.
 ``t5`` rebuilt the database of ``t4`` byte for byte, so the figures of
 ``t4`` are those of ``t5``, and run ``t6`` rebuilt it once more from the
-flow as committed.
+flow of that commit. ``t9`` is the committed setting.
 
 ``t1`` left 31 tree nets with clock pins over 100 ps at the slow corner
 and two over 200 ps (``clknet_leaf_450_clk_regs`` and
@@ -114,29 +116,37 @@ the flow reports::
     sram_clock.tcl: u_lane_i.g_current.u_si_re.u_macro       missed the advance by +0.413 ns, now fed from clkbuf_3_2_1_clk_regs, 1238 um away
     sram_clock.tcl: u_result.u_eq.u_macro                    missed the advance by +0.161 ns, now fed from clkbuf_3_5_1_clk_regs, 730 um away
 
+A long feed wire also slows the other loads of its tree net. In ``t4``
+the new feed of ``u_si_re`` was ``clkbuf_3_2_1_clk_regs``, which also
+feeds both window macros, and ``u_win1`` fell from 0.647 ns (``t3``) to
+0.459 ns. The hook therefore measures every
+macro again after each round and corrects in up to three rounds. In
+``t9`` the second round moved ``u_si_re``, ``u_sv_im`` and ``u_sv_re``,
+and the third found nothing more to move.
+
 4. Power
 ========
 
 The power of each run at the typical corner with the ``workload``
 activity is listed in the following table, in mW.
 
-===========================  ======  ======  ======  ======  ======
-Group                        rel     t1      t2      t3      t5
-===========================  ======  ======  ======  ======  ======
-``clk`` tree, free-running   29.75   14.61   13.08   14.65   14.21
-Dummy loads                  1.47    0.74    0.39    0.74    0
-Gated trees                  0.74    0.35    0.30    0.35    0.34
-``afe_clk`` tree             0.035   0.033   0.033   0.033   0.033
-Clock tree                   32.00   15.73   13.81   15.77   14.58
-Clock gates                  0.004   0.004   0.004   0.004   0.004
-Flip-flops                   25.55   25.32   25.31   25.32   25.34
-Combinational cells          2.85    2.83    2.85    2.83    2.83
-SRAM macros                  3.57    3.57    3.57    3.57    3.57
-Total                        63.95   47.45   45.54   47.49   46.31
-===========================  ======  ======  ======  ======  ======
+===========================  ======  ======  ======  ======  ======  ======
+Group                        rel     t1      t2      t3      t5      t9
+===========================  ======  ======  ======  ======  ======  ======
+``clk`` tree, free-running   29.75   14.61   13.08   14.65   14.21   14.22
+Dummy loads                  1.47    0.74    0.39    0.74    0       0
+Gated trees                  0.74    0.35    0.30    0.35    0.34    0.34
+``afe_clk`` tree             0.035   0.033   0.033   0.033   0.033   0.033
+Clock tree                   32.00   15.73   13.81   15.77   14.58   14.59
+Clock gates                  0.004   0.004   0.004   0.004   0.004   0.004
+Flip-flops                   25.55   25.32   25.31   25.32   25.34   25.34
+Combinational cells          2.85    2.83    2.85    2.83    2.83    2.83
+SRAM macros                  3.57    3.57    3.57    3.57    3.57    3.57
+Total                        63.95   47.45   45.54   47.49   46.31   46.33
+===========================  ======  ======  ======  ======  ======  ======
 
-In ``t5`` the free-running tree splits into 8.15 mW in 692 ``buf_4``
-leaves, 5.82 mW in 287 ``buf_8`` buffers and 0.23 mW in 7 ``buf_16``.
+In ``t9`` the free-running tree splits into 8.15 mW in 692 ``buf_4``
+leaves, 5.84 mW in 287 ``buf_8`` buffers and 0.23 mW in 7 ``buf_16``.
 The leaves' switching power, 4.7 mW, is mostly the clock pins of the
 flip-flops, which only gating can reduce.
 
@@ -147,20 +157,20 @@ The tree cells of all three clocks are listed in the following table. A
 leaf drives at least one register or macro clock pin, and an inner buffer
 drives only tree cells.
 
-=======  ==========  =====  =====  =====  =====  =====
-Role     Cell        rel    t1     t2     t3     t5
-=======  ==========  =====  =====  =====  =====  =====
-Leaf     buf_4       0      1,461  1,493  1,457  1,457
-Leaf     buf_8       8      73     24     72     71
-Leaf     buf_16      1,542  16     34     21     21
-Inner    buf_4       0      0      608    0      0
-Inner    buf_8       0      609    0      609    610
-Inner    buf_16      616    8      8      8      8
-Dummy    all sizes   773    773    773    773    0
-=======  ==========  =====  =====  =====  =====  =====
+=======  ==========  =====  =====  =====  =====  =====  =====
+Role     Cell        rel    t1     t2     t3     t5     t9
+=======  ==========  =====  =====  =====  =====  =====  =====
+Leaf     buf_4       0      1,461  1,493  1,457  1,457  1,457
+Leaf     buf_8       8      73     24     72     71     71
+Leaf     buf_16      1,542  16     34     21     21     21
+Inner    buf_4       0      0      608    0      0      0
+Inner    buf_8       0      609    0      609    610    610
+Inner    buf_16      616    8      8      8      8      8
+Dummy    all sizes   773    773    773    773    0      0
+=======  ==========  =====  =====  =====  =====  =====  =====
 
-The 8 ``buf_8`` leaves of ``rel`` and ``t5`` that drive macros are the
-SRAM clock buffers. Of the 29 cells at 16x in ``t5``, 18 form the
+The 8 ``buf_8`` leaves of ``rel`` and ``t9`` that drive macros are the
+SRAM clock buffers. Of the 29 cells at 16x in ``t9``, 18 form the
 ``afe_clk`` tree (0.03 mW), which the tree builder builds from the root
 buffer because its 59 registers form no leaf clusters. The sizing step
 took 5 buffers to 16x, and the other 6 are the roots of the ``clk``,
@@ -168,7 +178,7 @@ register and gated trees and one delay buffer of the latency balancing.
 
 Each clock gate drives a ``buf_16`` root of its own, placed beside it,
 and its clock input comes from a ``buf_8`` of the ``clk`` macro tree.
-Every clock net of ``t5`` has at most 8 loads, the kit's fanout limit.
+Every clock net of ``t9`` has at most 8 loads, the kit's fanout limit.
 
 6. Timing per corner
 ====================
@@ -188,16 +198,19 @@ slow    t1      2.445 ns    3.083 ns    2.709 ns    0.638 ns  +0.208 ns
 slow    t2      2.944 ns    3.805 ns    3.358 ns    0.861 ns  +0.315 ns
 slow    t3      2.445 ns    3.083 ns    2.708 ns    0.638 ns  +0.209 ns
 slow    t5      2.443 ns    3.114 ns    2.712 ns    0.671 ns  -0.226 ns
+slow    t9      2.443 ns    3.109 ns    2.731 ns    0.666 ns  -0.245 ns
 typ     rel     1.530 ns    2.084 ns    1.721 ns    0.553 ns  +0.214 ns
 typ     t1      1.611 ns    2.053 ns    1.777 ns    0.442 ns  +0.159 ns
 typ     t2      1.886 ns    2.448 ns    2.132 ns    0.562 ns  +0.200 ns
 typ     t3      1.611 ns    2.053 ns    1.777 ns    0.442 ns  +0.159 ns
 typ     t5      1.610 ns    2.078 ns    1.778 ns    0.469 ns  +0.149 ns
+typ     t9      1.610 ns    2.078 ns    1.790 ns    0.469 ns  -0.159 ns
 fast    rel     1.105 ns    1.593 ns    1.254 ns    0.488 ns  +0.192 ns
 fast    t1      1.138 ns    1.468 ns    1.254 ns    0.330 ns  +0.127 ns
 fast    t2      1.288 ns    1.688 ns    1.446 ns    0.400 ns  +0.141 ns
 fast    t3      1.138 ns    1.468 ns    1.254 ns    0.330 ns  +0.127 ns
 fast    t5      1.137 ns    1.492 ns    1.253 ns    0.355 ns  +0.117 ns
+fast    t9      1.137 ns    1.492 ns    1.260 ns    0.355 ns  +0.110 ns
 ======  ======  ==========  ==========  ==========  ========  ==========
 
 The worst clock-pin slew of the registers and macros, the range of the
@@ -213,34 +226,37 @@ slow    t1      217.7 ps  0.206 to 0.706 ns   +0.119 ns   +0.083 ns
 slow    t2      117.2 ps  0.310 to 0.580 ns   +0.148 ns   +0.100 ns
 slow    t3      119.6 ps  0.206 to 0.705 ns   +0.119 ns   +0.083 ns
 slow    t5      117.7 ps  0.459 to 0.689 ns   +0.123 ns   +0.139 ns
+slow    t9      117.7 ps  0.590 to 0.689 ns   +0.143 ns   +0.157 ns
 typ     rel     69.5 ps   0.210 to 0.409 ns   +0.976 ns   +0.058 ns
 typ     t1      139.0 ps  0.147 to 0.432 ns   +0.990 ns   +0.072 ns
 typ     t2      74.9 ps   0.205 to 0.358 ns   +1.010 ns   +0.074 ns
 typ     t3      73.9 ps   0.147 to 0.432 ns   +0.990 ns   +0.072 ns
 typ     t5      72.2 ps   0.266 to 0.423 ns   +0.991 ns   +0.064 ns
+typ     t9      72.2 ps   0.356 to 0.433 ns   +1.003 ns   +0.091 ns
 fast    rel     56.0 ps   0.182 to 0.294 ns   +1.460 ns   +0.050 ns
 fast    t1      92.9 ps   0.112 to 0.287 ns   +1.467 ns   +0.050 ns
 fast    t2      56.1 ps   0.143 to 0.239 ns   +1.481 ns   +0.050 ns
 fast    t3      55.8 ps   0.112 to 0.287 ns   +1.467 ns   +0.050 ns
 fast    t5      54.8 ps   0.165 to 0.281 ns   +1.467 ns   +0.028 ns
+fast    t9      54.8 ps   0.231 to 0.296 ns   +1.474 ns   +0.050 ns
 ======  ======  ========  ==================  ==========  ==========
 
 The ``afe_clk`` tree kept its skew under 0.05 ns in every run. The SRAM
 clock advance of each macro at the slow corner is listed in the following
 table.
 
-=======================  ========  ========  ========
-Macro                    rel       t3        t5
-=======================  ========  ========  ========
-``u_si_im``              0.388 ns  0.421 ns  0.689 ns
-``u_si_re``              0.257 ns  0.206 ns  0.529 ns
-``u_sv_im``              0.537 ns  0.599 ns  0.594 ns
-``u_sv_re``              0.498 ns  0.577 ns  0.574 ns
-``u_ep``                 0.628 ns  0.705 ns  0.681 ns
-``u_eq``                 0.454 ns  0.500 ns  0.590 ns
-``u_win0``               0.531 ns  0.592 ns  0.549 ns
-``u_win1``               0.589 ns  0.647 ns  0.459 ns
-=======================  ========  ========  ========
+=======================  ========  ========  ========  ========
+Macro                    rel       t3        t5        t9
+=======================  ========  ========  ========  ========
+``u_si_im``              0.388 ns  0.421 ns  0.689 ns  0.689 ns
+``u_si_re``              0.257 ns  0.206 ns  0.529 ns  0.663 ns
+``u_sv_im``              0.537 ns  0.599 ns  0.594 ns  0.680 ns
+``u_sv_re``              0.498 ns  0.577 ns  0.574 ns  0.674 ns
+``u_ep``                 0.628 ns  0.705 ns  0.681 ns  0.681 ns
+``u_eq``                 0.454 ns  0.500 ns  0.590 ns  0.590 ns
+``u_win0``               0.531 ns  0.592 ns  0.549 ns  0.639 ns
+``u_win1``               0.589 ns  0.647 ns  0.459 ns  0.682 ns
+=======================  ========  ========  ========  ========
 
 The flow's own slack after the tree stage's repair, with both corners
 loaded, and its hold buffers are listed in the following table.
@@ -253,18 +269,21 @@ t1     +0.11 ns   +0.05 ns   672           1,350,897
 t2     +0.14 ns   +0.05 ns   974           1,342,660
 t3     +0.11 ns   +0.05 ns   675           1,350,897
 t5     +0.11 ns   +0.03 ns   715           1,342,005
+t9     +0.13 ns   +0.05 ns   674           1,342,005
 =====  =========  =========  ============  ==========
 
 The cell area is that of the flow's report before the hold repair, in
 um2 without the macros. The hold slack of ``t5`` is +0.050 ns after the
 repair and +0.03 ns after the legalization that follows it, on
-``u_win0`` ``A_ADDR[3]`` at the fast corner.
+``u_win0`` ``A_ADDR[3]`` at the fast corner. ``t9`` keeps +0.05 ns.
 
 7. Global route of t5
 =====================
 
 ``t5`` was taken through global routing with the flow's own stage
-(``do-5_1_grt``) to see whether the smaller tree costs timing there. The
+(``do-5_1_grt``) to see whether the smaller tree costs timing there.
+``t9`` differs from it in the feeds of three SRAM clock buffers and in
+the hold repair that follows, and was not taken further. The
 figures are compared with those of ``rel`` in the following table.
 
 =========================  ===========  ===========
@@ -297,10 +316,9 @@ placement parasitics, of which 14.58 mW is the clock tree.
   of resizing, which moved the resized buffers by at most 9.5 um and left
   the reading as it was. The cause was not found. The step errs toward a
   larger buffer, and 5 buffers went to 16x.
-- ``u_si_re`` is fed over 1,238 um, and its SRAM clock buffer sees 577 ps
-  of slew at its input at the slow corner. No clock-pin limit applies
-  there, but the wire carries the advance of one macro.
-- The hold slack of ``t5`` at the tree stage is 0.02 ns under the flow's
-  margin, which the global-route repair and the ECO are left to recover.
+- In ``t9`` ``u_si_re`` is fed over 1,392 um, and its SRAM clock buffer
+  sees 663.5 ps of slew at its input at the slow corner. No clock-pin
+  limit applies there, but the advance of that macro rests on one long
+  unbuffered wire, and extraction may move it more than the others.
 - The new RTL's five clock gates were not tried. The settings and hooks
   find gates, leaves and macros by query and name no instance.

@@ -69,6 +69,7 @@ t3     0759730         CTS           +0.11 ns  0.00 ns    +0.05 ns   n/a       n
 t4     0759730         CTS           +0.11 ns  0.00 ns    +0.03 ns   n/a       n/r  1,342,005  56.4%  n/r
 t5     0759730         CTS           +0.11 ns  0.00 ns    +0.03 ns   n/a       n/r  1,342,005  56.4%  n/r
 t5     0759730         GRT           +0.04 ns  0.00 ns    n/r        0         n/r  1,362,103  57.0%  n/r
+t9     0759730         CTS           +0.13 ns  0.00 ns    +0.05 ns   n/a       n/r  1,342,005  56.4%  n/r
 =====  ==============  ============  ========  =========  =========  ========  ===  =========  =====  ======
 
 Cell area is in um2 and excludes the eight macros (611,460 um2) and the
@@ -146,9 +147,9 @@ before repair, and the ECO row that of its second round. Its sign-off row
 is the whole sign-off run (``runs/signoff_rel.rst``), which ended SIGNOFF
 PASS.
 
-t1 to t5 rerun only the tree stage on a copy of the placed database of
+t1 to t9 rerun only the tree stage on a copy of the placed database of
 rel, with the clock tree built from sized buffers in place of 16x buffers
 throughout (``runs/clock_tree_power.rst``). Their rows are the flow's own
 after the tree stage's repair, with the cell area of its report before
-the hold repair. t5 is the committed setting and rebuilt the database of
-t4 byte for byte.
+the hold repair. t5 rebuilt the database of t4 byte for byte, and t9,
+which corrects the SRAM feed points in rounds, is the committed setting.
