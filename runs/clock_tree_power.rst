@@ -82,7 +82,8 @@ buffer in it and the leaves from ``-sink_clustering_buffer``. ``t1``
 therefore had all inner buffers at ``buf_8`` and ``t2`` all at ``buf_4``.
 ``t5`` rebuilt the database of ``t4`` byte for byte, so the figures of
 ``t4`` are those of ``t5``, and run ``t6`` rebuilt it once more from the
-flow of that commit. ``t9`` is the committed setting.
+flow of that commit. ``t9`` is the committed setting, and run ``t10``
+rebuilt its database byte for byte from the final commit.
 
 ``t1`` left 31 tree nets with clock pins over 100 ps at the slow corner
 and two over 200 ps (``clknet_leaf_450_clk_regs`` and
@@ -320,5 +321,9 @@ placement parasitics, of which 14.58 mW is the clock tree.
   sees 663.5 ps of slew at its input at the slow corner. No clock-pin
   limit applies there, but the advance of that macro rests on one long
   unbuffered wire, and extraction may move it more than the others.
+- Most inner ``buf_8`` of ``t9`` drive 20 to 50 fF at the slow corner,
+  the load of a ``buf_4`` leaf. ``t2`` showed that ``buf_4`` there saves
+  about 2 mW for 0.65 ns of insertion delay and 0.22 ns of skew at the
+  slow corner, and no setting between the two was tried.
 - The new RTL's five clock gates were not tried. The settings and hooks
   find gates, leaves and macros by query and name no instance.
