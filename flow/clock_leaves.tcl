@@ -7,8 +7,14 @@
 # 349 ps of slew at the typical corner against a limit of 150 ps.
 set block [ord::get_db_block]
 
-# Each moves to the nearest leaf buffer on the same trunk.
+# Each moves to the nearest leaf buffer on the same trunk, if one lies within
+# leaf_reach. Otherwise it gets a leaf buffer of its own beside it: on the
+# first gated layout the nearest leaf of an energy register was 1,000 um
+# away, and its clock pins saw 335 ps of slew at the slow corner.
+set leaf_reach [expr {100 * [$block getDbUnitsPerMicron]}]
+set leaf_master [[ord::get_db] findMaster sg13g2_buf_4]
 set clock_leaves_moved 0
+set clock_leaves_added 0
 foreach inst [$block getInsts] {
     set clock_pin [$inst findITerm CLK]
     if {[$inst isBlock] || $clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
@@ -47,11 +53,23 @@ foreach inst [$block getInsts] {
             set nearest $leaf
         }
     }
-    set leaf_net [[$nearest findITerm X] getNet]
+    if {$best <= $leaf_reach} {
+        set leaf_net [[$nearest findITerm X] getNet]
+        incr clock_leaves_moved
+    } else {
+        set suffix "own_${clock_leaves_added}_[$trunk getName]"
+        set leaf [odb::dbInst_create $block $leaf_master "clkbuf_leaf_$suffix"]
+        set leaf_net [odb::dbNet_create $block "clknet_leaf_$suffix"]
+        $leaf_net setSigType CLOCK
+        $leaf setLocation $x $y
+        $leaf setPlacementStatus PLACED
+        [$leaf findITerm A] connect $trunk
+        [$leaf findITerm X] connect $leaf_net
+        incr clock_leaves_added
+    }
     $clock_pin disconnect
     $clock_pin connect $leaf_net
-    incr clock_leaves_moved
     puts "clock_leaves.tcl: [$inst getName] moved from [$trunk getName] to [$leaf_net getName]"
 }
 
-puts "clock_leaves.tcl: $clock_leaves_moved registers moved to leaf buffers"
+puts "clock_leaves.tcl: $clock_leaves_moved registers moved to leaf buffers, $clock_leaves_added given a leaf buffer of their own"
