@@ -300,7 +300,70 @@ Power, tree stage method   n/r          46.34 mW
 The power is that of ``scripts/tree_power.tcl`` on ``5_1_grt.odb`` with
 placement parasitics, of which 14.58 mW is the clock tree.
 
-8. Not checked
+8. Tree of the gated RTL
+========================
+
+Run ``r11`` took the RTL with the seven clock gates (commit e4f9130)
+through placement, and through the tree stage with the settings of
+``t5`` (commit fc20d4d). Its tree reached the slow-corner clock-pin slew
+limit of the sizing step everywhere but at three energy registers, whose
+clock pins read 335 ps at the slow corner and 287 ps at the typical one.
+``flow/clock_leaves.tcl`` had moved each of them off a trunk net of the
+small energy tree to the nearest leaf on that trunk, which lay up to
+1,000 um away::
+
+    clock_leaves.tcl: u_result.ep_read\[47\]$_DFF_P_ moved from clknet_3_3_0_u_result.energy_gclk to clknet_leaf_24_u_result.energy_gclk
+
+The hook now moves a register only to a leaf within 100 um, and gives any
+other register a ``buf_4`` leaf of its own beside it. Run ``r11b``
+repeated the tree stage of ``r11`` at commit 364e067, with that change and the three feed
+rounds of ``flow/sram_clock.tcl`` (``t9``): 16 registers moved and 20 got
+a leaf of their own. Its power was estimated with the activity that
+sign-off's power check wrote for the ``workload`` case on the tree-stage
+netlist of ``r11`` itself, so no name of a gated clock was missing (12
+of 286,281 names were). The figures at the slow corner are listed in
+the following table, with the power at the typical corner.
+
+=========================  ==================  ==================
+Figure                     r11                 r11b
+=========================  ==================  ==================
+Clock-pin slew             335.0 ps            129.0 ps
+Skew of ``clk``            0.659 ns            0.659 ns
+Worst port register        -0.303 ns           -0.309 ns
+SRAM advance               0.366 to 0.758 ns   0.432 to 0.824 ns
+Hold buffers               929                 969
+Setup, hold                +0.27 ns, +0.11 ns  +0.28 ns, +0.05 ns
+Clock tree power           9.06 mW             9.06 mW
+Flip-flop power            13.53 mW            13.53 mW
+Total power, ``workload``  29.05 mW            29.07 mW
+=========================  ==================  ==================
+
+The typical-corner clock-pin slew of ``r11b`` is 101.6 ps. Each gate
+drives its own subtree from a ``buf_16`` root. The mean insertion delay
+of each subtree at the slow corner, from ``r11b``, is listed in the
+following table.
+
+=====================================  =========  ========  ========  ========
+Root                                   Registers  Min       Max       Mean
+=====================================  =========  ========  ========  ========
+``clk`` port, free-running             1,359      2.447 ns  3.001 ns  2.766 ns
+``u_bin_seq.u_clock_gate``             1,752      2.726 ns  3.107 ns  2.941 ns
+``u_window.u_clock_gate``              392        2.649 ns  2.854 ns  2.712 ns
+``u_result.u_square.u_clock_gate``     557        2.758 ns  2.967 ns  2.947 ns
+``u_result.u_energy_gate``             260        2.729 ns  2.970 ns  2.791 ns
+``u_host.u_packet_gate``               467        2.526 ns  2.808 ns  2.707 ns
+``u_resampler.u_clock_gate``           1,750      2.494 ns  2.858 ns  2.711 ns
+``u_result.u_clock_gate``              2,708      2.532 ns  2.824 ns  2.715 ns
+=====================================  =========  ========  ========  ========
+
+The bin engine and squarer subtrees are the deepest and arrive about
+0.2 ns after the others. The tree builder balances gated subtrees only
+coarsely, and the skew of ``clk`` stays at the 0.66 ns of ``rel``. The
+tree power of ``r11b`` splits into 5.99 mW for the free-running tree
+(402 buffers), 2.16 mW for the bin engine subtree, 0.43 mW for the host
+subtree and under 0.3 mW for each other gated subtree.
+
+9. Not checked
 ==============
 
 - No run was detail-routed or signed off. The power and timing above rest
