@@ -70,6 +70,10 @@ t4     0759730         CTS           +0.11 ns  0.00 ns    +0.03 ns   n/a       n
 t5     0759730         CTS           +0.11 ns  0.00 ns    +0.03 ns   n/a       n/r  1,342,005  56.4%  n/r
 t5     0759730         GRT           +0.04 ns  0.00 ns    n/r        0         n/r  1,362,103  57.0%  n/r
 t9     0759730         CTS           +0.13 ns  0.00 ns    +0.05 ns   n/a       n/r  1,342,005  56.4%  n/r
+r11    e4f9130         place         +0.22 ns  0.00 ns    -0.69 ns   n/a       n/r  n/r        n/r    n/r
+r11    e4f9130         CTS           +0.26 ns  0.00 ns    +0.05 ns   n/a       n/r  1,337,647  56.3%  n/r
+r11    e4f9130         GRT           +0.08 ns  0.00 ns    n/r        0         n/r  1,367,318  57.2%  n/r
+r11b   e4f9130         CTS           +0.21 ns  0.00 ns    +0.05 ns   n/a       n/r  1,337,647  56.3%  n/r
 =====  ==============  ============  ========  =========  =========  ========  ===  =========  =====  ======
 
 Cell area is in um2 and excludes the eight macros (611,460 um2) and the
@@ -153,3 +157,10 @@ throughout (``runs/clock_tree_power.rst``). Their rows are the flow's own
 after the tree stage's repair, with the cell area of its report before
 the hold repair. t5 rebuilt the database of t4 byte for byte, and t9,
 which corrects the SRAM feed points in rounds, is the committed setting.
+
+r11 is the RTL with the seven clock gates of release 1.1 (commit
+e4f9130) on the same outline and floorplan, with the sized tree of ``t5``,
+taken through global routing to judge the gated tree and the timing.
+r11b repeats its tree stage with the leaf rule of ``flow/clock_leaves.tcl``
+and the SRAM feed rounds of ``t9`` (commit 364e067), which is the tree of
+release 1.1 (``runs/clock_tree_power.rst``, section 8).
