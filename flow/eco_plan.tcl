@@ -226,6 +226,137 @@ repair_timing -hold -hold_margin $eco_hold_margin \
 yk_eco::fix_electrical
 
 # ------------------------------------------------------------------------------
+# Port registers clocked late
+# ------------------------------------------------------------------------------
+
+# Sign-off holds every port register within 0.5 ns of the mean clock arrival.
+# The bin engine and squarer subtrees are the deepest of the gated clocks, so
+# the scan chain ends and trace registers on them came up to 0.675 ns behind
+# the mean on the first routed layout of the gated RTL. Each port register
+# more than late_limit behind the mean, read here on the extracted wires,
+# moves to a clock buffer of its own, fed from the deepest net of the same
+# subtree that brings it to about late_target. Nothing above the subtree's
+# root buffer is used, so the register stays behind its clock gate. The
+# move comes after the resizer, which stops on nets that odb added
+# (EST-0104), and the hold repair below and the next round's repair time it.
+set late_limit    0.35e-9
+set late_target   0.15e-9
+set late_estimate 0.15e-9   ;# new buffer and its wire, checked on the next round
+set late_buffer   [[ord::get_db] findMaster sg13g2_buf_8]
+set late_corner   slow
+
+proc late_arrival {pin corner} {
+    set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $arrival clk $corner]} {
+        return ""
+    }
+    return [dict get $arrival clk $corner]
+}
+
+proc late_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+set late_mean [expr {[mean_clock_arrival clk $late_corner] * 1e-9}]
+set late_registers {}
+foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 100000 \
+                  -endpoint_path_count 1 -corner $late_corner] {
+    lappend late_registers [get_full_name [[get_property $path endpoint] instance]]
+}
+foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 \
+                  -endpoint_path_count 1 -corner $late_corner] {
+    lappend late_registers [get_full_name [[get_property $path startpoint] instance]]
+}
+
+set late_moves [dict create]
+set late_feeds [dict create]
+foreach name [lsort -unique $late_registers] {
+    set clock_pin [sta::find_pin $name/CLK]
+    if {$clock_pin eq "NULL" || $clock_pin eq ""} {
+        continue
+    }
+    set arrival [late_arrival $clock_pin $late_corner]
+    if {$arrival eq "" || $arrival - $late_mean <= $late_limit} {
+        continue
+    }
+    set iterm [sta::sta_to_db_pin $clock_pin]
+    set leaf [$iterm getNet]
+
+    # Deepest net up the subtree that is early enough, with room for a load
+    set chosen ""
+    set net $leaf
+    while {1} {
+        set driver [late_driver $net]
+        if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+            break
+        }
+        set input [[$driver findITerm A] getNet]
+        set above [late_driver $input]
+        if {$above eq "" || ![string match sg13g2_buf_* [[$above getMaster] getName]]} {
+            break
+        }
+        set time [late_arrival [sta::find_pin "[$above getName]/X"] $late_corner]
+        # The kit's fanout limit of 8 holds on clock nets, the buffers planned so far included
+        set loads [expr {[llength [$input getITerms]] - 1}]
+        if {[dict exists $late_feeds [$input getName]]} {
+            set planned [dict get $late_feeds [$input getName]]
+            incr loads [llength [lsearch -all -inline -not -exact $planned [$leaf getName]]]
+            if {[lsearch -exact $planned [$leaf getName]] < 0} {
+                incr loads
+            }
+        } else {
+            incr loads
+        }
+        if {$time ne "" && $loads <= 8 && $time + $late_estimate <= $late_mean + $late_target} {
+            set chosen $input
+            break
+        }
+        set net $input
+    }
+    if {$chosen eq ""} {
+        puts "eco_plan.tcl: $name [format %+.3f [expr {($arrival - $late_mean) * 1e9}]] ns from the mean, no earlier net found"
+        continue
+    }
+    dict lappend late_moves [list [$leaf getName] [$chosen getName]] $name
+    if {![dict exists $late_feeds [$chosen getName]] || [lsearch -exact [dict get $late_feeds [$chosen getName]] [$leaf getName]] < 0} {
+        dict lappend late_feeds [$chosen getName] [$leaf getName]
+    }
+    puts "eco_plan.tcl: $name [format %+.3f [expr {($arrival - $late_mean) * 1e9}]] ns from the mean, moves from [$leaf getName] to a buffer on [$chosen getName]"
+}
+
+set late_serial 0
+dict for {key names} $late_moves {
+    lassign $key leaf_name feed_name
+    while {[$block findInst eco_clock_$late_serial] ne "NULL" || [$block findNet eco_clock_net_$late_serial] ne "NULL"} {
+        incr late_serial
+    }
+    set buffer [odb::dbInst_create $block $late_buffer eco_clock_$late_serial]
+    set clock_net [odb::dbNet_create $block eco_clock_net_$late_serial]
+    $clock_net setSigType CLOCK
+    [$buffer findITerm A] connect [$block findNet $feed_name]
+    [$buffer findITerm X] connect $clock_net
+    set x 0
+    set y 0
+    foreach name $names {
+        set iterm [sta::sta_to_db_pin [sta::find_pin $name/CLK]]
+        $iterm disconnect
+        $iterm connect $clock_net
+        lassign [[$iterm getInst] getLocation] px py
+        incr x $px
+        incr y $py
+    }
+    $buffer setLocation [expr {$x / [llength $names]}] [expr {$y / [llength $names]}]
+    $buffer setPlacementStatus PLACED
+}
+puts "eco_plan.tcl: [dict size $late_moves] clock buffers for port registers behind the mean of\
+      [format %.3f [expr {$late_mean * 1e9}]] ns (limit [format %.2f [expr {$late_limit * 1e9}]] ns)"
+
+# ------------------------------------------------------------------------------
 # Hold judged on the extracted wires
 # ------------------------------------------------------------------------------
 
