@@ -55,12 +55,12 @@ set stages [list \
 # shows as unassigned registers
 set units {^(u_window|u_lane_[vi]|u_result)[./]}
 set storage [list \
-    "${window}(step|smp_accept|sample_drop|sample_n|men_q|wen_q|ren_q|clear_q|addr_q|leaving\[01\]|entering\[01\]_\[vi\]|select_odd|load_even|load_odd)$tail" \
+    "${window}(gate_open|admitting|step|smp_accept|sample_drop|sample_n|men_q|wen_q|ren_q|clear_q|addr_q|leaving\[01\]|entering\[01\]_\[vi\]|select_odd|load_even|load_odd)$tail" \
     "${lane}(men_q|wen_q|ren_q|addr_q|phase_q|read_(re|im)|held_(re|im)|state_(re|im)|din_(re|im))$tail" \
-    "${result}(add_stored|clear_in_tap|clear_pending|e\[pq\]_read|eread_ack|\[vi\]\[ri\]_held|line_count|overrun|ram_(addr|men|ren|wen)|read_stage|read_zero|rec_(line|rms|thd|valid)|record_offer|second|stage|tap_(bin|last|sweep|write)|write_(bin|first|last)|window)$tail" \
+    "${result}(add_stored|clear_in_tap|clear_pending|energy_enable|e\[pq\]_read|eread_ack|\[vi\]\[ri\]_held|line_count|overrun|ram_(addr|men|ren|wen)|read_stage|read_zero|rec_(line|rms|thd|valid)|record_offer|second|stage|tap_(bin|last|sweep|write)|write_(bin|first|last)|window)$tail" \
     "${result}u_mul_\[pqvi\]\[./\]accumulate_(low|high)$tail" \
     "${result}u_root\[./\](mode|thd_phase|channel|count|saturated|second_step|last_step|tap_valid|tap_last|done|load|divide|root_step|clear_step|thd_load|from_current|fundamental_shift|fundamental_push|voltage_shift|current_shift|harmonic_write|harmonic_clear|fundamental)$tail" \
-    "${result}u_square\[./\](start|busy|channel|step|sample_index|line_end|channel_end|load|shift|pick|sum_add|sum_rotate|sum_clear|hold_shift|hold_result|digits|digit_copy|multiple|extended|hold)$tail" \
+    "${result}u_square\[./\](gate_open|start|busy|channel|step|sample_index|line_end|channel_end|load|shift|pick|sum_add|sum_rotate|sum_clear|hold_shift|hold_result|digits|digit_copy|multiple|extended|hold)$tail" \
 ]
 
 # A test case may edit the list
