@@ -89,33 +89,45 @@ output buffer (7 registers). ``host_tx_data``, ``host_tx_first`` and
 pointer, and every other host output comes from a register.
 
 The port delays count from the mean clock arrival at the block's registers,
-which the following table gives for run ``rel`` as sign-off computes it.
+which the following table gives for run ``rel11`` (release 1.1) as sign-off
+computes it.
 
 ========  ==========  ==========  ==========
 Clock     Slow        Typical     Fast
 ========  ==========  ==========  ==========
-clk       2.201 ns    1.414 ns    0.981 ns
-afe_clk   0.811 ns    0.516 ns    0.349 ns
+clk       2.717 ns    1.700 ns    1.132 ns
+afe_clk   0.947 ns    0.591 ns    0.393 ns
 ========  ==========  ==========  ==========
 
-Every port register lies within 0.153 ns of that mean at the slow corner
-(sign-off's bar is 0.5 ns), and no register is clocked behind a chain. On
-run ``rel`` at the slow corner the worst host input path holds +0.60 ns of
-setup (+0.94 ns from ``host_tx_ready``) and the worst host output path
-+0.25 ns.
+The port registers lie within 0.412 ns of that mean at the typical corner
+and 0.253 ns at the fast one, and no register is clocked behind a chain.
+At the slow corner 35 of the 190 ``clk`` port registers lie more than the
+0.5 ns of sign-off's bar behind the mean, the latest
+(``u_bin_seq.trace_issue``) 0.675 ns. They are trace registers and scan
+chain ends on the bin engine's gated clock, so the trace port and
+``scan_in``/``scan_out`` of those chains see up to 0.175 ns less margin
+than their budgets assume. The host ports are not among them, and the
+worst host output path holds +0.48 ns of setup at the slow corner.
 
-The insertion delays of run ``rel`` at the register clock pins are listed in
-the following table, the minimum with the early derate of 0.95 and the
-maximum with the late derate of 1.05, from the extraction of each corner.
-The eight SRAM macros are clocked from the same tree, between 1.51 and
-2.30 ns at the slow corner.
+The insertion delays of run ``rel11`` at the register clock pins are
+listed in the following table, the minimum with the early derate of 0.95
+and the maximum with the late derate of 1.05, from the extraction of each
+corner. The spread between them is the skew that an SoC timing run sees
+at the block's registers. The eight SRAM macros are clocked from the
+free-running tree 0.43 to 0.82 ns ahead of their pin registers at the slow
+corner (tree stage of run ``r11b``, which ``rel11`` repeats).
 
-========  ==================  ==================  ==================
-Clock     Slow, min to max    Typical             Fast
-========  ==================  ==================  ==================
-clk       1.834 to 2.601 ns   1.176 to 1.727 ns   0.809 to 1.245 ns
-afe_clk   0.755 to 0.864 ns   0.477 to 0.552 ns   0.320 to 0.374 ns
-========  ==================  ==================  ==================
+========  ====================  ====================  ====================
+Clock     Slow, min to max      Typical               Fast
+========  ====================  ====================  ====================
+clk       2.183 to 3.568 ns     1.360 to 2.222 ns     0.913 to 1.458 ns
+          (skew 1.385 ns)       (skew 0.862 ns)       (skew 0.545 ns)
+afe_clk   0.891 to 1.025 ns     0.556 to 0.642 ns     0.369 to 0.428 ns
+========  ====================  ====================  ====================
+
+Release 1.0 (run ``rel``) had ``clk`` from 1.834 to 2.601 ns at the slow
+corner. The bin engine and squarer clocks of release 1.1 pass a clock gate
+and the deepest gated subtrees, so the latest registers come later.
 
 Each hand-off SDC writes the arrival of its own corner into the port
 delays, so an SoC timing run that reads it with the block's Liberty or
@@ -132,8 +144,8 @@ The trace port is a debug view of the bin engine, launched from registers on
 =======
 
 Scan is full scan with 32 chains on ``scan_in[31:0]`` and ``scan_out[31:0]``.
-Chains 0 to 30 hold the ``clk`` flops (282 to 304 flops each on run
-``rel``), and chain 31 holds the 59 ``afe_clk`` flops. The chain order is
+Chains 0 to 30 hold the ``clk`` flops (289 to 303 flops each on run
+``rel11``), and chain 31 holds the 59 ``afe_clk`` flops. The chain order is
 written to ``scan_chains.txt`` beside the flow's databases. The values of the
 test ports in each mode are listed in the following table.
 
@@ -145,7 +157,7 @@ Scan shift     1            1              both at 25 MHz
 =============  ===========  =============  =====================================
 
 ``test_mode`` bypasses both reset synchronizers, so that the reset ports
-control every flop, and ``scan_en`` opens both clock gates. The SRAM macros
+control every flop, and ``scan_en`` opens all seven clock gates. The SRAM macros
 are not on a chain. Their BIST inputs are tied inactive inside the
 wrappers (``A_BIST_EN``, ``A_BIST_CLK`` and the BIST address, data and
 enables at 0), ``A_DLY`` is tied to 1, and every bit of ``A_BM`` is set, so
@@ -164,10 +176,44 @@ The SoC's TopMetal2 supply straps run east to west over the block at a pitch
 of 150 um and drop onto every TopMetal1 strap they cross. The block's static
 IR drop is judged with its supply fed at those crossings. The specification's
 limit of 3% per rail is the block's share, because the SoC's own drop down to
-TopMetal2 adds to it. Fed at the 290 crossings of each net, run ``rel``
-drops 0.239% (2.87 mV) on VSS and 0.171% (2.06 mV) on VDD.
+TopMetal2 adds to it. Fed at the 290 crossings of each net, run ``rel11``
+drops 0.291% (3.49 mV) on VSS and 0.116% (1.39 mV) on VDD.
 
-On the workload case of the testbench the block takes 63.8 mW at the
-typical corner (run ``rel``), half of it in the clock network. The
-standard cells take 1,434,695 um2 and the macros 611,460 um2, 59.1% of the
-core. The specification (section 8.1) gives cells, flops and area by unit.
+The standard cells take 1,364,189 um2 and the macros 611,460 um2, 57.1% of
+the core (run ``rel11``). The specification (section 8.1) gives cells,
+flops and area by unit for release 1.0. The pins keep their edges, but
+106 of the 188 ports moved along their edge against the
+LEF of release 1.0, by up to 247 um, because the pin placer follows the
+placement of the new netlist.
+
+6. Power
+========
+
+Power is given for two cases at the typical corner, from sign-off's power
+check on the final netlist with extracted parasitics and the activity of a
+gate-level run of the testbench without cell delays, so glitch power is
+left out. The ``workload`` case drives the AFE bus at its maximum strobe
+rate (a frame every 519 cycles, 16 times the decimators' rate) with four
+taps. The ``rate`` case sends frames at the decimators' 16,000 per second
+with a 50 Hz signal on every channel and host reads between samples, and
+its power is taken over one line cycle (320 frame periods, 128 sweeps and
+one tap), which stands for operation. The figures are listed in the
+following table.
+
+==========  ===========  ===========  ===================================
+Case        Release 1.0  Release 1.1  Where the power of release 1.1 is
+==========  ===========  ===========  ===================================
+workload    63.8 mW      29.1 mW      flops 13.6 mW, clock tree 8.6 mW,
+                                      SRAMs 3.6 mW, logic 3.3 mW
+rate        55.2 mW      14.0 mW      flops 7.5 mW, clock tree 5.7 mW,
+                                      logic 0.7 mW
+==========  ===========  ===========  ===================================
+
+In operation the free-running clock and its 1,359 flops take 12.7 of the
+14.0 mW. Release 1.1 gates the bin engine, the window load registers, the
+squarer, the energy datapath and the host packet logic, in addition to the
+resampler and the tap logic of release 1.0. The gates open only while
+their unit works and need nothing from the SoC. In scan shift
+``scan_en`` holds every gate open, so the chains shift through gated and
+free-running flops alike. The run record ``runs/power_release.rst`` gives
+the split by unit and clock.

@@ -74,6 +74,11 @@ r11    e4f9130         place         +0.22 ns  0.00 ns    -0.69 ns   n/a       n
 r11    e4f9130         CTS           +0.26 ns  0.00 ns    +0.05 ns   n/a       n/r  1,337,647  56.3%  n/r
 r11    e4f9130         GRT           +0.08 ns  0.00 ns    n/r        0         n/r  1,367,318  57.2%  n/r
 r11b   e4f9130         CTS           +0.21 ns  0.00 ns    +0.05 ns   n/a       n/r  1,337,647  56.3%  n/r
+rel11  364e067         GRT           +0.08 ns  0.00 ns    n/r        0         n/r  1,363,522  57.1%  n/r
+rel11  364e067         route         -0.57 ns  n/r        -0.03 ns   n/a       0    n/r        n/r    n/r
+rel11  364e067         ECO           +0.07 ns  0.00 ns    +0.03 ns   n/a       0    n/r        n/r    n/r
+rel11  364e067         sign-off      +0.10 ns  0.00 ns    +0.024 ns  n/a       0    1,364,189  57.1%  91,109
+r11e   364e067         route repair  -0.76 ns  n/r        -0.61 ns   n/a       n/r  n/r        n/r    n/r
 =====  ==============  ============  ========  =========  =========  ========  ===  =========  =====  ======
 
 Cell area is in um2 and excludes the eight macros (611,460 um2) and the
@@ -164,3 +169,13 @@ taken through global routing to judge the gated tree and the timing.
 r11b repeats its tree stage with the leaf rule of ``flow/clock_leaves.tcl``
 and the SRAM feed rounds of ``t9`` (commit 364e067), which is the tree of
 release 1.1 (``runs/clock_tree_power.rst``, section 8).
+
+rel11 is ``make signoff`` in a clean clone of commit 364e067 with an empty
+build folder, the layout of release 1.1. Its placed and tree databases are
+those of r11 and r11b byte for byte. Its route row is the ECO stage's
+extraction before repair, its ECO row the second round's plan, and its
+sign-off row the whole sign-off run, which failed the port skew bar at
+the slow corner (``runs/route_rel11.rst``). r11e is an ECO on a copy of
+its routed database that moved the late port registers to earlier tree
+nets; its row is the second round's reading before repair, after which
+the round stopped, and it was taken out.
