@@ -15,101 +15,91 @@ packet and register, the integration notes and the design review are in
 
 ## Status
 
-Release 1.0 is the layout of run `rel`: RTL 0759730 on the macro-row
-floorplan with the flow of commit 366eb52, routed, ECO-repaired and filled.
-Its whole `signoff run` ended `SIGNOFF PASS yorktona_hme: 30 passed` in both
-modes at the slow, typical and fast corners, with nothing on the pending
-list (record in `runs/signoff_rel.rst`, figures in `runs/signoff.csv`), and
-the project's own checks passed on it. `signoff run --release` on the same
-layout with the committed views ended `SIGNOFF PASS yorktona_hme: 31
-passed`. `make signoff` in a clean clone at commit 34b39e0, from an empty
-build folder, rebuilt the same routed netlist and DEF byte for byte, ended
-`SIGNOFF PASS` (30 passed) and passed the project's own checks
-(`runs/signoff_rel.rst`, section 6). The release notes are in
-`doc/release.rst`.
+Release 1.1 is the layout of run `rel11`: commit 364e067 built by `make
+signoff` in a clean clone from an empty build folder. It keeps the
+function, ports, macros, outline and targets of release 1.0 and recovers
+clock power with a clock tree from sized buffers and five more clock
+gates (bin engine, window load, squarer, energy datapath, host packets).
+Both power goals are met: 29.1 mW on the `workload` case against 63.8 mW
+in release 1.0 (goal 40 mW), and 14.0 mW on the `rate` case against
+55.2 mW (goal 40%, 22.08 mW).
 
-Closed:
+**Release 1.1 is not signed off.** Its whole sign-off run passed every
+check but `clocks`: at the slow corner 35 port registers lie more than
+0.5 ns behind the mean clock arrival (0.675 ns at worst), the trace
+registers and scan chain ends on the bin engine's gated clock. The
+project's `stage-paths` check finds a stage spread of 2.710 ns against
+2.256 ns. Both stand in `signoff/pending` with their figures and causes
+(`runs/route_rel11.rst`). The record and the committed views were renewed
+from this run afterwards. The release notes are in `doc/release.rst`.
 
-- Function: the testbench passes its 8 runs bit-exact against the model,
-  with 400 cycles per resampled sample and a bin latency of 6 for every bin.
-  Mutants (30 of 30, 20 of 20) and coverage (100% of lines, 99.8% of
-  branches) pass.
-- Timing: setup +0.134 ns at the slow corner, hold +0.044 ns (slow),
-  +0.055 ns (typical) and +0.029 ns (fast), in both modes.
-- Electrical: no slew, capacitance or fanout miss at any corner. The SRAM
-  outputs, which sign-off excuses, carry at most 56.0 fF against their
-  64 fF (`dout-load`).
-- Clocks: clock-pin slew 96.5 ps at the typical corner, port skew 0.153 ns
-  against 0.5 at the slow corner, with no port chain.
-- Stage balance: the 13 arithmetic stages of the bin-update and result
-  pipelines lie between 3.90 and 5.70 ns with sign-off's slow extraction,
-  a spread of 1.80 ns against 2.256 (`runs/stage_paths.txt`).
-- Cloning on the global placement: 441 candidates, 19 registers cloned,
-  each listed with its slack before and after (`runs/clones.txt`).
-- Routing without router or KLayout DRC markers, LVS, antenna, equivalence,
-  crossings, gate-level simulation, RTL comparison, IR drop and power.
-- Hand-off views: LEF, Liberty (slow, fast) and both hand-off SDCs are
-  committed in `views/` and compared with the release by sign-off's
-  `rebuilt` check. The hand-off SDC times like the project's constraints
-  within 2 ps in every mode and corner (`handoff-sdc`).
-- Outline: the die of 2,221.44 x 1,587.60 um meets the die-area goal of the
-  locked limits.
+Release 1.0 (run `rel`, commit 76f8b8b) is signed off: SIGNOFF PASS, 30
+passed, and `signoff run --release` 31 passed (`runs/signoff_rel.rst`).
+`make signoff` in a checkout of 76f8b8b rebuilds it.
 
-How the release differs from run `ps` (`runs/route_rel.rst`): the squarer,
-the divider and the window's sample difference were reshaped in the RTL to
-balance the arithmetic stages, the host result stream leaves through a
-two-entry buffer so that `host_tx_ready` drives 7 registers, cloning runs
-on the global placement ahead of the setup repair, and the ECO judges hold
-on extracted wires in two rounds.
+Closed on release 1.1:
+
+- Function: the testbench passes its 10 runs bit-exact against the model,
+  with 400 cycles per resampled sample and a bin latency of 6 for every
+  bin, on the RTL and on both netlists. Each clock gate carries an RTL
+  assertion of its rule, checked in every bench run. Coverage (100% of
+  lines, 99.8% of branches) and mutants (29 of 30, 20 of 20) pass.
+- Timing: setup +0.095 ns at the slow corner, hold +0.066 ns (slow),
+  +0.061 ns (typical) and +0.024 ns (fast), in both modes, gating checks
+  included.
+- Power: both goals, with the split by group, unit, clock and macro
+  against release 1.0 (`runs/power_release.rst`).
+- Electrical, clock-pin slew (82.0 ps), IR drop, DRC, LVS, antennas,
+  equivalence, crossings, gate-level simulation, the die-area goal, the
+  clone record, scan chains of at most 303 flops, the SRAM output load
+  (58.97 fF against 64) and the hand-off SDC, now one plain file per mode
+  and corner with the reason of every exception (`handoff-sdc`).
 
 Open and listed:
 
-- The cell count is 72,089 without buffers and ties, 138,660 from
-  synthesis with ABC's buffers and 91,424 placed, against the 31,000 of the
-  plan (specification section 8.1 says what each count includes and where
-  the cells are). The size check allows up to 93,000.
-- The scan-shift simulation gives every flop 0.1 ns from clock to Q, since
-  the kit's models switch in zero time; hold in shift mode rests on
-  sign-off's timing.
-- The hand-off SDC is Tcl with a corner switch (`::hme_corner`), which a
-  strict SDC reader without Tcl cannot read, and it carries no written
-  reasons for its exceptions, which stand in `constraints/`.
-- The port-chain margin of 0.12 ns in `flow/port_skew.tcl` rests on the
-  drift measured on one layout (run `ps`). Run `rel` needed no chain.
+- Port skew at the slow corner, 0.675 ns against 0.5 (typical 0.412 ns,
+  fast 0.253 ns). One ECO attempt failed and was taken out.
+- Stage spread 2.710 ns against 2.256 ns.
+- `signoff run --release` was not run on release 1.1, and no `make
+  signoff` of it ends SIGNOFF PASS.
+- The cell count, 71,860 without buffers and ties and 91,109 placed, is
+  past the locked ceiling of 62,000 (the size check allows 93,000).
+- One mutant survives on a state bit that no output reads.
+- The scan-shift simulation gives every flop 0.1 ns from clock to Q.
 
-The figures above come from run rel, built with the flow of commit 366eb52
-of this repository; commit 34b39e0 rebuilds them.
+The figures above come from run rel11 of commit 364e067, whose flow,
+RTL and constraints the later commits keep.
 
 ## Targets and results
 
 The targets of the specification are compared with the measured figures
-in the following table. "rel" is the routed, ECO-repaired release layout
-of RTL 0759730 (`runs/runs.rst`).
+in the following table. "rel11" is the release 1.1 layout and "rel" the
+release 1.0 layout (`runs/runs.rst`).
 
-| Item | Target | Measured | Run |
+| Item | Target | rel11 (1.1) | rel (1.0) |
 | --- | --- | --- | --- |
-| Function | bit-exact against the model | 8 of 8 bench runs pass | whole sign-off run, rel |
-| Cycles per resampled sample | 400 at H = 50 | 400 | bench `FIGURE sample_cycles` |
-| Bin latency | at most 7, identical | 6 for every bin | bench `FIGURE bin_latency_cycles` |
-| Mutants | 85% and 70% | 30 of 30, 20 of 20 | whole sign-off run, rel |
-| Coverage | 90% lines and branches | 100%, 99.8% | CI, whole sign-off run |
-| Core clock, routed | 7.52 ns, slow corner, OCV | setup +0.134 ns, TNS 0 | rel, sign-off |
-| Hold | 0 | +0.044 ns slow, +0.055 ns typical, +0.029 ns fast | rel, sign-off |
-| Clock-pin slew | 150 ps at typical | 96.5 ps | rel, sign-off |
-| Port skew | 0.5 ns of the mean | 0.153 ns (slow), 0.102 (typical), 0.068 (fast) | rel, sign-off |
-| Stage spread | at most 2.256 ns | 1.80 ns over 13 stages, routed with sign-off's slow SPEF | rel |
-| Clone record | each clone with slack before and after | 19 clones, 441 candidates listed | rel |
-| Scan | chains of at most 400 | 32 chains, longest 304 | rel |
-| Outline | 1.4:1 at 53%, die-area goal | 2,201.28 x 1,572.48 um core, die 3,526,758 um2, 59.1% routed with macros | rel, sign-off |
-| Layers | signals Metal1 to Metal5 | Metal2 to Metal5 used, TopMetal2 empty (TM2.bR check: 0 markers) | rel |
-| Static IR drop | 3% per rail | VSS 0.239% (2.87 mV), VDD 0.171% (2.06 mV), fed at 290 TopMetal2 strap crossings per net | rel, sign-off |
-| Power | none set | 63.8 mW, workload case, typical corner | rel, sign-off |
-| Maximum fanout | 24 (kit Liberty 8) | met | rel, sign-off |
-| Slew, capacitance | Liberty and SDC limits | met at every corner | rel, sign-off |
-| SRAM output load | 64 fF | 56.0 fF slow, 50.5 typical, 45.0 fast | rel, `dout-load` |
-| DRC, LVS | clean | clean (862 KLayout rules, density not checked) | rel, sign-off |
-| Memories | eight single-port macros | six 256x48, two 256x64, 611,460 um2 | rel |
-| Cells | about 31,000 | 72,089 without buffers and ties, 91,424 placed | rel, sign-off |
+| Function | bit-exact against the model | 10 of 10 bench runs pass | 8 of 8 |
+| Cycles per resampled sample | 400 at H = 50 | 400 | 400 |
+| Bin latency | at most 7, identical | 6 for every bin | 6 |
+| Mutants | 85% and 70% | 29 of 30, 20 of 20 | 30 of 30, 20 of 20 |
+| Coverage | 90% lines and branches | 100%, 99.8% | 100%, 99.8% |
+| Core clock, routed | 7.52 ns, slow corner, OCV | setup +0.095 ns | +0.134 ns |
+| Hold | 0 | +0.066 slow, +0.061 typical, +0.024 fast (ns) | +0.044, +0.055, +0.029 |
+| Clock-pin slew | 150 ps at typical | 82.0 ps | 96.5 ps |
+| Port skew | 0.5 ns of the mean | **0.675 ns (slow), not met**, 0.412 (typical), 0.253 (fast) | 0.153, 0.102, 0.068 |
+| Stage spread | at most 2.256 ns | **2.710 ns, not met** | 1.80 ns |
+| Clone record | each clone with slack before and after | 457 candidates, 14 registers cloned (`runs/clones.txt`) | 441, 19 |
+| Scan | chains of at most 400 | 32 chains, longest 303 | longest 304 |
+| Outline | 1.4:1 at 53%, die-area goal | die 3,526,758 um2, 57.1% routed with macros | 59.1% |
+| Static IR drop | 3% per rail | VSS 0.291%, VDD 0.116% | 0.239%, 0.171% |
+| Power, `workload` | at most 40 mW | 29.1 mW | 63.8 mW |
+| Power, `rate` | at most 40% of 1.0 (22.08 mW) | 14.0 mW (25.4%) | 55.2 mW |
+| Maximum fanout | 24 (kit Liberty 8) | met | met |
+| Slew, capacitance | Liberty and SDC limits | met at every corner | met |
+| SRAM output load | 64 fF | 58.97 fF slow | 56.0 fF |
+| DRC, LVS | clean | clean | clean |
+| Memories | eight single-port macros | six 256x48, two 256x64, 611,460 um2 | same |
+| Cells | about 31,000 | 71,860 without buffers and ties, 91,109 placed | 72,089, 91,424 |
 
 The block is flat, so flat timing across a hierarchy does not apply.
 
@@ -135,7 +125,7 @@ Other targets:
 | `make -f flow/flow.mk synth floorplan place cts grt route eco finish` | Flow stages into `build/flow`; `place` clones registers on the global placement, `eco` repairs the routed database in two rounds and `finish` reads its result |
 | `make -f scripts/checks.mk checks` | Stage paths, four-state, scan-shift, TopMetal2 spacing, hand-off SDC and SRAM output load checks on the latest database; `checks-bad` shows each failing on a bad input |
 | `make signoff` | Whole flow to GDS, the hand-off views, the full sign-off run and the project's own checks |
-| `make views` | Hand-off views in `build/views`: GDS, LEF, Liberty (slow, fast), netlist, SPEF (slow, typical, fast), SDC of both modes, with SHA-256 sums; `make -f flow/flow.mk views-commit` copies LEF, Liberty and SDC into `views/` |
+| `make views` | Hand-off views in `build/views`: GDS, LEF, Liberty (slow, fast), netlist, SPEF (slow, typical, fast), one SDC per mode and corner, with SHA-256 sums; `make -f flow/flow.mk views-commit` copies LEF, Liberty and SDC into `views/` |
 | `make feed-points` | Regenerates `signoff/feed_points.toml`, the supply feed points at the SoC strap crossings |
 | `make model` | Reference model self-test and comparison with the committed cases |
 | `make power-rate VARIANT=NAME` | Sign-off's power check on one line cycle of the `rate` case (`signoff/yorktona_hme_rate.toml`), into `build/power-rate-NAME` |
@@ -165,4 +155,4 @@ Python 3. No package beyond the standard library is imported.
 | `signoff/` | Sign-off configuration, locked limits and pending items |
 | `doc/` | Specification, interface, integration notes, design review, release notes |
 | `runs/` | Run table, run records, layout picture, report excerpts |
-| `views/` | Committed hand-off views of the release: LEF, Liberty (slow, fast), hand-off SDC of both modes |
+| `views/` | Committed hand-off views of the release: LEF, Liberty (slow, fast), hand-off SDC per mode and corner |
