@@ -119,8 +119,9 @@ port skew is open.
 ===============================
 
 - Port skew at the slow corner, 0.675 ns against 0.5 ns, on the trace
-  registers and scan chain ends of the bin engine's gated clock. One ECO
-  attempt failed (``runs/route_rel11.rst``, section 6).
+  registers and scan chain ends of the bin engine's gated clock. An ECO
+  attempt and a tree-stage attempt missed it (``runs/route_rel11.rst``,
+  section 6).
 - Stage spread, 2.710 ns against 2.256 ns (``runs/route_rel11.rst``,
   section 4).
 - The cell count (71,860 without buffers and ties) is past the locked

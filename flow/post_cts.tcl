@@ -6,6 +6,11 @@
 # read again now that the tree exists, and only then is timing repaired.
 set ::clock_tree_built 1
 
+# Gated subtrees that arrive late, off unless GATE_FEED is set
+if {[info exists ::env(GATE_FEED)] && $::env(GATE_FEED)} {
+    source [file join [file dirname [info script]] gate_feed.tcl]
+}
+
 if {[info exists ::sram_clock_pins]} {
     source [file join [file dirname [info script]] sram_clock.tcl]
 }

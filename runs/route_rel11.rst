@@ -132,11 +132,41 @@ tapped an inner net of the H-tree with a long wire. The first round moved
 The extra load on the inner nets made the whole subtree later, the mean
 moved from 2.714 to 2.760 ns, the trace registers gained only 0.12 ns, and
 the second round stopped on a hold endpoint without a driver. The change
-was taken out (commit 734b06c). The fix that follows from the cause is in
-the tree: feed the bin engine gate (and the squarer gate) from an earlier
-point of the free-running tree, so that their subtrees' mean meets the
-register mean, or move the trace registers and scan chain ends off that
-subtree. Neither was run.
+was taken out (commit 734b06c).
+
+The second attempt went to the cause in the tree. ``flow/gate_feed.tcl``
+(switched on by ``GATE_FEED=1``, off in the release flow) moves the clock
+input of a gate whose registers arrive more than 0.1 ns after the register
+mean to an earlier buffer of the free-running tree. Run ``r11g`` repeated
+the tree stage of ``r11b`` with it. The bin engine and squarer gates
+moved, as the flow reports::
+
+    gate_feed.tcl: u_bin_seq.u_clock_gate.u_cell            1752 registers, +0.186 ns from the mean, fed from delaybuf_17_clk, 544 um away
+    gate_feed.tcl: u_result.u_square.u_clock_gate.u_cell     557 registers, +0.191 ns from the mean, fed from delaybuf_7_clk, 203 um away
+    gate_feed.tcl: u_bin_seq.u_clock_gate.u_cell            now +0.091 ns from the mean of 2.903 ns
+
+The figures at the slow corner with placement parasitics, measured as
+sign-off measures the port skew, are listed in the following table.
+
+==============================  ==========  ==========
+Figure                          r11b        r11g
+==============================  ==========  ==========
+Mean arrival of ``clk``         2.780 ns    2.738 ns
+Latest trace register           +0.326 ns   +0.278 ns
+Port registers, earliest        -0.309 ns   -0.225 ns
+and latest of the others        +0.227 ns   +0.179 ns
+Hold buffers                    969         809
+Setup after the repair          +0.21 ns    +0.17 ns
+==============================  ==========  ==========
+
+The trace registers gained only 0.05 ns against the mean. On ``rel11`` the
+routed and extracted reading put them 0.35 ns later against the mean than
+the tree stage of ``r11b`` did (+0.675 against +0.326 ns), so ``r11g``
+would still miss the bar by about 0.13 ns, and it was not routed. What
+remains is the trace port and the scan chain ends themselves: the trace
+registers can go back to the free-running clock, as in release 1.0, and
+the scan stitch can take the
+chain ends from registers near the mean. Neither was tried.
 
 7. Not run
 ==========

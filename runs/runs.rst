@@ -79,6 +79,7 @@ rel11  364e067         route         -0.57 ns  n/r        -0.03 ns   n/a       0
 rel11  364e067         ECO           +0.07 ns  0.00 ns    +0.03 ns   n/a       0    n/r        n/r    n/r
 rel11  364e067         sign-off      +0.10 ns  0.00 ns    +0.024 ns  n/a       0    1,364,189  57.1%  91,109
 r11e   364e067         route repair  -0.76 ns  n/r        -0.61 ns   n/a       n/r  n/r        n/r    n/r
+r11g   e4f9130         CTS           +0.17 ns  0.00 ns    +0.05 ns   n/a       n/r  n/r        n/r    n/r
 =====  ==============  ============  ========  =========  =========  ========  ===  =========  =====  ======
 
 Cell area is in um2 and excludes the eight macros (611,460 um2) and the
@@ -179,3 +180,6 @@ the slow corner (``runs/route_rel11.rst``). r11e is an ECO on a copy of
 its routed database that moved the late port registers to earlier tree
 nets; its row is the second round's reading before repair, after which
 the round stopped, and it was taken out.
+r11g repeats the tree stage of r11b with ``flow/gate_feed.tcl`` switched
+on (``GATE_FEED=1``), which feeds the late bin engine and squarer gates
+from earlier tree points (``runs/route_rel11.rst``, section 6).

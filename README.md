@@ -58,7 +58,10 @@ Closed on release 1.1:
 Open and listed:
 
 - Port skew at the slow corner, 0.675 ns against 0.5 (typical 0.412 ns,
-  fast 0.253 ns). One ECO attempt failed and was taken out.
+  fast 0.253 ns). Two attempts missed it: an ECO that moved the late port
+  registers to earlier tree nets (taken out), and feeding the late gates
+  from earlier tree points (`flow/gate_feed.tcl`, off by default), judged
+  at the tree stage.
 - Stage spread 2.710 ns against 2.256 ns.
 - `signoff run --release` was not run on release 1.1, and no `make
   signoff` of it ends SIGNOFF PASS.
