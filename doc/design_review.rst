@@ -205,12 +205,12 @@ layout, run ``rel``.
      - The stage table judged only the bin-update and tap stages. It kept the squarer term (1.87 ns), the squarer step and the divider and root step (5.68 ns) apart as iterative units, and did not report the window's sample difference at all. Counted in full on run ``ps`` with sign-off's slow extraction, the stages spread from 1.92 ns (squarer term) to 6.62 ns (sample difference, from the resampler's output through a weak select), against 2.256 ns.
      - high
      - RTL changed past the freeze (``runs/rtl_freeze.rst``, section 3): the squarer takes two Booth digits a cycle and decodes them in the term stage, the divider is non-restoring with four copies of the remainder's sign, the squarer's low digit bits have four copies, and the entering samples are registered beside the leaving ones. Every arithmetic stage is judged, every register of the arithmetic units must be assigned to a stage or to a named hold pattern, and the NCO update is reported with its slack (specification section 4.4).
-     - ``stage-paths`` on run ``rel`` with sign-off's slow SPEF, spread 1.80 ns (``runs/stage_paths.txt``), ``stage-paths-bad`` with a renamed and a dropped stage
+     - ``stage-paths`` on run ``rel`` with sign-off's slow SPEF, spread 1.80 ns, ``stage-paths-bad`` with a renamed and a dropped stage. On run ``rel11`` of release 1.1 the spread is 2.710 ns and open (``runs/stage_paths.txt``, ``runs/route_rel11.rst``)
    * - S2
      - The clone stage ran after the placement repair, which had already buffered every high-fanout net with a 0.8 ns margin, and took only registers below 0.6 ns, so run ``ps`` cloned nothing, and the record named no candidate.
      - high
      - ``flow/clone.tcl`` runs on the global placement ahead of the setup repair (``PRE_RESIZE_TCL``). Every register with a fanout of 16 or more or sinks spread over more than 650 um is a candidate and is listed with its fanout, span, slack and decision. A register below 0.8 ns is split by sink location and kept only where the copies gain. The twiddle and sample-difference registers are named in the record.
-     - ``runs/clones.txt`` of run ``rel`` (441 candidates, 19 clones), ``runs/route_rel.rst``, ``runs/clone_stage.rst``
+     - clone record of run ``rel`` (441 candidates, 19 clones), ``runs/route_rel.rst``, ``runs/clone_stage.rst``; ``runs/clones.txt`` now holds run ``rel11`` (457 candidates, 14 cloned)
    * - S3
      - The port chains held the ``host_tx_ready`` registers within 0.4 ns of the flow's own mean arrival (2.665 ns), while sign-off measures against its mean on extracted wires (2.344 ns), so 0.452 ns of 0.5 came by chance. The ECO planned hold with 30 ps and read +0.00 ns after its own reroute.
      - medium
@@ -279,7 +279,7 @@ which every bench run checks.
      - A one-word WRITE of ``NCO_PHASE`` sets ``phase_write`` at edge E, and at E+1 nothing is pending, so a shut gate holds it at 1 and ``sample_now`` stays 0 until the next command. At the end of the clear sweep and of every tap the energy macros' ``men`` must fall one edge after the window, and a shut gate holds it high, so both 256x64 macros write on every cycle (2 x 63.4 pJ x 133 MHz = 16.9 mW at the typical corner).
      - high
      - Each gate stays open for one edge after its window. Flags that one unit sets and another clears, the write strobes and the energy macro pin registers stay on the free-running clock.
-     - ``registers`` and ``nco`` with the gate assertions, and the macro power by instance on both power cases (``runs/power_release.rst``, written with the release 1.1 layout)
+     - ``registers`` and ``nco`` with the gate assertions, and the macro power by instance on both power cases (``runs/power_release.rst``, section 5: every macro within 0.1 uW of release 1.0)
    * - G5
      - ``read_word_after`` in the host interface loads on every edge and, after a READ of ``NCO_PHASE``, follows ``nco_acc`` at every frame while the interface is idle. The window's entering registers take the new sample on the accept edge itself. A rule that a gate must be open wherever a register would change fires in ``frames`` and ``afe_resets`` on values that nothing reads.
      - medium
