@@ -563,6 +563,10 @@ Squarer control      Sequencer, enable copies, ``pick``,       The sequencer dri
                                                                the tap, outside the squarer's window.
 Gate enables         The five enable registers                 Each must see the next request while its gate
                                                                is closed.
+Trace port           ``trace_issue``, ``trace_issue_bin``,     They drive output ports and are held with the
+                     ``trace_write``, ``trace_write_bin``      other port registers near the mean clock
+                                                               arrival. They load on the bin engine enable,
+                                                               on the same edges as under the gate.
 ===================  ========================================  ==============================================
 
 A closed gate stops its registers, and they keep their state. The sample
@@ -651,7 +655,9 @@ cycle (122 ns), which the two-stage ``clk`` synchronizer always samples.
 
 Scan is full scan with 32 chains of at most 400 flops on ``scan_in[31:0]``
 and ``scan_out[31:0]``. The ``afe_clk`` flops form chain 31 of their own, and
-no chain ends on a synchronizer's first stage. In scan shift both clocks run
+no chain ends on a synchronizer's first stage. Each chain begins and ends
+on a flop of the free-running clock, so that the scan ports, which are port
+paths in both modes, meet registers near the mean clock arrival. In scan shift both clocks run
 at 25 MHz. ``test_mode`` bypasses both reset synchronizers, so the reset
 ports control every flop directly. ``scan_en`` opens all seven clock gates
 (section 7.2). The scan ports exist in the RTL, and the chains are stitched

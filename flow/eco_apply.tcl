@@ -15,6 +15,8 @@ set block [ord::get_db_block]
 
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
+# The stage budget of the flow's repair, read again after the mode's SDC
+source [file join [file dirname [info script]] stage_budget.tcl]
 
 remove_fillers
 global_route -start_incremental

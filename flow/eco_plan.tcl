@@ -31,6 +31,8 @@ remove_fillers
 
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
+# The stage budget of the flow's repair, read again after the mode's SDC
+source [file join [file dirname [info script]] stage_budget.tcl]
 
 # Margins of the ECO repairs; the setup and hold margins are in ns and the
 # slew and capacitance margins in percent of the limits

@@ -17,6 +17,11 @@ if {[info exists ::sram_clock_pins]} {
 
 source $::env(FLOW_SDC)
 
+# The arithmetic stages repair to a data path budget from here on; the
+# budget stays in the SDC that this stage writes, so global route and the
+# routed-database repair keep it (stage_budget.tcl says why)
+source [file join [file dirname [info script]] stage_budget.tcl]
+
 source [file join [file dirname [info script]] clock_leaves.tcl]
 source [file join [file dirname [info script]] leaf_drive.tcl]
 

@@ -132,20 +132,104 @@ proc has_reset {inst} {
     return [expr {$driver ne "NULL" && ![string match sg13g2_tie* [[$driver getMaster] getName]]}]
 }
 
-# A chain ends on the last flop before its end that has a reset and is no
-# synchronizer first stage, which moves to the end. The scan output then
-# reads a known value once reset has been applied, and never loads a
-# synchronizer.
-proc fix_chain_end {chain first} {
+# The scan ports are port paths, and sign-off holds every port register within
+# 0.5 ns of the mean clock arrival. The gated subtrees lie furthest from the
+# mean (on run rel11 the bin engine subtree arrived up to 0.61 ns after it at
+# the slow corner, and 20 of the 32 chains began or ended there), so both ends
+# of a chain are taken from the flops on the free-running clock net, where the
+# tree is balanced against the mean. A flop is free-running when its clock pin
+# is on the clock port's own net, before the tree is built.
+proc free_running {inst clock_net} {
+    set pin [$inst findITerm CLK]
+    return [expr {$pin ne "NULL" && [$pin getNet] eq $clock_net}]
+}
+
+# A chain ends on the last flop before its end that has a reset, is no
+# synchronizer first stage and is on the free-running clock, which moves to
+# the end. The scan output then reads a known value once reset has been
+# applied, and never loads a synchronizer. A chain begins on the first flop on
+# the free-running clock, which moves to the front.
+proc fix_chain_end {chain first clock_net} {
+    set end -1
     for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
         set inst [lindex $chain $index]
-        if {![dict exists $first [$inst getName]] && [has_reset $inst]} {
-            set chain [lreplace $chain $index $index]
-            lappend chain $inst
-            return $chain
+        if {![dict exists $first [$inst getName]] && [has_reset $inst] && [free_running $inst $clock_net]} {
+            set end $index
+            break
         }
     }
-    utl::error FLW 913 "scan_stitch.tcl: a chain holds no flop with a reset that is not a synchronizer first stage"
+    if {$end < 0} {
+        utl::error FLW 913 "scan_stitch.tcl: a chain holds no free-running flop with a reset that is not a synchronizer first stage"
+    }
+    set inst [lindex $chain $end]
+    set chain [lreplace $chain $end $end]
+    lappend chain $inst
+
+    for {set index 0} {$index < [llength $chain] - 1} {incr index} {
+        set inst [lindex $chain $index]
+        if {[free_running $inst $clock_net]} {
+            set chain [lreplace $chain $index $index]
+            return [linsert $chain 0 $inst]
+        }
+    }
+    utl::error FLW 915 "scan_stitch.tcl: a chain holds no free-running flop to begin on"
+}
+
+# A strip with fewer than two free-running flops with a reset borrows them
+# from the nearest strip that can spare one, taking the donor's flop that lies
+# nearest to the borrowing strip
+proc free_count {strip clock_net} {
+    set n 0
+    foreach inst $strip {
+        if {[free_running $inst $clock_net] && [has_reset $inst]} {
+            incr n
+        }
+    }
+    return $n
+}
+
+proc lend_free {strips clock_net} {
+    set count [llength $strips]
+    for {set chain 0} {$chain < $count} {incr chain} {
+        while {[free_count [lindex $strips $chain] $clock_net] < 2} {
+            set strip [lindex $strips $chain]
+            set best -1
+            for {set distance 1} {$distance < $count && $best < 0} {incr distance} {
+                foreach other [list [expr {$chain - $distance}] [expr {$chain + $distance}]] {
+                    if {$other >= 0 && $other < $count && [free_count [lindex $strips $other] $clock_net] >= 3} {
+                        set best $other
+                        break
+                    }
+                }
+            }
+            if {$best < 0} {
+                utl::error FLW 916 "scan_stitch.tcl: no strip can lend a free-running flop to chain $chain"
+            }
+            set x 0
+            foreach inst $strip {
+                incr x [lindex [centre $inst] 0]
+            }
+            set x [expr {$x / max(1, [llength $strip])}]
+            set donor [lindex $strips $best]
+            set pick -1
+            for {set index 0} {$index < [llength $donor]} {incr index} {
+                set inst [lindex $donor $index]
+                if {![free_running $inst $clock_net] || ![has_reset $inst]} {
+                    continue
+                }
+                set gap [expr {abs([lindex [centre $inst] 0] - $x)}]
+                if {$pick < 0 || $gap < $pick_gap} {
+                    set pick $index
+                    set pick_gap $gap
+                }
+            }
+            set inst [lindex $donor $pick]
+            lset strips $best [lreplace $donor $pick $pick]
+            lset strips $chain [concat $strip [list $inst]]
+            puts "scan_stitch.tcl: chain $chain borrows [$inst getName] from chain $best"
+        }
+    }
+    return $strips
 }
 
 # Strips of equal flop count, west to east
@@ -161,12 +245,23 @@ foreach inst $core_flops {
 }
 set by_x [lmap item [lsort -integer -index 0 $by_x] {lindex $item 1}]
 
-set chains {}
+set clk_net [[$block findBTerm clk] getNet]
+set afe_net [[$block findBTerm afe_clk] getNet]
+
+set strips {}
 for {set chain 0} {$chain < $core_chains} {incr chain} {
-    set strip [lrange $by_x [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
-    lappend chains [fix_chain_end [strip_order $strip] $core_first]
+    lappend strips [lrange $by_x [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
 }
-lappend chains [fix_chain_end [strip_order $afe_flops] $afe_first]
+set strips [lend_free $strips $clk_net]
+
+set chains {}
+foreach strip $strips {
+    if {[llength $strip] > $chain_limit} {
+        utl::error FLW 917 "scan_stitch.tcl: [llength $strip] clk flops a chain exceed $chain_limit"
+    }
+    lappend chains [fix_chain_end [strip_order $strip] $core_first $clk_net]
+}
+lappend chains [fix_chain_end [strip_order $afe_flops] $afe_first $afe_net]
 
 # ------------------------------------------------------------------------------
 # Stitching

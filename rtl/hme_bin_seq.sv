@@ -244,19 +244,30 @@ module hme_bin_seq #(
   (* keep *)
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
+      wb_last     <= 1'b0;
+      sweep_start <= 1'b0;
+    end else begin
+      wb_last     <= write_next & write_last;
+      sweep_start <= issue_next & issue_first;
+    end
+  end
+
+  // The trace registers drive output ports, so they stay on the free-running
+  // clock, where the port registers of the block are balanced, and load on
+  // the engine gate's enable. A gated register loads on exactly the edges at
+  // which gate_open was high before the edge, which is what the enable gives.
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       trace_issue     <= 1'b0;
       trace_issue_bin <= 8'd0;
       trace_write     <= 1'b0;
       trace_write_bin <= 8'd0;
-      wb_last         <= 1'b0;
-      sweep_start     <= 1'b0;
-    end else begin
+    end else if (gate_open) begin
       trace_issue     <= issue_next;
       trace_issue_bin <= {issue_phase, issue_harmonic};
       trace_write     <= write_next;
       trace_write_bin <= {write_phase, write_harmonic};
-      wb_last         <= write_next & write_last;
-      sweep_start     <= issue_next & issue_first;
     end
   end
 
