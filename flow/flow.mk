@@ -185,7 +185,7 @@ VIEW_FILES := $(VIEWS)/yorktona_hme.gds $(VIEWS)/yorktona_hme.v $(VIEW_SPEFS) $(
               $(VIEWS)/yorktona_hme.lef $(VIEWS)/yorktona_hme_slow.lib $(VIEWS)/yorktona_hme_fast.lib
 
 .PHONY: views-commit
-.PRECIOUS: $(VIEWS)/sdc/%.sdc
+.PRECIOUS: $(VIEWS)/sdc/%.sdc $(VIEWS)/abstract/func_%.sdc
 
 views: kit $(VIEW_FILES)
 	cd $(VIEWS) && sha256sum yorktona_hme.gds yorktona_hme.v $(notdir $(VIEW_SPEFS)) | tee SHA256SUMS
@@ -229,9 +229,21 @@ $(VIEWS)/%.sdc: $(VIEWS)/sdc/%.sdc $(wildcard constraints/*.sdc) scripts/handoff
 # Liberty at the slow and fast corners, each written in a session with its
 # corner alone, since with both loaded the fast view takes the slow
 # clock-to-output. The LEF and the netlist are written in the slow session.
-$(VIEWS)/yorktona_hme_%.lib: $(VIEW_DB) $(VIEWS)/func_%.sdc $(VIEWS)/yorktona_hme_%.spef scripts/abstract_view.tcl
+#
+# The model is written from the hand-off SDC without its set_driving_cell
+# lines. write_timing_model counts an input's driving cell into every arc
+# from that input, the clock's too, and the SoC adds its own driver's delay
+# at the pin: on run rel11 the fast model's clock-to-output arcs read 0.07 ns
+# later with the driving cells (0.854 against 0.780 ns on the first output),
+# which hides hold misses at the top.
+$(VIEWS)/abstract/func_%.sdc: $(VIEWS)/func_%.sdc
+	@mkdir -p $(dir $@)
+	grep -v '^set_driving_cell ' $< > $@
+	! grep -q set_driving_cell $@
+
+$(VIEWS)/yorktona_hme_%.lib: $(VIEW_DB) $(VIEWS)/abstract/func_%.sdc $(VIEWS)/yorktona_hme_%.spef scripts/abstract_view.tcl
 	ABSTRACT_DB=$(VIEW_DB) ABSTRACT_LIBS="$(VIEW_LIBS_$*)" ABSTRACT_SPEF=$(VIEWS)/yorktona_hme_$*.spef \
-	    ABSTRACT_SDC=$(VIEWS)/func_$*.sdc ABSTRACT_CORNER=$* ABSTRACT_LIB=$@ \
+	    ABSTRACT_SDC=$(VIEWS)/abstract/func_$*.sdc ABSTRACT_CORNER=$* ABSTRACT_LIB=$@ \
 	    ABSTRACT_LEF=$(if $(filter slow,$*),$(VIEWS)/yorktona_hme.lef) \
 	    ABSTRACT_NETLIST=$(if $(filter slow,$*),$(VIEWS)/yorktona_hme.v) \
 	    openroad -no_init -no_splash -exit scripts/abstract_view.tcl > $(VIEWS)/abstract_$*.log 2>&1 \
