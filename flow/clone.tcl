@@ -331,13 +331,27 @@ for {set row 0} {$row < [llength $rows]} {incr row} {
         }
     }
 
-    # Old buffer tree out, every sink back on a register output
+    # Old buffer tree out, every sink back on a register output. The loads
+    # are read again here, since the candidate list is stale for scan pins:
+    # a register that follows this one in its chain and was cloned first has
+    # moved its SCD pin onto its own clone's output. With the listed loads,
+    # that pin came back onto this register's output beside its clone's, and
+    # run rel11c lost one flop from each of chains 24 and 26 so
+    # (u_host.zcd_hyst[4] behind zcd_hyst[3], zcd_hyst[18] behind
+    # zcd_hyst[20]).
     set net [[$inst findITerm Q] getNet]
-    foreach leaf [dict get $item leaves] {
+    lassign [leaf_loads $net] current_leaves current_buffers blocked
+    set current_scan {}
+    foreach leaf $current_leaves {
+        if {[[$leaf getMTerm] getName] eq "SCD"} {
+            lappend current_scan $leaf
+        }
+    }
+    foreach leaf $current_leaves {
         $leaf disconnect
     }
     set buffered {}
-    foreach buffer [dict get $item buffers] {
+    foreach buffer $current_buffers {
         lappend buffered [[$buffer findITerm X] getNet]
         odb::dbInst_destroy $buffer
         incr removed_buffers
@@ -347,7 +361,7 @@ for {set row 0} {$row < [llength $rows]} {incr row} {
             odb::dbNet_destroy $dead
         }
     }
-    foreach leaf [concat [dict get $item scan_loads] [lindex $groups $nearest]] {
+    foreach leaf [concat $current_scan [lindex $groups $nearest]] {
         $leaf connect $net
     }
 
