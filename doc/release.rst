@@ -9,19 +9,20 @@ Yorktona-HME release notes
 1. Release 1.1
 ==============
 
-Release 1.1 of ``yorktona_hme`` is the layout of run ``rel11``: commit
-364e067, built by ``make signoff`` in a clean clone from an empty build
-folder. It keeps the function, ports, macros, outline, clocks and modes of
-release 1.0, and recovers clock power by a clock tree built from buffers
-sized for their loads and by five more clock gates. Its views are
-committed with this note.
+Release 1.1 of ``yorktona_hme`` keeps the function, ports, macros,
+outline, clocks and modes of release 1.0, and recovers clock power by a
+clock tree built from buffers sized for their loads and by five more
+clock gates. It is not signed off yet.
 
-Release 1.1 is not signed off. Its whole sign-off run passed every check
-but ``clocks``, which found 35 port registers more than 0.5 ns behind the
-mean clock arrival at the slow corner (0.675 ns at worst), and the
-project's ``stage-paths`` check found a stage spread of 2.710 ns against
-2.256 ns. Both stand in ``signoff/pending`` with their figures and causes
-(``runs/route_rel11.rst``). Both power goals are met.
+Its first layout, run ``rel11`` (commit 364e067), missed the port skew at
+the slow corner and the stage spread (``runs/route_rel11.rst``). Run
+``rel11c`` (commit ba62feb) met both, with the trace registers on the
+free-running clock, scan chains begun and ended on free-running flops and
+a data-path budget on the arithmetic stages in the flow's repair, but its
+clone stage took one flop out of each of two scan chains
+(``runs/route_rel11c.rst``). The clone stage is fixed at commit 97fe260,
+whose build is the next release candidate. The views committed with this
+note are those of ``rel11c``. Sections 3 to 6 below describe ``rel11``.
 
 2. Changes from release 1.0
 ===========================

@@ -16,9 +16,9 @@ of setup and 0.05 ns of hold uncertainty. Hold before the tree is read with
 ideal clocks. The runs that decided something are listed in the following
 table.
 
-=====  ==============  ============  ========  =========  =========  ========  ===  =========  =====  ======
+====== ==============  ============  ========  =========  =========  ========  ===  =========  =====  ======
 Run    RTL             Stage         WNS       TNS        Hold       Overflow  DRC  Cell area  Util.  Cells
-=====  ==============  ============  ========  =========  =========  ========  ===  =========  =====  ======
+====== ==============  ============  ========  =========  =========  ========  ===  =========  =====  ======
 r3     before db7be93  place         -2.20 ns  -1,894 ns  -0.71 ns   n/a       n/r  1,249,882  57.9%  83,739
 r3     before db7be93  CTS           -0.39 ns  -1.32 ns   +0.05 ns   n/a       n/r  1,387,385  62.1%  88,326
 r3     before db7be93  GRT           -0.24 ns  -0.24 ns   n/r        0         n/r  1,389,856  62.2%  88,576
@@ -80,7 +80,12 @@ rel11  364e067         ECO           +0.07 ns  0.00 ns    +0.03 ns   n/a       0
 rel11  364e067         sign-off      +0.10 ns  0.00 ns    +0.024 ns  n/a       0    1,364,189  57.1%  91,109
 r11e   364e067         route repair  -0.76 ns  n/r        -0.61 ns   n/a       n/r  n/r        n/r    n/r
 r11g   e4f9130         CTS           +0.17 ns  0.00 ns    +0.05 ns   n/a       n/r  n/r        n/r    n/r
-=====  ==============  ============  ========  =========  =========  ========  ===  =========  =====  ======
+rel11c ba62feb         CTS           +0.10 ns  0.00 ns    +0.05 ns   n/a       n/r  1,344,826  57%    n/r
+rel11c ba62feb         GRT           +0.15 ns  0.00 ns    +0.05 ns   0         n/r  1,372,218  57%    n/r
+rel11c ba62feb         route         +0.24 ns  n/r        -0.03 ns   n/a       0    n/r        n/r    n/r
+rel11c ba62feb         ECO           +0.24 ns  0.00 ns    +0.03 ns   n/a       0    n/r        n/r    n/r
+rel11c ba62feb         sign-off      +0.24 ns  0.00 ns    +0.025 ns  n/a       0    1,374,200  57%    n/r
+====== ==============  ============  ========  =========  =========  ========  ===  =========  =====  ======
 
 Cell area is in um2 and excludes the eight macros (611,460 um2) and the
 fill cells. The route row is the flow's final report with the kit's
@@ -183,3 +188,12 @@ the round stopped, and it was taken out.
 r11g repeats the tree stage of r11b with ``flow/gate_feed.tcl`` switched
 on (``GATE_FEED=1``), which feeds the late bin engine and squarer gates
 from earlier tree points (``runs/route_rel11.rst``, section 6).
+
+rel11c is ``make signoff`` in a clean clone of commit ba62feb: the trace
+registers on the free-running clock, scan chains begun and ended on
+free-running flops, and the data-path budget of ``flow/stage_budget.tcl``
+on the arithmetic stages from the tree stage's repair on. Its flow rows
+count the budget paths, its sign-off row is the whole sign-off run, and
+its cell area is that of the stage reports less the macros' 611,460 um2.
+It met the port skew and the stage spread and lost one flop in each of
+two scan chains in the clone stage (``runs/route_rel11c.rst``).
