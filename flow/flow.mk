@@ -55,8 +55,8 @@ cts route: kit clone
 # on the routed and extracted result of the first, because a rerouted net
 # can read quite differently once extracted (u_si_im A_ADDR[1] lost 37 ps of
 # hold that way on run ps). Its edits are applied only where it finds
-# something to do. The last database replaces 5_route.odb, which the final
-# stage reads.
+# something to do. The last database of the third round below replaces
+# 5_route.odb, which the final stage reads.
 ECO_ROUND1 = ECO_INPUT=5_3_fillcell.odb ECO_EDITS=$(abspath $(RESULTS))/5_4_eco_edits.tcl ECO_STEM=5_4_eco
 ECO_ROUND2 = ECO_INPUT=5_5_eco.odb ECO_EDITS=$(abspath $(RESULTS))/5_6_eco_edits.tcl ECO_STEM=5_6_eco
 
@@ -80,9 +80,27 @@ $(RESULTS)/5_7_eco.odb: $(RESULTS)/5_6_eco_edits.tcl
 	    cp $(RESULTS)/5_5_eco.odb $@; \
 	fi
 	test -f $@
+
+# A third round gives a register clock pin far from its tree buffer a clock
+# buffer of its own (flow/eco_clock.tcl says why), and is applied only where
+# it plans an edit
+ECO_ROUND3 = ECO_INPUT=5_7_eco.odb ECO_EDITS=$(abspath $(RESULTS))/5_8_eco_edits.tcl ECO_STEM=5_9_eco
+
+$(RESULTS)/5_8_eco_edits.tcl: $(RESULTS)/5_7_eco.odb
+	$(ECO_ROUND3) $(ORFS) run RUN_SCRIPT=$(abspath flow/eco_clock.tcl) RUN_LOG_NAME_STEM=5_8_eco_clock
+	test -f $@
+
+$(RESULTS)/5_9_eco.odb: $(RESULTS)/5_8_eco_edits.tcl
+	if grep -q '^[a-z]' $<; then \
+	    $(ECO_ROUND3) ECO_OUTPUT=5_9_eco.odb $(ORFS) run RUN_SCRIPT=$(abspath flow/eco_apply.tcl) RUN_LOG_NAME_STEM=5_9_eco_apply; \
+	else \
+	    echo "eco: the clock round found nothing to repair, 5_7_eco.odb is kept"; \
+	    cp $(RESULTS)/5_7_eco.odb $@; \
+	fi
+	test -f $@
 	cp $@ $(RESULTS)/5_route.odb
 
-eco: kit route $(RESULTS)/5_7_eco.odb
+eco: kit route $(RESULTS)/5_9_eco.odb
 
 finish: kit eco
 	$(ORFS) $@
