@@ -205,12 +205,12 @@ layout, run ``rel``.
      - The stage table judged only the bin-update and tap stages. It kept the squarer term (1.87 ns), the squarer step and the divider and root step (5.68 ns) apart as iterative units, and did not report the window's sample difference at all. Counted in full on run ``ps`` with sign-off's slow extraction, the stages spread from 1.92 ns (squarer term) to 6.62 ns (sample difference, from the resampler's output through a weak select), against 2.256 ns.
      - high
      - RTL changed past the freeze (``runs/rtl_freeze.rst``, section 3): the squarer takes two Booth digits a cycle and decodes them in the term stage, the divider is non-restoring with four copies of the remainder's sign, the squarer's low digit bits have four copies, and the entering samples are registered beside the leaving ones. Every arithmetic stage is judged, every register of the arithmetic units must be assigned to a stage or to a named hold pattern, and the NCO update is reported with its slack (specification section 4.4).
-     - ``stage-paths`` on run ``rel`` with sign-off's slow SPEF, spread 1.80 ns, ``stage-paths-bad`` with a renamed and a dropped stage. On run ``rel11`` of release 1.1 the spread is 2.710 ns and open (``runs/stage_paths.txt``, ``runs/route_rel11.rst``)
+     - ``stage-paths`` on run ``rel`` with sign-off's slow SPEF, spread 1.80 ns, ``stage-paths-bad`` with a renamed and a dropped stage. On run ``rel11`` of release 1.1 the spread was 2.710 ns; on ``rel11e`` it is 1.484 ns (``runs/stage_paths.txt``, finding H2)
    * - S2
      - The clone stage ran after the placement repair, which had already buffered every high-fanout net with a 0.8 ns margin, and took only registers below 0.6 ns, so run ``ps`` cloned nothing, and the record named no candidate.
      - high
      - ``flow/clone.tcl`` runs on the global placement ahead of the setup repair (``PRE_RESIZE_TCL``). Every register with a fanout of 16 or more or sinks spread over more than 650 um is a candidate and is listed with its fanout, span, slack and decision. A register below 0.8 ns is split by sink location and kept only where the copies gain. The twiddle and sample-difference registers are named in the record.
-     - clone record of run ``rel`` (441 candidates, 19 clones), ``runs/route_rel.rst``, ``runs/clone_stage.rst``; ``runs/clones.txt`` now holds run ``rel11`` (457 candidates, 14 cloned)
+     - clone record of run ``rel`` (441 candidates, 19 clones), ``runs/route_rel.rst``, ``runs/clone_stage.rst``; ``runs/clones.txt`` now holds run ``rel11d``, whose clone stage ``rel11e`` keeps (441 candidates, 25 registers cloned)
    * - S3
      - The port chains held the ``host_tx_ready`` registers within 0.4 ns of the flow's own mean arrival (2.665 ns), while sign-off measures against its mean on extracted wires (2.344 ns), so 0.452 ns of 0.5 came by chance. The ECO planned hold with 30 ps and read +0.00 ns after its own reroute.
      - medium
@@ -290,3 +290,46 @@ The review found no fault in the gating check at 7.52 ns, where an enable
 launched at 2.6 ns leaves about 4.8 ns, in the arithmetic stage spread,
 which is measured on data-path delay, or in the scan chains, which stay
 under 400 flops.
+
+6. Release 1.1 closure findings
+===============================
+
+The first layouts of release 1.1 (runs ``rel11``, ``rel11c`` and
+``rel11d``), their sign-off runs and own checks, and the hand-off views
+were read again against the targets of release 1.0. The cases found are
+listed in the following table. Each was closed on run ``rel11e``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 14
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The trace registers and the scan chain ends sat on the bin engine's gated subtree, the latest of the tree, and 35 port registers lay up to 0.675 ns from the mean clock arrival at the slow corner on run ``rel11``, against 0.5 ns.
+     - high
+     - The trace registers are on the free-running clock and load on the engine gate's enable, on the same edges as under the gate (specification section 7.2). ``flow/scan_stitch.tcl`` begins and ends every chain on a free-running flop (section 7.5).
+     - ``clocks`` in the release run of ``rel11e``: port skew 0.255 ns (slow), 0.167 ns (typical), 0.103 ns (fast); the locked bench unchanged
+   * - H2
+     - Below the clock gates the tree clocked capture registers up to 0.52 ns ahead of their launch registers, so the slack-based repair left stage paths of 5.9 to 6.1 ns, a spread of 2.710 ns on ``rel11``.
+     - high
+     - ``flow/stage_budget.tcl`` gives the stage registers of ``scripts/stage_list.tcl`` a data-path budget that ignores clock latency, in the flow's repair after the tree only; sign-off and the hand-off SDC read the mode's constraints without it.
+     - ``stage-paths`` on ``rel11e``, 1.484 ns
+   * - H3
+     - The Liberty models were written from the hand-off SDC with its driving cells, which ``write_timing_model`` counts into every arc from an input, the clock's too: 0.07 ns more clock-to-output in the fast model of ``rel11``, which hides hold misses at the top.
+     - medium
+     - The models are written from the hand-off SDC without its ``set_driving_cell`` lines (``flow/flow.mk``).
+     - ``rebuilt`` in the release run of ``rel11e``
+   * - H4
+     - ``flow/clone.tcl`` cloned a register with loads listed before any cloning; where the next register of its scan chain had been cloned first, that register's SCD pin came back beside its clone's, and chains 24 and 26 of ``rel11c`` lost a flop each.
+     - high
+     - A register's loads are read again when it is cloned.
+     - ``scan-shift`` on ``rel11e``, all 32 chains
+   * - H5
+     - The AFE reset synchronizer's flops stand by the reset pin, about 1.2 mm from the other ``afe_clk`` flops, and on ``rel11d`` hung on tree nets whose buffers stood 1.26 and 1.28 mm away: 154 ps of clock-pin slew at the typical corner, against 150 ps.
+     - medium
+     - A third ECO round (``flow/eco_clock.tcl``) gives a register clock pin more than 600 um from its tree buffer a clock buffer midway.
+     - ``clocks`` in the release run of ``rel11e``: 109.7 ps at worst, on another flop

@@ -39,7 +39,7 @@ yorktona_hme_fast.spef     fast         The same extraction, capacitance times 0
                                         (minimum RC)
 yorktona_hme_slow.lib      slow         ``write_timing_model`` in a session of the slow
                                         corner alone (1.08 V, 125 C), with its SPEF and
-                                        ``func_slow.sdc``
+                                        ``func_slow.sdc`` without its driving cells
 yorktona_hme_fast.lib      fast         The same in a session of the fast corner alone
                                         (1.32 V, -40 C, SRAM views at -55 C), with
                                         ``func_fast.sdc``
@@ -89,45 +89,47 @@ output buffer (7 registers). ``host_tx_data``, ``host_tx_first`` and
 pointer, and every other host output comes from a register.
 
 The port delays count from the mean clock arrival at the block's registers,
-which the following table gives for run ``rel11`` (release 1.1) as sign-off
+which the following table gives for run ``rel11e`` (release 1.1) as sign-off
 computes it.
 
 ========  ==========  ==========  ==========
 Clock     Slow        Typical     Fast
 ========  ==========  ==========  ==========
-clk       2.717 ns    1.700 ns    1.132 ns
-afe_clk   0.947 ns    0.591 ns    0.393 ns
+clk       2.733 ns    1.704 ns    1.130 ns
+afe_clk   1.021 ns    0.637 ns    0.425 ns
 ========  ==========  ==========  ==========
 
-The port registers lie within 0.412 ns of that mean at the typical corner
-and 0.253 ns at the fast one, and no register is clocked behind a chain.
-At the slow corner 35 of the 190 ``clk`` port registers lie more than the
-0.5 ns of sign-off's bar behind the mean, the latest
-(``u_bin_seq.trace_issue``) 0.675 ns. They are trace registers and scan
-chain ends on the bin engine's gated clock, so the trace port and
-``scan_in``/``scan_out`` of those chains see up to 0.175 ns less margin
-than their budgets assume. The host ports are not among them, and the
-worst host output path holds +0.48 ns of setup at the slow corner.
+The ``clk`` port registers lie within 0.255 ns of that mean at the slow
+corner, 0.167 ns at the typical and 0.103 ns at the fast one, against
+sign-off's bar of 0.5 ns, and all of them are on the free-running clock:
+the trace registers load on the bin engine's enable without its gate, and
+every scan chain begins and ends on a free-running flop. The host ports
+are budgeted on that mean, and the worst host output path,
+``host_tx_data[18]`` from the output buffer's read pointer, keeps 0.6 ps
+of setup at the slow corner, so its budget has no margin to give.
 
-The insertion delays of run ``rel11`` at the register clock pins are
+The insertion delays of run ``rel11e`` at the register clock pins are
 listed in the following table, the minimum with the early derate of 0.95
-and the maximum with the late derate of 1.05, from the extraction of each
-corner. The spread between them is the skew that an SoC timing run sees
-at the block's registers. The eight SRAM macros are clocked from the
-free-running tree 0.43 to 0.82 ns ahead of their pin registers at the slow
-corner (tree stage of run ``r11b``, which ``rel11`` repeats).
+and the maximum with the late derate of 1.05, from sign-off's extraction
+of each corner. The spread between them is the skew that an SoC timing
+run sees at the block's registers. The eight SRAM macros are clocked from
+the free-running tree 0.455 to 0.746 ns ahead of their pin registers at
+the slow corner (tree stage of run ``rel11d``, which ``rel11e`` keeps).
 
 ========  ====================  ====================  ====================
 Clock     Slow, min to max      Typical               Fast
 ========  ====================  ====================  ====================
-clk       2.183 to 3.568 ns     1.360 to 2.222 ns     0.913 to 1.458 ns
-          (skew 1.385 ns)       (skew 0.862 ns)       (skew 0.545 ns)
-afe_clk   0.891 to 1.025 ns     0.556 to 0.642 ns     0.369 to 0.428 ns
+clk       2.132 to 3.950 ns     1.327 to 2.467 ns     0.874 to 1.625 ns
+          (skew 1.819 ns)       (skew 1.140 ns)       (skew 0.751 ns)
+afe_clk   0.939 to 1.321 ns     0.587 to 0.826 ns     0.393 to 0.550 ns
 ========  ====================  ====================  ====================
 
 Release 1.0 (run ``rel``) had ``clk`` from 1.834 to 2.601 ns at the slow
-corner. The bin engine and squarer clocks of release 1.1 pass a clock gate
-and the deepest gated subtrees, so the latest registers come later.
+corner. The gated clocks of release 1.1 pass a clock gate and a subtree of
+their own, so the latest registers come later. The two flops of the AFE
+reset synchronizer, by the reset pins on the south edge, have a clock
+buffer of their own from the third ECO round, and are the latest
+``afe_clk`` registers.
 
 Each hand-off SDC writes the arrival of its own corner into the port
 delays, so an SoC timing run that reads it with the block's Liberty or
@@ -144,8 +146,9 @@ The trace port is a debug view of the bin engine, launched from registers on
 =======
 
 Scan is full scan with 32 chains on ``scan_in[31:0]`` and ``scan_out[31:0]``.
-Chains 0 to 30 hold the ``clk`` flops (289 to 303 flops each on run
-``rel11``), and chain 31 holds the 59 ``afe_clk`` flops. The chain order is
+Chains 0 to 30 hold the ``clk`` flops (288 to 306 flops each on run
+``rel11e``), and chain 31 holds the 59 ``afe_clk`` flops. Each chain
+begins and ends on a flop of the free-running clock. The chain order is
 written to ``scan_chains.txt`` beside the flow's databases. The values of the
 test ports in each mode are listed in the following table.
 
@@ -203,14 +206,14 @@ following table.
 ==========  ===========  ===========  ===================================
 Case        Release 1.0  Release 1.1  Where the power of release 1.1 is
 ==========  ===========  ===========  ===================================
-workload    63.8 mW      29.1 mW      flops 13.6 mW, clock tree 8.6 mW,
+workload    63.8 mW      29.3 mW      flops 13.6 mW, clock tree 8.6 mW,
                                       SRAMs 3.6 mW, logic 3.3 mW
-rate        55.2 mW      14.0 mW      flops 7.5 mW, clock tree 5.7 mW,
+rate        55.2 mW      14.2 mW      flops 7.6 mW, clock tree 5.8 mW,
                                       logic 0.7 mW
 ==========  ===========  ===========  ===================================
 
-In operation the free-running clock and its 1,359 flops take 12.7 of the
-14.0 mW. Release 1.1 gates the bin engine, the window load registers, the
+The release 1.1 figures are those of run ``rel11e``. In operation the
+free-running clock and its 1,376 flops take 12.9 of the 14.2 mW. Release 1.1 gates the bin engine, the window load registers, the
 squarer, the energy datapath and the host packet logic, in addition to the
 resampler and the tap logic of release 1.0. The gates open only while
 their unit works and need nothing from the SoC. In scan shift

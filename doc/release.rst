@@ -9,20 +9,18 @@ Yorktona-HME release notes
 1. Release 1.1
 ==============
 
-Release 1.1 of ``yorktona_hme`` keeps the function, ports, macros,
-outline, clocks and modes of release 1.0, and recovers clock power by a
-clock tree built from buffers sized for their loads and by five more
-clock gates. It is not signed off yet.
+Release 1.1 of ``yorktona_hme`` is the layout of run ``rel11e``. It is the
+build of commit 97fe260, made by ``make signoff`` in a clean clone from an
+empty build folder (run ``rel11d``), continued at commit 1a1439a from its
+second ECO round with a third, scripted ECO round, the final stage and the
+views. The release commit is the commit that holds this note with the
+views and record of that layout (d1b2873 and later). Release 1.1 keeps the
+function, ports, macros, outline, clocks and modes of release 1.0, and
+recovers clock power by a clock tree built from buffers sized for their
+loads and by five more clock gates.
 
-Its first layout, run ``rel11`` (commit 364e067), missed the port skew at
-the slow corner and the stage spread (``runs/route_rel11.rst``). Run
-``rel11c`` (commit ba62feb) met both, with the trace registers on the
-free-running clock, scan chains begun and ended on free-running flops and
-a data-path budget on the arithmetic stages in the flow's repair, but its
-clone stage took one flop out of each of two scan chains
-(``runs/route_rel11c.rst``). The clone stage is fixed at commit 97fe260,
-whose build is the next release candidate. The views committed with this
-note are those of ``rel11c``. Sections 3 to 6 below describe ``rel11``.
+``signoff run --release`` on ``rel11e`` ended ``SIGNOFF PASS``
+(``runs/route_rel11e.rst``, section 3). Both power goals are met.
 
 2. Changes from release 1.0
 ===========================
@@ -37,15 +35,25 @@ window load registers, the squarer,    clock and its flops took nearly all of th
 the energy datapath and the host       55.2 mW of release 1.0. Each gate has an RTL
 packet logic (specification section    assertion of its rule, checked in every bench
 7.2)                                   run.
+Trace registers on the free-running    They are port registers, and on the gated
+clock with the bin engine's enable     subtree they lay 0.675 ns from the mean clock
+                                       arrival (design review, H1)
 Clock tree from ``sg13g2_buf_2`` to    Release 1.0's tree was all ``sg13g2_buf_16``,
 ``sg13g2_buf_8``, 16x only at the      whose inputs loaded it more than the clock
 roots, no dummy loads                  pins did (31.8 mW of tree)
-Leaf rule of the clock tree            A register on a trunk gets a leaf of its own
-                                       where the nearest leaf lies beyond 100 um
+Leaf rule of the clock tree, and a     A register far from its tree buffer gets a
+third ECO round for far clock pins     buffer of its own (H5)
+Scan chains begun and ended on         The scan ports meet registers near the mean
+free-running flops                     clock arrival (H1)
+Data-path budget on the arithmetic     The stage spread, which the clock skew below
+stages in the flow's repair            the gates had widened to 2.710 ns (H2)
+Clone stage reads loads again          A cloned scan neighbour kept its chain (H4)
 Bench cases ``rate`` and               Power in operation, and core resets inside the
 ``gate_resets``                        clear sweep and the gates' windows
 Hand-off SDC as one plain file per     A strict SDC reader, and the written reason of
 mode and corner                        every exception
+Liberty models without the driving     The SoC adds its own driver; with them the
+cells of the hand-off SDC              fast clock-to-output read 0.07 ns late (H3)
 =====================================  ==============================================
 
 3. Views
@@ -56,82 +64,95 @@ Liberty files at the slow and fast corners and the six hand-off SDC files
 (``func_slow.sdc`` to ``shift_fast.sdc``) are committed in ``views/``, and
 sign-off's ``rebuilt`` check compares them with those built from the
 layout. The SHA-256 sums of the files that are not committed, as
-``make views`` built them in run ``rel11``, are listed in the following
+``make views`` built them in run ``rel11e``, are listed in the following
 table. The SPEF files carry the date of their extraction and the GDS the
 time of its writing, so a rebuild gives other sums for those files.
 
 =========================  ================================================================
 File                       SHA-256
 =========================  ================================================================
-yorktona_hme.gds           b5bb6e3fade97287ca644b8e1ce1540c93f7effc483b1fc8affbdf2ae2163c88
-yorktona_hme.v             9d957b8f60212140d64f5a7aac357e933d5a2ebd7859a18812b557d5acf903b2
-yorktona_hme_slow.spef     6afb6b38dd40c72d2693c3d7bfbd21547f24dc01ab655264b1f5f8696e52d306
-yorktona_hme_typical.spef  7bea57f1406f058e587aa47ab76a7ec9adeebc5f44c6de004c237c81c7e3adbd
-yorktona_hme_fast.spef     cd30637eab68afebeb1915d9bdbb5bc8b871906cd243e7f31150c155a9233426
+yorktona_hme.gds           276736fe3b8a076298ef9ca49367c937da32f4199d76709c8561043ab680eae6
+yorktona_hme.v             bd277e7073098f2f4bf21333f1b8981ef7017086fe32c98a4f55a854781274f2
+yorktona_hme_slow.spef     576bc651829a2f01a46508f5c69c16c51f4f112dcff32e3bc88bc7a9242c35dd
+yorktona_hme_typical.spef  a881a43e0c84e05524b4be03c04352b0c4efef56c13769fb30d26183c6a93d55
+yorktona_hme_fast.spef     eb450998a049be84eec1400454e9fc63f11a120c757625ba06610ac7e365e872
 =========================  ================================================================
-
-106 of the 188 ports moved along their edges against the LEF of release
-1.0, by up to 247 um.
 
 4. Results
 ==========
 
 The main figures of release 1.1 are listed in the following table. Each
-comes from the whole sign-off run of run ``rel11`` unless the table names
-another run or one of the project's own checks.
+comes from sign-off on run ``rel11e`` unless the table names one of the
+project's own checks.
 
 ==========================  =================================================
 Item                        Result
 ==========================  =================================================
-Power, ``workload``         29.1 mW at the typical corner (goal 40 mW,
+Power, ``workload``         29.3 mW at the typical corner (goal 40 mW,
                             release 1.0 63.8 mW)
-Power, ``rate``             14.0 mW at the typical corner (goal 22.08 mW,
+Power, ``rate``             14.2 mW at the typical corner (goal 22.08 mW,
                             release 1.0 55.2 mW), ``make power-rate``
-Core clock                  7.52 ns, setup +0.095 ns at the slow corner
-Hold                        +0.066 ns slow, +0.061 ns typical, +0.024 ns fast
-Port skew                   0.675 ns at the slow corner (bar 0.5 ns), not
-                            met; 0.412 ns typical, 0.253 ns fast
-Clock-pin slew              82.0 ps at the typical corner (bar 150 ps)
-Stage spread                2.710 ns over 13 stages (bar 2.256 ns), not
-                            met, ``stage-paths``
-SRAM output load            58.97 fF at the slow corner (limit 64 fF),
-                            ``dout-load``
+Core clock                  7.52 ns; setup +0.0006 ns at the slow corner on
+                            the output path to ``host_tx_data[18]``,
+                            +0.075 ns between registers
+Hold                        +0.046 ns slow, +0.044 ns typical, +0.025 ns fast
+Port skew                   0.255 ns slow, 0.167 ns typical, 0.103 ns fast
+                            (bar 0.5 ns)
+Clock-pin slew              109.7 ps at the typical corner (bar 150 ps)
+Stage spread                1.484 ns over 13 stages (bar 2.256 ns),
+                            ``stage-paths``
+SRAM output load            63.40 fF at the slow corner (limit 64 fF), ``dout-load``
 Hand-off SDC                equal to the project's constraints within 2 fs,
                             ``handoff-sdc``
-Static IR drop              VSS 0.291%, VDD 0.116% (limit 3% per rail)
-Scan                        32 chains, longest 303 flops
-Cells                       71,860 without buffers and ties, 91,109 placed
+Static IR drop              VSS 0.094%, VDD 0.080% (limit 3% per rail)
+Scan                        32 chains, longest 306 flops, all shift
+                            (``scan-shift``)
+Cells                       71,981 without buffers and ties, 91,605 placed
 DRC, LVS                    clean
 ==========================  =================================================
 
 5. Release runs
 ===============
 
-``make signoff`` in a clean clone at commit 364e067 ran the flow from
-synthesis, the views, the whole sign-off run and the own checks. The
-sign-off run ended ``SIGNOFF FAIL`` with 27 checks passed and ``clocks``,
-``rebuilt`` and ``record`` failed: ``rebuilt`` and ``record`` because the
-clone still held the views and the record of release 1.0, which were
-renewed from this run afterwards (the record by sign-off's ``--record``
-on the same database). ``signoff run --release`` was not run, because the
-port skew is open.
+Run ``rel11d``, ``make signoff`` in a clean clone of commit 97fe260, built
+the layout through its second ECO round. Its sign-off run failed
+``clocks`` on 154 ps of clock-pin slew at one flop of the AFE reset
+synchronizer, and ``rebuilt`` and ``record`` because the clone held the
+views and record of an earlier build; it was stopped before its own
+checks. Its views and record were committed (700c673), and
+``signoff run --release`` on its database passed 29 checks and failed only
+``clocks`` on the same pin.
+
+Run ``rel11e`` continued that build folder at commit 1a1439a with the
+third ECO round (``flow/eco_clock.tcl``), the final stage, the GDS and the
+views. Its record comes from sign-off's ``--record`` run on it (``--only
+bench,size,placement,routing,slack,exceptions,power,clocks``), and its
+views and record were committed at d1b2873. In a clone at d1b2873 with
+that build folder, ``signoff run --release`` ended::
+
+    SIGNOFF PASS yorktona_hme: 30 passed; not applicable: lock, frozen, levels, faults
+
+and the project's own checks passed on the same database. A ``make
+signoff`` from a clean checkout of the release commit, which would run the
+same stages in one go, was not run.
 
 6. Open items and listed misses
 ===============================
 
-- Port skew at the slow corner, 0.675 ns against 0.5 ns, on the trace
-  registers and scan chain ends of the bin engine's gated clock. An ECO
-  attempt and a tree-stage attempt missed it (``runs/route_rel11.rst``,
-  section 6).
-- Stage spread, 2.710 ns against 2.256 ns (``runs/route_rel11.rst``,
-  section 4).
-- The cell count (71,860 without buffers and ties) is past the locked
+- ``make signoff`` from a clean checkout of the release commit was not run
+  to its end (section 5).
+- The worst setup path, ``u_host.read_pointer[2]`` to ``host_tx_data[18]``,
+  keeps 0.6 ps at the slow corner against the port budget, and the worst
+  SRAM output load is 63.40 fF against 64 fF.
+- The cell count (71,981 without buffers and ties) is past the locked
   ceiling of 62,000. The size check allows up to 93,000.
 - One mutant survives, ``u_lane_v.din_re[46]`` stuck at 0, on a state bit
   that no output reads. The bar of 26 of 30 is met.
 - The scan-shift simulation gives every flop 0.1 ns from clock to Q.
 - Power comes from an activity run without cell delays, so glitch power
   is left out.
+- Runs ``rel11`` and ``rel11c`` were release 1.1 candidates that are not
+  released (``runs/route_rel11.rst``, ``runs/route_rel11c.rst``).
 
 7. Release 1.0
 ==============

@@ -135,7 +135,39 @@ Macro                           workload  workload  rate      rate
 Every macro takes the same power in both releases to within 0.1 uW, so no
 gate holds a macro enable active.
 
-6. Not measured
+6. Release layout (run rel11e)
+==============================
+
+Sections 1 to 5 describe run ``rel11``, the first layout of release 1.1.
+Its trace registers, scan chain ends and stage paths were changed
+afterwards (``runs/route_rel11c.rst``), and the released layout is run
+``rel11e`` (``runs/route_rel11e.rst``). Its ``workload`` figure comes from
+sign-off's ``--record`` run on that database and its ``rate`` figure from
+``make power-rate VARIANT=base`` in the same build folder, with the cases,
+windows and corner of section 1. The tables of ``scripts/power_split.py``
+are committed as ``runs/power_rel11e_workload.txt`` and
+``runs/power_rel11e_rate.txt``. The split by group is listed in the
+following table, in mW.
+
+================================  ========  ========  ========  ========
+Group                             workload  workload  rate      rate
+                                  rel11     rel11e    rel11     rel11e
+================================  ========  ========  ========  ========
+Clock tree buffers and inverters  8.571     8.637     5.714     5.815
+Clock gates                       0.025     0.026     0.014     0.014
+Flip-flops and latches            13.579    13.646    7.517     7.613
+Combinational cells               3.312     3.347     0.718     0.727
+SRAM macros                       3.581     3.582     0.041     0.041
+Leakage                           0.019     0.019     0.019     0.019
+Total                             29.088    29.259    14.023    14.229
+================================  ========  ========  ========  ========
+
+``rel11e`` takes 0.17 mW more on ``workload`` and 0.21 mW more on
+``rate``, 25.8% of release 1.0's 55.208 mW against the goal of 40%. The
+free-running clock now clocks 1,376 flops against 1,359, the 18 trace
+registers among them; the increase was not traced further.
+
+7. Not measured
 ===============
 
 - Glitch power, which the check leaves out in both releases.

@@ -85,6 +85,12 @@ rel11c ba62feb         GRT           +0.15 ns  0.00 ns    +0.05 ns   0         n
 rel11c ba62feb         route         +0.24 ns  n/r        -0.03 ns   n/a       0    n/r        n/r    n/r
 rel11c ba62feb         ECO           +0.24 ns  0.00 ns    +0.03 ns   n/a       0    n/r        n/r    n/r
 rel11c ba62feb         sign-off      +0.24 ns  0.00 ns    +0.025 ns  n/a       0    1,374,200  57%    n/r
+rel11d 97fe260         CTS           +0.03 ns  0.00 ns    +0.05 ns   n/a       n/r  1,344,718  57%    n/r
+rel11d 97fe260         GRT           +0.07 ns  0.00 ns    -0.58 ns   0         n/r  1,369,927  57%    n/r
+rel11d 97fe260         route         +0.06 ns  n/r        -0.14 ns   n/a       0    n/r        n/r    n/r
+rel11d 97fe260         ECO           +0.08 ns  0.00 ns    +0.03 ns   n/a       0    n/r        n/r    n/r
+rel11e 1a1439a         ECO           +0.08 ns  0.00 ns    +0.03 ns   n/a       0    n/r        n/r    n/r
+rel11e 1a1439a         sign-off      +0.00 ns  0.00 ns    +0.025 ns  n/a       0    1,375,883  57.4%  91,605
 ====== ==============  ============  ========  =========  =========  ========  ===  =========  =====  ======
 
 Cell area is in um2 and excludes the eight macros (611,460 um2) and the
@@ -197,3 +203,11 @@ count the budget paths, its sign-off row is the whole sign-off run, and
 its cell area is that of the stage reports less the macros' 611,460 um2.
 It met the port skew and the stage spread and lost one flop in each of
 two scan chains in the clone stage (``runs/route_rel11c.rst``).
+
+rel11d is ``make signoff`` in a clean clone of commit 97fe260, the flow of
+rel11c with the clone stage's fix. Its hold row at global route is a scan
+path that the ECO repairs. rel11e continues its build folder at commit
+1a1439a with the third ECO round of ``flow/eco_clock.tcl``, which gave
+the two AFE reset synchronizer flops a clock buffer each; its sign-off
+row is the release run, whose worst setup is an output path at +0.0006 ns
+(``runs/route_rel11e.rst``). rel11e is the layout of release 1.1.

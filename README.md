@@ -15,88 +15,92 @@ packet and register, the integration notes and the design review are in
 
 ## Status
 
-Release 1.1 keeps the function, ports, macros, outline and targets of
-release 1.0 and recovers clock power with a clock tree from sized buffers
-and five more clock gates (bin engine, window load, squarer, energy
-datapath, host packets). **Release 1.1 is not signed off yet.**
+Release 1.1 is the layout of run `rel11e`: the build of commit 97fe260
+(`make signoff` in a clean clone from an empty build folder, run
+`rel11d`), continued at commit 1a1439a from its second ECO round with a
+third, scripted ECO round for two far clock pins. It keeps the function,
+ports, macros, outline and targets of release 1.0 and recovers clock
+power with a clock tree from sized buffers and five more clock gates (bin
+engine, window load, squarer, energy datapath, host packets).
 
-Its first layout, run `rel11` (commit 364e067), met both power goals but
-missed the port skew at the slow corner (0.675 ns against 0.5) and the
-stage spread (2.710 ns against 2.256) (`runs/route_rel11.rst`). Run
-`rel11c` (`make signoff` in a clean clone of commit ba62feb) closed both:
-the trace registers moved to the free-running clock with the gate's own
-enable, every scan chain begins and ends on a free-running flop, and the
-flow's repair after the tree works to a data-path budget on the
-arithmetic stages. Its sign-off run failed only on the pending row that
-nothing failed under any more, on `rebuilt` and on `record`, and its own
-checks found a defect in the clone stage, which had taken one flop out of
-each of two scan chains (`runs/route_rel11c.rst`). The clone stage was
-fixed (commit 97fe260), and the release build is repeated on that commit.
-The committed views and the figures below come from `rel11c`, which is
-not a release.
+**`signoff run --release` on release 1.1 ends SIGNOFF PASS (30 passed)**
+(`runs/route_rel11e.rst`), with its views and record committed at
+d1b2873. Both power goals are met: 29.3 mW on the `workload` case against
+63.8 mW in release 1.0 (goal 40 mW), and 14.2 mW on the `rate` case
+against 55.2 mW (goal 40%, 22.08 mW). The project's own checks pass on
+it. The release notes are in `doc/release.rst`.
 
 Release 1.0 (run `rel`, commit 76f8b8b) is signed off: SIGNOFF PASS, 30
 passed, and `signoff run --release` 31 passed (`runs/signoff_rel.rst`).
 `make signoff` in a checkout of 76f8b8b rebuilds it.
 
-Closed on run `rel11c`:
+Closed on release 1.1:
 
 - Function: the testbench passes its 10 runs bit-exact against the model,
   with 400 cycles per resampled sample and a bin latency of 6 for every
   bin, on the RTL and on both netlists. Each clock gate carries an RTL
   assertion of its rule, checked in every bench run. Coverage (100% of
   lines, 99.8% of branches) and mutants (29 of 30, 20 of 20) pass.
-- Timing: setup +0.242 ns at the slow corner, hold +0.038 ns (slow),
-  +0.050 ns (typical) and +0.025 ns (fast), in both modes, gating checks
-  included; port skew 0.318 ns (slow), 0.212 ns (typical), 0.139 ns
-  (fast).
-- Stage spread 1.366 ns (`stage-paths`).
-- Power: 29.2 mW on `workload` (goal 40 mW, release 1.0 63.8 mW) and
-  14.2 mW on `rate` (goal 22.08 mW, release 1.0 55.2 mW).
-- Electrical, clock-pin slew (100.3 ps), IR drop, DRC, LVS, antennas,
-  equivalence, crossings, gate-level simulation, the die-area goal and the
-  hand-off SDC.
+- Timing: setup +0.0006 ns at the slow corner on an output path and
+  +0.075 ns between registers, hold +0.046 ns (slow), +0.044 ns
+  (typical) and +0.025 ns (fast), in both modes, gating checks included;
+  port skew 0.255 ns (slow), 0.167 ns (typical), 0.103 ns (fast).
+- Stage spread 1.484 ns against 2.256 ns (`stage-paths`,
+  `runs/stage_paths.txt`).
+- Power: both goals, with the split by group, unit and clock root
+  (`runs/power_rel11e_workload.txt`, `runs/power_rel11e_rate.txt`,
+  `runs/power_release.rst`).
+- Electrical, clock-pin slew (109.7 ps), IR drop, DRC, LVS, antennas,
+  equivalence, crossings, gate-level simulation, the die-area goal, the
+  clone record, scan chains of at most 306 flops that all shift, the SRAM
+  output load, the four-state runs and the hand-off SDC.
 
 Open and listed:
 
-- Scan chains 24 and 26 of `rel11c` each lost one flop in the clone
-  stage; fixed in the flow, not yet in a built layout.
-- `signoff run --release` was not run on release 1.1, and no `make
-  signoff` of it ends SIGNOFF PASS.
-- The cell count, 71,981 without buffers and ties, is past the locked
-  ceiling of 62,000 (the size check allows 93,000).
+- `make signoff` from a clean checkout of the release commit was not run
+  to its end: run `rel11d` is that run for commit 97fe260 and ended
+  SIGNOFF FAIL on the clock-pin slew above and on `rebuilt` and `record`,
+  whose views and record were committed from it afterwards; the third ECO
+  round and the final stage were run in a copy of its build folder.
+- The setup margin of the host outputs is 0.6 ps at the slow corner, and
+  the worst SRAM output load 63.40 fF against 64 fF.
+- The cell count, 71,981 without buffers and ties and 91,605 placed, is
+  past the locked ceiling of 62,000 (the size check allows 93,000).
 - One mutant survives on a state bit that no output reads.
 - The scan-shift simulation gives every flop 0.1 ns from clock to Q.
+
+The figures above come from run rel11e of commit 1a1439a.
 
 ## Targets and results
 
 The targets of the specification are compared with the measured figures
-in the following table. "rel11c" is the latest release 1.1 build and "rel"
-the release 1.0 layout (`runs/runs.rst`).
+in the following table. "rel11e" is the release 1.1 layout and "rel" the
+release 1.0 layout (`runs/runs.rst`).
 
-| Item | Target | rel11c (1.1, not a release) | rel (1.0) |
+| Item | Target | rel11e (1.1) | rel (1.0) |
 | --- | --- | --- | --- |
 | Function | bit-exact against the model | 10 of 10 bench runs pass | 8 of 8 |
 | Cycles per resampled sample | 400 at H = 50 | 400 | 400 |
 | Bin latency | at most 7, identical | 6 for every bin | 6 |
 | Mutants | 85% and 70% | 29 of 30, 20 of 20 | 30 of 30, 20 of 20 |
 | Coverage | 90% lines and branches | 100%, 99.8% | 100%, 99.8% |
-| Core clock, routed | 7.52 ns, slow corner, OCV | setup +0.242 ns | +0.134 ns |
-| Hold | 0 | +0.038 slow, +0.050 typical, +0.025 fast (ns) | +0.044, +0.055, +0.029 |
-| Clock-pin slew | 150 ps at typical | 100.3 ps | 96.5 ps |
-| Port skew | 0.5 ns of the mean | 0.318 (slow), 0.212 (typical), 0.139 (fast) ns | 0.153, 0.102, 0.068 |
-| Stage spread | at most 2.256 ns | 1.366 ns | 1.80 ns |
+| Core clock, routed | 7.52 ns, slow corner, OCV | setup +0.0006 ns (output), +0.075 ns (registers) | +0.134 ns |
+| Hold | 0 | +0.046 slow, +0.044 typical, +0.025 fast (ns) | +0.044, +0.055, +0.029 |
+| Clock-pin slew | 150 ps at typical | 109.7 ps | 96.5 ps |
+| Port skew | 0.5 ns of the mean | 0.255 (slow), 0.167 (typical), 0.103 (fast) ns | 0.153, 0.102, 0.068 |
+| Stage spread | at most 2.256 ns | 1.484 ns | 1.80 ns |
 | Clone record | each clone with slack before and after | 441 candidates, 25 registers cloned (`runs/clones.txt`) | 441, 19 |
-| Scan | chains of at most 400, each shifting | 32 chains, longest 306; **2 chains short by one flop** | longest 304 |
-| Outline | 1.4:1 at 53%, die-area goal | die 3,526,758 um2, 57% routed with macros | 59.1% |
-| Static IR drop | 3% per rail | VSS 0.065%, VDD 0.101% | 0.239%, 0.171% |
-| Power, `workload` | at most 40 mW | 29.2 mW | 63.8 mW |
-| Power, `rate` | at most 40% of 1.0 (22.08 mW) | 14.2 mW (25.7%) | 55.2 mW |
+| Scan | chains of at most 400 | 32 chains, longest 306, all shift | longest 304 |
+| Outline | 1.4:1 at 53%, die-area goal | die 3,526,758 um2, 57.4% routed with macros | 59.1% |
+| Static IR drop | 3% per rail | VSS 0.094%, VDD 0.080% | 0.239%, 0.171% |
+| Power, `workload` | at most 40 mW | 29.3 mW | 63.8 mW |
+| Power, `rate` | at most 40% of 1.0 (22.08 mW) | 14.2 mW (25.8%) | 55.2 mW |
 | Maximum fanout | 24 (kit Liberty 8) | met | met |
 | Slew, capacitance | Liberty and SDC limits | met at every corner | met |
+| SRAM output load | 64 fF | 63.40 fF slow, 57.07 typical, 50.77 fast | 56.0 fF |
 | DRC, LVS | clean | clean | clean |
 | Memories | eight single-port macros | six 256x48, two 256x64, 611,460 um2 | same |
-| Cells | about 31,000 | 71,981 without buffers and ties | 72,089, 91,424 |
+| Cells | about 31,000 | 71,981 without buffers and ties, 91,605 placed | 72,089, 91,424 |
 
 The block is flat, so flat timing across a hierarchy does not apply.
 
