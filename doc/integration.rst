@@ -179,15 +179,15 @@ The SoC's TopMetal2 supply straps run east to west over the block at a pitch
 of 150 um and drop onto every TopMetal1 strap they cross. The block's static
 IR drop is judged with its supply fed at those crossings. The specification's
 limit of 3% per rail is the block's share, because the SoC's own drop down to
-TopMetal2 adds to it. Fed at the 290 crossings of each net, run ``rel11``
-drops 0.291% (3.49 mV) on VSS and 0.116% (1.39 mV) on VDD.
+TopMetal2 adds to it. Fed at the 290 crossings of each net, run ``rel11e``
+drops 0.094% (1.13 mV) on VSS and 0.080% (0.96 mV) on VDD.
 
-The standard cells take 1,364,189 um2 and the macros 611,460 um2, 57.1% of
-the core (run ``rel11``). The specification (section 8.1) gives cells,
+The standard cells take 1,375,883 um2 and the macros 611,460 um2, 57.4% of
+the core (run ``rel11e``). The specification (section 8.1) gives cells,
 flops and area by unit for release 1.0. The pins keep their edges, but
-106 of the 188 ports moved along their edge against the
-LEF of release 1.0, by up to 247 um, because the pin placer follows the
-placement of the new netlist.
+106 of the 188 ports moved along their edge against the LEF of release
+1.0, by up to 215 um between pin centres in the LEF of ``rel11e``, because
+the pin placer follows the placement of the new netlist.
 
 6. Power
 ========
