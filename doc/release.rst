@@ -141,6 +141,9 @@ same stages in one go, was not run.
 
 - ``make signoff`` from a clean checkout of the release commit was not run
   to its end (section 5).
+- ``runs/signoff.csv`` was renewed by a ``--record`` run of the checks that
+  give its figures, not by a whole run with ``--record``; the release
+  run's ``record`` check passed all 18 figures against it.
 - The worst setup path, ``u_host.read_pointer[2]`` to ``host_tx_data[18]``,
   keeps 0.6 ps at the slow corner against the port budget, and the worst
   SRAM output load is 63.40 fF against 64 fF.

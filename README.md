@@ -62,6 +62,10 @@ Open and listed:
   SIGNOFF FAIL on the clock-pin slew above and on `rebuilt` and `record`,
   whose views and record were committed from it afterwards; the third ECO
   round and the final stage were run in a copy of its build folder.
+- `runs/signoff.csv` was renewed by a `--record` run of the checks that
+  give its figures (`--only bench,size,placement,routing,slack,exceptions,power,clocks`),
+  not by a whole run with `--record`; the release run's `record` check
+  passed all 18 figures against it.
 - The setup margin of the host outputs is 0.6 ps at the slow corner, and
   the worst SRAM output load 63.40 fF against 64 fF.
 - The cell count, 71,981 without buffers and ties and 91,605 placed, is
