@@ -132,7 +132,10 @@ that build folder, ``signoff run --release`` ended::
 
     SIGNOFF PASS yorktona_hme: 30 passed; not applicable: lock, frozen, levels, faults
 
-and the project's own checks passed on the same database. A ``make
+and the project's own checks passed on the same database. A whole
+``signoff run --record`` in a clone at 19ff78a on the same build folder
+ended ``SIGNOFF PASS`` with 29 checks passed and renewed
+``runs/signoff.csv`` (``runs/route_rel11e.rst``, section 5). A ``make
 signoff`` from a clean checkout of the release commit, which would run the
 same stages in one go, was not run.
 
@@ -141,9 +144,6 @@ same stages in one go, was not run.
 
 - ``make signoff`` from a clean checkout of the release commit was not run
   to its end (section 5).
-- ``runs/signoff.csv`` was renewed by a ``--record`` run of the checks that
-  give its figures, not by a whole run with ``--record``; the release
-  run's ``record`` check passed all 18 figures against it.
 - The worst setup path, ``u_host.read_pointer[2]`` to ``host_tx_data[18]``,
   keeps 0.6 ps at the slow corner against the port budget, and the worst
   SRAM output load is 63.40 fF against 64 fF.

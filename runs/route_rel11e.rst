@@ -146,3 +146,25 @@ netlist (longest 306 flops), the TopMetal2 spacing, ``handoff-sdc`` at
 every mode and corner, and ``dout-load`` (63.40 fF slow, 57.07 typical,
 50.77 fast, against 64 fF). The SRAM output load at the slow corner is
 within 0.6 fF of its limit, on ``u_window.u_win1.u_macro/A_DOUT[10]``.
+
+5. Whole sign-off run with --record
+===================================
+
+``signoff run signoff/yorktona_hme.toml --record -j 6`` in a clone at
+commit 19ff78a, on the build folder of ``rel11e``, ran every check and
+wrote ``runs/signoff.csv`` (its own ``--out``). It took 43 min beside a
+flow run on 8 threads. Its verdict and figures::
+
+    PASS  mutants      2 of 2 items passed, 1570 s
+            note: survivor 16 (all): rtl/hme_bin_lane.sv:185: u_lane_v.din_re[46] stuck at 0 (Yosys's $dff, pin Q, bit 46 of 48)
+    PASS  drc          3 of 3 items passed, 2599 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        7 of 7 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    figures: bench_sample_cycles=400 bench_bin_latency_cycles=6 synth_cells=1.3845e+05 die_area_um2=3.5268e+06 core_area_um2=3.4615e+06 cell_area_um2=1.3759e+06 wire_length_um=4.3133e+06 power_mw=29.259 period_ns=7.52 setup_slack_ns=0.00058 hold_slack_ns=0.025325 timed_endpoints=44476 exceptions=12 excepted_endpoints=6164 max_delays_ns=72.52 bin_latency_spread_cycles=0
+    SIGNOFF PASS yorktona_hme: 29 passed; not applicable: lock, frozen, levels, faults, record
+
+The other 27 checks passed as in section 3. Against the file that the
+``--only`` record runs had written, one figure moved:
+``timed_endpoints`` from 44,389 to 44,476.

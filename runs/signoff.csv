@@ -13,5 +13,5 @@ yorktona_hme,period_ns,7.52
 yorktona_hme,power_mw,29.2592
 yorktona_hme,setup_slack_ns,0.00058
 yorktona_hme,synth_cells,138450
-yorktona_hme,timed_endpoints,44389
+yorktona_hme,timed_endpoints,44476
 yorktona_hme,wire_length_um,4.31329e+06

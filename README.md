@@ -54,6 +54,9 @@ Closed on release 1.1:
   equivalence, crossings, gate-level simulation, the die-area goal, the
   clone record, scan chains of at most 306 flops that all shift, the SRAM
   output load, the four-state runs and the hand-off SDC.
+- Record: a whole `signoff run --record` on the release layout ended
+  SIGNOFF PASS (29 passed) and wrote `runs/signoff.csv`
+  (`runs/route_rel11e.rst`, section 5).
 
 Open and listed:
 
@@ -62,10 +65,6 @@ Open and listed:
   SIGNOFF FAIL on the clock-pin slew above and on `rebuilt` and `record`,
   whose views and record were committed from it afterwards; the third ECO
   round and the final stage were run in a copy of its build folder.
-- `runs/signoff.csv` was renewed by a `--record` run of the checks that
-  give its figures (`--only bench,size,placement,routing,slack,exceptions,power,clocks`),
-  not by a whole run with `--record`; the release run's `record` check
-  passed all 18 figures against it.
 - The setup margin of the host outputs is 0.6 ps at the slow corner, and
   the worst SRAM output load 63.40 fF against 64 fF.
 - The cell count, 71,981 without buffers and ties and 91,605 placed, is
