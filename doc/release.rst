@@ -21,6 +21,10 @@ loads and by five more clock gates.
 
 ``signoff run --release`` on ``rel11e`` ended ``SIGNOFF PASS``
 (``runs/route_rel11e.rst``, section 3). Both power goals are met.
+``make signoff`` from a clean checkout of 19ff78a with an empty build
+folder (run ``rel11f``) rebuilt the same routed database byte for byte and
+ended ``SIGNOFF PASS`` with the project's own checks passing
+(``runs/route_rel11f.rst``).
 
 2. Changes from release 1.0
 ===========================
@@ -135,15 +139,21 @@ that build folder, ``signoff run --release`` ended::
 and the project's own checks passed on the same database. A whole
 ``signoff run --record`` in a clone at 19ff78a on the same build folder
 ended ``SIGNOFF PASS`` with 29 checks passed and renewed
-``runs/signoff.csv`` (``runs/route_rel11e.rst``, section 5). A ``make
-signoff`` from a clean checkout of the release commit, which would run the
-same stages in one go, was not run.
+``runs/signoff.csv`` (``runs/route_rel11e.rst``, section 5).
+
+Run ``rel11f`` is ``make signoff`` in a clean clone of commit 19ff78a with
+an empty build folder. In 2 h 36 min on 8 threads it ran the flow with the
+three ECO rounds, the views, the whole sign-off run and the own checks,
+and exited 0::
+
+    SIGNOFF PASS yorktona_hme: 30 passed; not applicable: lock, frozen, levels, faults
+
+Its ``5_route.odb`` and ``6_final.odb`` have the SHA-1 of those of
+``rel11e`` (``runs/route_rel11f.rst``).
 
 6. Open items and listed misses
 ===============================
 
-- ``make signoff`` from a clean checkout of the release commit was not run
-  to its end (section 5).
 - The worst setup path, ``u_host.read_pointer[2]`` to ``host_tx_data[18]``,
   keeps 0.6 ps at the slow corner against the port budget, and the worst
   SRAM output load is 63.40 fF against 64 fF.

@@ -43,8 +43,9 @@ midway, and ``eco_apply.tcl`` places and routes it::
 
 The final stage, the GDS and the views were then made again in that build
 folder. ``rel11e`` is the layout of release 1.1. A ``make signoff`` from a
-clean checkout of 1a1439a runs the same stages in the same order, but was
-not run.
+clean checkout runs the same stages in the same order: run ``rel11f``
+did so at commit 19ff78a and rebuilt this layout byte for byte
+(``runs/route_rel11f.rst``).
 
 2. Route and ECO of rel11d
 ==========================

@@ -91,6 +91,7 @@ rel11d 97fe260         route         +0.06 ns  n/r        -0.14 ns   n/a       0
 rel11d 97fe260         ECO           +0.08 ns  0.00 ns    +0.03 ns   n/a       0    n/r        n/r    n/r
 rel11e 1a1439a         ECO           +0.08 ns  0.00 ns    +0.03 ns   n/a       0    n/r        n/r    n/r
 rel11e 1a1439a         sign-off      +0.00 ns  0.00 ns    +0.025 ns  n/a       0    1,375,883  57.4%  91,605
+rel11f 19ff78a         sign-off      +0.00 ns  0.00 ns    +0.025 ns  n/a       0    1,375,883  57.4%  91,605
 ====== ==============  ============  ========  =========  =========  ========  ===  =========  =====  ======
 
 Cell area is in um2 and excludes the eight macros (611,460 um2) and the
@@ -211,3 +212,7 @@ path that the ECO repairs. rel11e continues its build folder at commit
 the two AFE reset synchronizer flops a clock buffer each; its sign-off
 row is the release run, whose worst setup is an output path at +0.0006 ns
 (``runs/route_rel11e.rst``). rel11e is the layout of release 1.1.
+rel11f is ``make signoff`` in a clean clone of commit 19ff78a with an
+empty build folder; it rebuilt the routed database of rel11e byte for
+byte and ended ``SIGNOFF PASS`` with the own checks passing
+(``runs/route_rel11f.rst``).

@@ -30,6 +30,11 @@ d1b2873. Both power goals are met: 29.3 mW on the `workload` case against
 against 55.2 mW (goal 40%, 22.08 mW). The project's own checks pass on
 it. The release notes are in `doc/release.rst`.
 
+**`make signoff` from a clean checkout of 19ff78a with an empty build
+folder ends SIGNOFF PASS (30 passed) with the own checks passing**
+(run `rel11f`, 2 h 36 min on 8 threads, `runs/route_rel11f.rst`). It
+rebuilt the routed database of `rel11e` byte for byte.
+
 Release 1.0 (run `rel`, commit 76f8b8b) is signed off: SIGNOFF PASS, 30
 passed, and `signoff run --release` 31 passed (`runs/signoff_rel.rst`).
 `make signoff` in a checkout of 76f8b8b rebuilds it.
@@ -54,17 +59,13 @@ Closed on release 1.1:
   equivalence, crossings, gate-level simulation, the die-area goal, the
   clone record, scan chains of at most 306 flops that all shift, the SRAM
   output load, the four-state runs and the hand-off SDC.
+- Rebuild: `make signoff` from a clean checkout (run `rel11f`).
 - Record: a whole `signoff run --record` on the release layout ended
   SIGNOFF PASS (29 passed) and wrote `runs/signoff.csv`
   (`runs/route_rel11e.rst`, section 5).
 
 Open and listed:
 
-- `make signoff` from a clean checkout of the release commit was not run
-  to its end: run `rel11d` is that run for commit 97fe260 and ended
-  SIGNOFF FAIL on the clock-pin slew above and on `rebuilt` and `record`,
-  whose views and record were committed from it afterwards; the third ECO
-  round and the final stage were run in a copy of its build folder.
 - The setup margin of the host outputs is 0.6 ps at the slow corner, and
   the worst SRAM output load 63.40 fF against 64 fF.
 - The cell count, 71,981 without buffers and ties and 91,605 placed, is
@@ -72,7 +73,8 @@ Open and listed:
 - One mutant survives on a state bit that no output reads.
 - The scan-shift simulation gives every flop 0.1 ns from clock to Q.
 
-The figures above come from run rel11e of commit 1a1439a.
+The figures above come from run rel11e of commit 1a1439a, and run rel11f
+of commit 19ff78a gave the same.
 
 ## Targets and results
 
