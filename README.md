@@ -72,6 +72,8 @@ Open and listed:
   past the locked ceiling of 62,000 (the size check allows 93,000).
 - One mutant survives on a state bit that no output reads.
 - The scan-shift simulation gives every flop 0.1 ns from clock to Q.
+- Power comes from sign-off's activity run without cell delays, so glitch
+  power is left out.
 
 The figures above come from run rel11e of commit 1a1439a, and run rel11f
 of commit 19ff78a gave the same.
