@@ -9,14 +9,14 @@ JOBS    ?= 8
 RESULTS := build/flow/results/ihp-sg13g2/yorktona_hme/base
 PLACED_GP := $(RESULTS)/3_3_place_gp.odb
 
-.PHONY: ci model cases bench mutants coverage early signoff power-rate power-split power-split-bad \
-        views feed-points clean
+.PHONY: ci model cases divide-check divide-check-bad bench mutants coverage early signoff power-rate \
+        power-split power-split-bad views feed-points clean
 
 # -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-ci: model
+ci: model divide-check divide-check-bad
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci -j $(JOBS)
 	$(MAKE) -f flow/flow.mk ci
 	$(MAKE) -f flow/flow.mk check-floorplan-bad PLACED=$(PLACED_GP) CHECK_STAGE=global
@@ -35,6 +35,18 @@ model:
 
 cases:
 	$(PYTHON) model/gen_cases.py
+
+# Resampler step 5 for every g0, on the RTL and on a copy with the 28-bit
+# fraction of an earlier build, which must fail
+divide-check:
+	$(PYTHON) scripts/divide_check.py rtl/hme_resampler.sv
+
+divide-check-bad:
+	@mkdir -p build
+	sed -f tests/cases/divide_fraction_28.sed rtl/hme_resampler.sv > build/divide_fraction_28.sv
+	! $(PYTHON) scripts/divide_check.py build/divide_fraction_28.sv > build/divide_check_bad.log 2>&1
+	grep -q "DIVIDE FAIL: .* values differ" build/divide_check_bad.log
+	@echo "divide-check-bad: the 28-bit fraction failed as expected"
 
 # -----------------------------------------------------------------------------
 # Function

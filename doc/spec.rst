@@ -159,13 +159,14 @@ Step  Operation                                            Width
 2     ``g2 = d2 + ((d3 * mu) >>> 16)``                     29 signed
 3     ``g1 = d1 + ((g2 * mu) >>> 16)``                     30 signed
 4     ``g0 = (g1 * mu) >>> 16``                            30 signed
-5     ``e = (g0 * 44739243 + 2^27) >>> 28``                27 signed
+5     ``e = floor((g0 + 3) / 6)``                          27 signed
 6     ``y = sat(x1 + e, 24)``                              24 signed
 ====  ===================================================  ==========
 
-``g0`` is six times the interpolated offset from ``x1``, and 44739243 is
-``round(2^28 / 6)``, so step 5 divides by six and rounds half up at full
-internal width. Step 6 then saturates. The overshoot of the cubic is real
+``g0`` is six times the interpolated offset from ``x1``, so step 5 divides
+by six and rounds half up at full internal width, exactly for every ``g0``
+of its range: ``g0 = -3`` gives 0 and ``g0 = 3`` gives 1. Step 6 then
+saturates. The overshoot of the cubic is real
 (frames 0.5M, M, M, M at mu = 0.5 give 1.03M), so a clipped input stays at
 the limit instead of wrapping to the opposite sign.
 

@@ -103,7 +103,7 @@ def farrow(x0, x1, x2, x3, mu):
     g0 = (g1 * mu) >> 16
     assert fits(g2, 29) and fits(g1, 30) and fits(g0, 30)
 
-    e = (g0 * 44739243 + (1 << 27)) >> 28
+    e = (g0 + 3) // 6
     assert fits(e, 27)
     return sat(x1 + e, 24)
 

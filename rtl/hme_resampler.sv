@@ -231,11 +231,16 @@ module hme_resampler (
   // --------------------------------------------------------------------------
 
   // Passes 0 to 2 evaluate the Farrow polynomial. Passes 3 and 4 form
-  // x1 + ((g0 * 44739243 + 2^27) >>> 28) with 44739243 = 682 * 2^16 + 43691:
-  //   pass 3: t = 2^11 + ((g0 * 43691) >>> 16)
-  //   pass 4: x1 + ((g0 * 682 * 16 + 16 * t) >>> 16)
-  // The 16 bits that pass 3 drops cannot carry into bit 28, so the sum is
-  // exact.
+  // x1 + floor((g0 + 3) / 6) as x1 + ((g0 * 715827883 + 9 * 2^28) >>> 32),
+  // with 715827883 = (2^32 + 2) / 6 = 10922 * 2^16 + 43691:
+  //   pass 3: t = 36864 + ((g0 * 43691) >>> 16)
+  //   pass 4: x1 + ((g0 * 10922 + t) >>> 16)
+  // The 16 bits that pass 3 drops cannot carry into bit 32, so the sum is
+  // exact. Against g0 / 6 + 1/2, the constant adds 1/16 and the multiplier
+  // g0 / (3 * 2^32), which lies within 1/24 for a 30-bit g0, so the sum
+  // stays between 1/48 and 5/48 above it and never crosses the next integer
+  // at a remainder of 2 or falls below one at a remainder of 3. Every g0 of
+  // the range is checked by scripts/divide_check.py.
   logic signed [29:0] mac_a;
   logic signed [29:0] mac_b;
   logic signed [29:0] mac_c;
@@ -272,7 +277,7 @@ module hme_resampler (
       end
       3'd3: begin
         mac_a      <= mac_result;
-        mac_b      <= 30'sd2048;
+        mac_b      <= 30'sd36864;
         mac_c      <= 30'sd0;
         multiplier <= 16'd43691;
       end
@@ -280,13 +285,13 @@ module hme_resampler (
         mac_a      <= g0_delay[2];
         mac_b      <= 30'(coef_x1);
         mac_c      <= mac_result;
-        multiplier <= 16'd10912;
+        multiplier <= 16'd10922;
       end
     endcase
   end
 
   // --------------------------------------------------------------------------
-  // Multiply-add, b + ((a * m + 16 * c) >>> 16), over three cycles
+  // Multiply-add, b + ((a * m + c) >>> 16), over three cycles
   // --------------------------------------------------------------------------
 
   // Partial products on the four nibbles of m
@@ -308,7 +313,7 @@ module hme_resampler (
   logic signed [38:0] half_high;
 
   always_ff @(posedge gclk) begin
-    half_low  <= 39'(partial[0]) + (39'(partial[1]) <<< 4) + (39'(partial_c) <<< 4);
+    half_low  <= 39'(partial[0]) + (39'(partial[1]) <<< 4) + 39'(partial_c);
     half_high <= 39'(partial[2]) + (39'(partial[3]) <<< 4) + (39'(partial_b) <<< 8);
   end
 
