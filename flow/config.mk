@@ -76,6 +76,15 @@ export ABC_CLOCK_PERIOD_IN_PS = 7520
 # differences or the lane products as well took it over 1,097,000 um2
 # (runs Y1 and Y2).
 export SYNTH_ADDER_UNITS      = hme_resampler.sv:26 hme_result:24 hme_bin_lane:40
+
+# The resampler's nibble products (35 bits) are kept whole as well, and its
+# coefficient sums (28 bits and less) are split into carry-save rows with
+# their adder kept. Flat, these ran 5.9 ns with ideal wires and missed by
+# up to 0.95 ns after routing (runs rel12e and rel12g); kept, the products
+# and sums had 1.1 and 0.5 ns more slack in a synthesis of the resampler
+# alone, for 12,785 um2 more cell area.
+export SYNTH_MACC_UNITS       = hme_resampler.sv:35
+export SYNTH_MACC_SPLIT       = hme_resampler.sv:28
 export SYNTH_FLAT_ADDERS      = kogge-stone
 export SYNTH_HIERARCHICAL    ?= 0
 

@@ -22,6 +22,22 @@ if { $::env(SYNTH_HIERARCHICAL) } {
   synth -flatten -run :fine {*}$::env(SYNTH_ARGS) {*}$adder_map
 }
 
+# Multiply-adds with constant factors are split into carry-save rows and
+# one adder here, so that the constants fold and the adder can be kept as
+# a tree below. The new adders carry no source attribute, so they are kept
+# by name.
+set split_count 0
+foreach unit $::env(SYNTH_MACC_SPLIT) {
+  lassign [split $unit :] source width
+  select -set split_maccs t:\$macc_v2 a:src=*$source* %i r:Y_WIDTH<=$width %i
+  select -assert-min 1 @split_maccs
+  maccmap @split_maccs
+  incr split_count
+}
+if {$split_count > 0} {
+  opt -fast
+}
+
 # ABC relaxes every path up to the longest one it sees, which turned the
 # carry trees into ripple chains (u_resampler.coef_d3 at -0.46 ns after
 # placement repair, run m6000a). Each wide adder of the listed units is
@@ -30,13 +46,30 @@ if { $::env(SYNTH_HIERARCHICAL) } {
 set adder_units $::env(SYNTH_ADDER_UNITS)
 if {[llength $adder_units] > 0} {
   set adder_select {}
+  set adder_sets 0
   foreach unit $adder_units {
     lassign [split $unit :] source width
     lappend adder_select t:\$alu r:Y_WIDTH>=$width %i a:src=*$source* %i
+    incr adder_sets
   }
-  lappend adder_select {*}[lrepeat [expr {[llength $adder_units] - 1}] %u]
+  if {$split_count > 0} {
+    lappend adder_select t:\$alu n:*maccmap* %i
+    incr adder_sets
+  }
+  lappend adder_select {*}[lrepeat [expr {$adder_sets - 1}] %u]
   wrapcell -setattr adder_wrapper -name ADDER_{A_WIDTH}_{A_SIGNED}_{B_WIDTH}_{B_SIGNED}_{Y_WIDTH}{%unused} \
     {*}$adder_select
+
+  # Whole multipliers of the listed units and product width, such as the
+  # resampler's nibble products, whose sums ABC otherwise relaxes to ripple
+  foreach unit $::env(SYNTH_MACC_UNITS) {
+    lassign [split $unit :] source width
+    select -set kept_maccs t:\$macc_v2 a:src=*$source* %i r:Y_WIDTH=$width %i
+    select -assert-min 1 @kept_maccs
+    wrapcell -setattr adder_wrapper \
+      -name MACC_{Y_WIDTH}_{A_WIDTHS}_{B_WIDTHS}_{C_WIDTHS}_{A_SIGNED}_{B_SIGNED}_{C_SIGNED}_{PRODUCT_NEGATED}_{ADDEND_NEGATED}{%unused} \
+      @kept_maccs
+  }
   select -list-mod A:adder_wrapper
 
   # Brent-Kung trees for the wrapped adders, Kogge-Stone for the rest
