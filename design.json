@@ -68,7 +68,8 @@
       "+case=nco",
       "+case=exact",
       "+case=rate",
-      "+case=gate_resets"
+      "+case=gate_resets",
+      "+case=halves"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1622,6 +1622,70 @@ def case_exact():
     return case
 
 
+# Frames L and M of the halves case, one pair per channel. Every L - M is odd,
+# so g0 = 3 (L - M) leaves a remainder of 3 and g0 / 6 is an exact half.
+HALF_FRAMES      = [
+    (-1842985, -1597934),
+    ( 2500001,  1250000),
+    (       7,        8),
+    (      -3,       -4),
+    (-8388608,  6000001),
+    ( 8388607, -8000000),
+    (  300000,   345679),
+    (-2222221, -6666666),
+]
+HALF_SIGNAL      = 1 << 31
+HALF_TONE_PHASE  = 1 << 30
+HALF_PHASE       = 0x200000
+
+
+def alternating_wave(first, second):
+    """Wave that gives first and second in turn at a signal word of 2^31.
+
+    The tone reads SINE[256] = 32767 and SINE[768] = -32767. A product that
+    is not a multiple of 2^15 floors to h and -h - 1, which gives any odd
+    difference 2h + 1 about an offset at the midpoint rounded up.
+    """
+    offset = (first + second + 1) // 2
+    guess = (first - second) * 32768 // 65534
+    for amplitude in range(guess - 4, guess + 5):
+        high = offset + ((amplitude * hm.SINE[256]) >> 15)
+        low = offset + ((amplitude * hm.SINE[768]) >> 15)
+        if (high, low) == (first, second):
+            return hm.Wave(offset, 0, [hm.Tone(amplitude, 1, HALF_TONE_PHASE)])
+    raise RuntimeError("no wave for %d, %d" % (first, second))
+
+
+def case_halves():
+    """Resampled samples on exact halves of g0 / 6, of both signs."""
+    case = Case("halves", 21)
+    setup_fixed_step(case, 0x800000)
+    for channel, (first, second) in enumerate(HALF_FRAMES):
+        case.wave(channel, alternating_wave(first, second))
+    case.signal(word=HALF_SIGNAL, phase=0)
+    source = copy.deepcopy(case.source)
+    assert [source.next_frame() for _ in range(2)] == [list(pair) for pair in zip(*HALF_FRAMES)]
+
+    # Lead frames L, M, L
+    case.frames(3, "frames L, M, L")
+    case.afe_wait()
+
+    # A = 1.5 frames puts every later sample on an M frame at mu = 0x8000,
+    # with x0 to x3 = L, M, L, M
+    case.write(hm.REG_NCO_PHASE, [HALF_PHASE])
+    case.read(hm.REG_NCO_PHASE)
+    case.frames(case.frames_to_sample(255, margin=0), "two line cycles of halves")
+    case.afe_wait()
+
+    # Line 2 holds tie samples alone
+    expected = [abs(second + (first - second + 1) // 2) for first, second in HALF_FRAMES]
+    record = case.model.record
+    assert record.line == 2 and record.rms == expected, (record.line, record.rms)
+    case.read_record(record)
+    case.end()
+    return case
+
+
 # Frames at the decimators' rate, one every 512 afe_clk cycles or 8,311 clk
 # cycles. OP_WAIT counts from the edge that starts a job, so frames keep that
 # period on average with no race against the end of the job. A one-word
@@ -1827,6 +1891,7 @@ CASES = {
     "exact": case_exact,
     "rate": case_rate,
     "gate_resets": case_gate_resets,
+    "halves": case_halves,
 }
 
 
@@ -1870,6 +1935,8 @@ def hand_checks():
         ("clip negative", hm.farrow(-4194304, -full - 1, -full - 1, -full - 1, 32768), -full - 1),
         ("overshoot", hm.farrow(2000000, 4000000, 4000000, 4000000, 32768), 4125000),
         ("mu zero", hm.farrow(11, -22, 33, -44, 0), -22),
+        ("half below zero", hm.farrow(7, 8, 7, 8, 32768), 8),
+        ("half above zero", hm.farrow(-3, -4, -3, -4, 32768), -3),
         ("tie up", hm.round_phasor(1 << 20), 1),
         ("below tie", hm.round_phasor((1 << 20) - 1), 0),
         ("negative tie", hm.round_phasor(-(1 << 20)), 0),
