@@ -81,6 +81,8 @@ be asserted at any time. The minimum reset lengths are 4 ``clk`` cycles for
 ``rst_n`` and 2 ``afe_clk`` cycles for ``afe_rst_n``. ``test_mode`` is static
 in functional operation and must be 0. After ``rst_n`` the block runs a
 clear sweep of 256 cycles, and ``host_rx_ready`` stays low until it ends.
+``host_rx_ready`` rises at the 259th ``clk`` edge after ``rst_n`` rises (two
+for the release, 256 for the sweep, one for the register).
 
 3. Interfaces
 =============
@@ -89,8 +91,8 @@ The host packet bridge registers both streams at its own edge, across the CPU
 subsystem. The block is budgeted with 4.9 ns of input and output delay on
 every ``host_*`` port, which leaves 2.39 ns inside the block. Every host input
 goes straight into a register, except ``host_tx_ready``, which loads the read
-pointer copies, the valid bits and the space registers of the two-entry
-output buffer (7 registers). ``host_tx_data``, ``host_tx_first`` and
+pointer and its four byte copies, the two valid bits and the two space
+registers of the two-entry output buffer (9 registers). ``host_tx_data``, ``host_tx_first`` and
 ``host_tx_valid`` come from that buffer through a 2:1 select on its read
 pointer, and every other host output comes from a register.
 

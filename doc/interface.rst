@@ -103,14 +103,17 @@ OP      Command           Data words    Action
 0x04    ``ENERGY_CLEAR``  0             Clears all energy at the next tap
 ======  ================  ============  =========================================
 
+Addresses wrap from 0xFFFF to 0x0000.
+
 Each data word of a ``WRITE`` is applied as it arrives. ``COUNT`` is not
 read for ``ENERGY_READ`` and ``ENERGY_CLEAR``. A packet is malformed when its
 opcode is unknown, when ``COUNT`` of a ``WRITE`` or ``READ`` is out of range,
 when a word without ``first`` follows a complete packet, or when a new
 ``first`` word arrives before a ``WRITE`` has all its data words. A malformed
 packet sets ``STATUS.MALFORMED``. Its remaining words are dropped without a
-further flag, and the writes already applied stay. A new ``first`` word
-always starts a new packet. After a core reset the parser drops words
+further flag, and the writes already applied stay. ``MALFORMED`` is set
+before the next command runs. A new ``first`` word always starts a new
+packet. After a core reset the parser drops words
 without ``first`` and does not flag them.
 
 Commands run in order. A command waits until every word of the previous
@@ -137,17 +140,24 @@ OP      Packet           COUNT  Data words
 A response header repeats the ``ADDR`` of its command, and its ``COUNT`` is
 the number of data words that follow. The result header has ``ADDR`` 0.
 24-bit values are sent with the upper eight bits zero. Responses leave in
-the order of their commands. A result packet is sent once per line cycle
-while ``CTRL.RESULT_EN`` is set. The first record after reset has ``LINE``
-1, and a record is offered within 2,000 cycles of the last write-back of
-its line cycle.
+the order of their commands. With ``host_tx_ready`` high and no command or
+packet ahead of it, a read response header is offered 6 cycles after its
+command header is taken, and an energy response header 10 cycles after it
+once no tap holds the energy macros. The data words follow one a cycle.
+
+A result packet is sent once per line cycle while ``CTRL.RESULT_EN`` is
+set. Clearing ``RESULT_EN`` withdraws a record whose packet has not
+started. A result packet that has started is sent whole, and a record
+offered before its last word is taken is discarded with ``OVERRUN``. The
+first record after reset has ``LINE`` 1, and a record is offered within
+2,000 cycles of the last write-back of its line cycle.
 
 4. Registers
 ============
 
 The registers are 32-bit words at the addresses in the following table.
-Unlisted addresses read as zero and ignore writes, and writes to read-only
-registers are ignored.
+Unlisted addresses and bits read as zero and ignore writes. Writes to
+read-only registers are ignored.
 
 =======  ==============  ====  ==========  ======================================
 Address  Name            Type  Reset       Content
@@ -155,7 +165,9 @@ Address  Name            Type  Reset       Content
 0x0000   ``ID``          RO    0x484D4531  Block identifier
 0x0001   ``CTRL``        RW    0x00000003  [0] ``FLL_EN``, [1] ``RESULT_EN``
 0x0002   ``STATUS``      W1C   0           Flags, see below
-0x0003   ``NCO_STEP``    RW    0x00A00000  Step, Q2.22 frames, clamped on write
+0x0003   ``NCO_STEP``    RW    0x00A00000  Step, Q2.22 frames. A write clamps
+                                           ``v[23:0]``, and bits 31:24 are
+                                           ignored.
 0x0004   ``NCO_PHASE``   RW    0x00800000  Write: ``A = 2^22 + v[21:0]``,
                                            read: ``A``
 0x0005   ``ZCD_HYST``    RW    0x00010000  Hysteresis, 23 bits
@@ -199,16 +211,22 @@ Energy read and tap                  The read waits until the tap releases the e
 Energy clear and tap                 The clear takes effect at the start of the next
                                      tap that begins after it, for every bin at once.
                                      A clear during a tap waits for the following one.
-                                     Reads in between return zero.
+                                     Reads in between return zero. The tap starts at
+                                     the first ``trace_issue`` of the n = 127 sweep. A
+                                     clear joins it when its header is taken at least
+                                     4 cycles before that issue with no command ahead
+                                     of it.
 ``NCO_STEP`` or ``NCO_PHASE`` write  The sweep in progress is not affected. The new
 during a sweep                       value applies from the next frame.
 ``NCO_PHASE`` write and frame        The write wins, and that frame gives no sample.
 update in one cycle
+``NCO_STEP`` write and frame         The frame uses the old step, and the new one
+update in one cycle                  applies from the next frame.
 ``NCO_STEP`` write and FLL update    The host write wins. The next FLL update starts
 in one cycle                         from it.
 Result packet and responses on       Arbitrated at packet boundaries. When both wait,
 ``host_tx``                          the result packet goes first.
-Result record and a packet           The record is discarded and ``OVERRUN`` is set.
+Result record and a result packet    The record is discarded and ``OVERRUN`` is set.
 still in flight
 Register read and result update      Each register is sampled two cycles before its
                                      word is loaded for sending, so a read of several

@@ -29,7 +29,7 @@ The main figures are listed in the following table.
 =============================  ===============================================
 Item                           Value
 =============================  ===============================================
-Core clock ``clk``             133 MHz (7.52 ns)
+Core clock ``clk``             133 MHz (7.52 ns), the only supported frequency
 AFE clock ``afe_clk``          8.192 MHz (122.07 ns), asynchronous to ``clk``
 Scan shift clock               25 MHz (40 ns) on both clock ports
 Channels                       8 (VA, VB, VC, VN, IA, IB, IC, IN)
@@ -273,7 +273,8 @@ The bin latency is the number of clock edges from the edge that presents the
 read address to the edge that writes the new state. It is 6 for every bin,
 within the limit of 7. On the trace port a bin shows as ``trace_issue`` in
 cycle 0 and ``trace_write`` in cycle 5, both with the bin address
-``{p, k}``, so the latency reads as ``t_write - t_issue + 1``.
+``{p, k}``, so the latency reads as ``t_write - t_issue + 1``. The clear
+sweep does not show on the trace port.
 
 4.3 Sample admission
 --------------------
@@ -953,7 +954,7 @@ the rows. Every multiplier gained 146 flops.
 Host interface (+2,401 cells, +171 flops). A register read is a one-hot
 select of 25 entries, three registered word offsets each have their own
 AND-OR tree, header fields are decoded as a word enters the command buffer,
-and the output is a two-entry buffer so that ``host_tx_ready`` loads 7
+and the output is a two-entry buffer so that ``host_tx_ready`` loads 9
 registers in place of 75.
 
 Squarer (+1,156 cells, +105 flops). The term stage adds two Booth partial
@@ -1238,8 +1239,9 @@ Register                          Selects
 ================================  ========================================
 
 The result unit updates the record and pulses ``rec_valid`` only while
-``rec_busy`` is low, and pulses ``overrun`` instead. ``rec_busy`` is low
-while ``CTRL.RESULT_EN`` is 0.
+``rec_busy`` is low, and pulses ``overrun`` instead. ``rec_busy`` is high
+while a record waits with ``RESULT_EN`` set, and while a result packet is
+being sent or waits in the output buffer, whatever ``RESULT_EN`` is.
 
 9.4 Bin engine and result unit
 ------------------------------
