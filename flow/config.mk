@@ -75,16 +75,21 @@ export ABC_CLOCK_PERIOD_IN_PS = 7520
 # from Kogge-Stone trees. The basis allows no more: the window's
 # differences or the lane products as well took it over 1,097,000 um2
 # (runs Y1 and Y2).
-export SYNTH_ADDER_UNITS      = hme_resampler.sv:26 hme_result:24 hme_bin_lane:40
+export SYNTH_ADDER_UNITS      = hme_resampler.sv:26 hme_result:24 hme_bin_lane:40 hme_mul25x16.sv:41 \
+                                hme_window.sv:24
 
 # The resampler's nibble products (35 bits) are kept whole as well, and its
-# coefficient sums (28 bits and less) are split into carry-save rows with
-# their adder kept. Flat, these ran 5.9 ns with ideal wires and missed by
-# up to 0.95 ns after routing (runs rel12e and rel12g); kept, the products
-# and sums had 1.1 and 0.5 ns more slack in a synthesis of the resampler
-# alone, for 12,785 um2 more cell area.
+# coefficient sums (28 bits and less) and half sums (36 to 39 bits) are
+# split into carry-save rows with their adder kept. Flat, the products and
+# coefficient sums ran 5.9 ns with ideal wires and missed by up to 0.95 ns
+# after routing (runs rel12e and rel12g); kept, they had 1.1 and 0.5 ns
+# more slack in a synthesis of the resampler alone, for 12,785 um2 more
+# cell area. With those kept, the lanes' product add (5.88 ns), the
+# window's sample difference (5.71 ns) and the resampler's low half sum
+# (-0.35 ns) were the worst paths after placement repair (run rel12h), so
+# their adders are kept too.
 export SYNTH_MACC_UNITS       = hme_resampler.sv:35
-export SYNTH_MACC_SPLIT       = hme_resampler.sv:28
+export SYNTH_MACC_SPLIT       = hme_resampler.sv:28 hme_resampler.sv:36-39
 export SYNTH_FLAT_ADDERS      = kogge-stone
 export SYNTH_HIERARCHICAL    ?= 0
 

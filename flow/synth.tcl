@@ -28,8 +28,13 @@ if { $::env(SYNTH_HIERARCHICAL) } {
 # by name.
 set split_count 0
 foreach unit $::env(SYNTH_MACC_SPLIT) {
-  lassign [split $unit :] source width
-  select -set split_maccs t:\$macc_v2 a:src=*$source* %i r:Y_WIDTH<=$width %i
+  lassign [split $unit :] source widths
+  lassign [split $widths -] low high
+  if {$high eq ""} {
+    set high $low
+    set low 1
+  }
+  select -set split_maccs t:\$macc_v2 a:src=*$source* %i r:Y_WIDTH>=$low %i r:Y_WIDTH<=$high %i
   select -assert-min 1 @split_maccs
   maccmap @split_maccs
   incr split_count
