@@ -376,3 +376,8 @@ following table, each with the run or check that covers it.
      - medium
      - The basis gain is the mapping's, with 42 flops of merged copies (``runs/register_copies.rst``). The pipeline registers of S1 and C10 stay. Ties are shared after the register cloning, at most 8 pins within 40 um (``flow/tie_share.tcl``), a gain in the routed area only.
      - ``make outline`` after each change and the locked bench. ``stage-paths`` on the placement and tree stage of ``rel12e`` read 2.611 and 2.321 ns against 2.256 ns, which is open
+   * - A6
+     - Step 5 of the resampler was built as ``(g0 * 44739243 + 2^27) >>> 28``, in the RTL and in the model alike. The multiplier exceeds ``2^28 / 6`` by 1/3, which adds ``g0 / (3 * 2^28)`` to the quotient, so an exact negative half of ``g0 / 6`` (``g0 = -3``) is taken one LSB low, and for ``|g0|`` near ``2^29`` the error reaches 2/3 of an LSB. A bench that compares the RTL with the same model cannot see it.
+     - high
+     - Passes 3 and 4 form ``(g0 * 715827883 + 9 * 2^28) >>> 32``, which equals ``floor((g0 + 3) / 6)`` for every 30-bit ``g0``, and the c operand of the multiply-add enters at weight 1 in place of 16. The model computes ``(g0 + 3) // 6``, the formula of specification section 3.4.
+     - ``divide-check`` (all 2^30 values of ``g0`` through the RTL's pass constants) and ``divide-check-bad`` in ``make ci``; the bench case ``halves``, which fails on the earlier resampler; the locked cases ``nco``, ``signal`` and ``workload``, regenerated with the rounding
