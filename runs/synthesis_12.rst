@@ -30,14 +30,14 @@ same RTLIL) are listed in the following table. Area is ABC's own figure for
 the logic, without flops, and delay is its longest path at the slow corner
 without wires.
 
-==================================  ======  ===========  ==========
-ABC script                          Gates   Area, um2    Delay, ns
-==================================  ======  ===========  ==========
-Area script, ``map -B 0.9``         136,959  1,573,739   5.48
-ORFS speed script                   106,026    998,069   7.81
-Yosys's own script, ``&nf``          43,409    459,637   5.40
-Yosys's own script, ``&nf -p``       42,985    452,416   5.31
-==================================  ======  ===========  ==========
+==================================  =======  ===========  ==========
+ABC script                          Gates    Area, um2    Delay, ns
+==================================  =======  ===========  ==========
+Area script, ``map -B 0.9``         136,959  1,573,739    5.48
+ORFS speed script                   106,026  998,069      7.81
+Yosys's own script, ``&nf``         43,409   459,637      5.40
+Yosys's own script, ``&nf -p``      42,985   452,416      5.31
+==================================  =======  ===========  ==========
 
 The delay target changes only ABC's sizing. From 3.0 to 30 ns the mapping
 gave the same 43,409 gates, and the delay moved between 5.40 and 5.78 ns.
@@ -158,7 +158,54 @@ rel12c). Together they cost 5,503 um2 at the basis, which leaves the basis
 products stay flat, because kept trees there as well took the basis over
 1,097,000 um2 (run Y2).
 
-6. Not done
+6. Kept multipliers and sums
+============================
+
+With the resampler's step 5 built with a 32-bit fraction (commit 903b498),
+its products and coefficient sums were still mapped flat, and they were the
+worst paths of run ``rel12e`` after routing. The resampler was synthesized
+alone with the flow's script and timed with OpenSTA at the slow corner,
+ideal wires and a 7.52 ns clock without uncertainty, in the variants listed
+in the following table. Area includes the resampler's flops.
+
+=====================================  ===========  ==========  ============  ============
+Variant                                Area, um2    Products    Coefficient   Worst path
+                                                    slack, ns   slack, ns     ns
+=====================================  ===========  ==========  ============  ============
+Flow mapping, products flat            172,008      1.41        1.92          5.91
+Products kept whole                    179,090      over 2.56   2.09          5.70
+Every multiply-add kept whole          188,346      2.82        2.26          5.71
+Products kept, coefficient sums        184,794      2.82        2.61          5.60
+split into rows and a kept adder
+Whole resampler mapped for delay       188,106      not read    not read      4.86
+=====================================  ===========  ==========  ============  ============
+
+A multiply-add kept whole loses its constant factors at the module edge, so
+the coefficient sums gain little that way. Split into carry-save rows first,
+their constants fold and only the final adder is kept. The fourth variant is
+the flow's setting (``SYNTH_MACC_UNITS`` and ``SYNTH_MACC_SPLIT``).
+
+The first layout run with it, ``rel12h`` (flow af39e16), ended the
+placement repair at -0.57 ns against the stage budget on the lanes' 41-bit
+product add (5.88 ns), -0.30 ns on the window's sample difference and
+-0.35 ns in the clock group on the resampler's low half sum, all flat. Their
+adders were then kept as well (commit fd746cd), and run ``rel12i`` ended
+the placement repair at -0.01 ns against the budget (the root step's
+operand, 5.37 ns) with +0.79 ns in the clock group. The basis is listed in
+the following table.
+
+==========  ==========  ===========  ================================
+Run         Flow        Basis, um2   Utilization of 401 by 4,421
+==========  ==========  ===========  ================================
+rel12e      21db5af     1,095,270    53.1%
+rel12h      af39e16     1,107,094    53.4%
+rel12i      fd746cd     1,117,019    53.7%
+==========  ==========  ===========  ================================
+
+The outline stays at 401 rows by 4,421 sites, the largest under the die
+ceiling, so the starting utilization rises from 53.1% to 53.7%.
+
+7. Not done
 ===========
 
 The mapping was not compared at the fast corner, and the wrapped adders
