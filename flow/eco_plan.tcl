@@ -221,14 +221,15 @@ source [file join [file dirname [info script]] eco_electrical.tcl]
 
 # repair_design builds every net it checks from the global routes, and on
 # the second round of runs rel12e and rel12g it stopped with RSZ-0074 on a
-# net whose guide reached 7 of its 8 pins. A round that starts with no slew,
-# capacitance or fanout miss skips it, and a stop is reported and the plan
-# goes on, since every move before it is complete and sign-off judges the
-# result.
-set electrical_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
-                                 + [sta::max_fanout_violation_count]}]
+# net whose guide reached 7 of its 8 pins. A round that starts with no slew
+# or capacitance miss skips it, and a stop is reported and the plan goes on,
+# since every move before it is complete and sign-off judges the result.
+# The fanout count is left out because sta::max_fanout_violation_count
+# crashes in this session (run rel12i, signal 11 in CheckFanouts::check);
+# the ECO adds no load beyond a hold buffer's, and sign-off checks fanout.
+set electrical_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 if {$electrical_misses == 0} {
-    puts "eco_plan.tcl: no slew, capacitance or fanout miss, repair_design skipped"
+    puts "eco_plan.tcl: no slew or capacitance miss, repair_design skipped"
 } elseif {[catch {repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin \
                       -match_cell_footprint -verbose} message]} {
     puts "eco_plan.tcl: repair_design stopped with $electrical_misses misses: $message"
