@@ -179,7 +179,10 @@ The test command, which `.ci/run` calls, is
 
     make ci
 
-It checks the reference model and its cases, runs `signoff run
+It checks the reference model and its cases, evaluates the resampler's
+division by six for every input from the RTL's constants
+(`scripts/divide_check.py`, and a copy with an earlier constant set that
+must fail), runs `signoff run
 signoff/yorktona_hme.toml --only lock,design,bench,coverage,mutants`, takes
 the flow through global placement, holds the placed design to the floorplan
 and scan targets (and shows that check failing on a damaged copy), runs
@@ -203,6 +206,7 @@ Other targets:
 | `make views` | Hand-off views in `build/views`: GDS, LEF, Liberty (slow, fast), netlist, SPEF (slow, typical, fast), one SDC per mode and corner, with SHA-256 sums; `make -f flow/flow.mk views-commit` copies LEF, Liberty and SDC into `views/` |
 | `make feed-points` | Regenerates `signoff/feed_points.toml`, the supply feed points at the SoC strap crossings |
 | `make model` | Reference model self-test and comparison with the committed cases |
+| `make divide-check divide-check-bad` | Resampler step 5 against `floor((g0 + 3) / 6)` for all 2^30 values of `g0`, and the failing copy |
 | `make power-rate VARIANT=NAME` | Sign-off's power check on one line cycle of the `rate` case (`signoff/yorktona_hme_rate.toml`), into `build/power-rate-NAME` |
 | `make power-split VARIANT=NAME POWER_RUN=FOLDER` | Power of a sign-off run by group, unit and clock root (`scripts/power_split.py`); `power-split-bad` shows it failing on a foreign table |
 
@@ -215,7 +219,9 @@ The project needs these installed tools: the `signoff` command (the
 project's sign-off, and only its SIGNOFF PASS counts as signed off),
 OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`), the
 ihp-sg13g2 kit in `$PDK_ROOT`, Verilator, Icarus Verilog, KLayout and
-Python 3. No package beyond the standard library is imported.
+Python 3 with NumPy, which `scripts/divide_check.py` imports (`.ci/run`
+installs it where it is missing). No other package beyond the standard
+library is imported.
 
 ## Layout of the repository
 
