@@ -76,13 +76,25 @@ foreach inst [$block getInsts] {
     set area($index) [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     set index_of([$inst getId]) $index
 
+    # Antenna cells on a clock net, and cells whose signal pins are all on
+    # clock nets, such as the repair's buffer at the afe_clk port
+    # (wire16115 on run rel12i), belong to the tree
     set on_clock 0
-    if {$type eq "CORE_ANTENNACELL"} {
-        foreach iterm [$inst getITerms] {
-            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-                set on_clock 1
-            }
+    set clock_pins 0
+    set other_pins 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} {
+            continue
         }
+        if {[$net getSigType] eq "CLOCK"} {
+            incr clock_pins
+        } elseif {[$net getSigType] eq "SIGNAL"} {
+            incr other_pins
+        }
+    }
+    if {$clock_pins > 0 && ($type eq "CORE_ANTENNACELL" || $other_pins == 0)} {
+        set on_clock 1
     }
     if {$on_clock || [regexp $clock_pattern $name]} {
         set unit($index) clock_tree
