@@ -225,3 +225,10 @@ export CAP_MARGIN             ?= 20
 
 export FILL_CELLS          = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export SKIP_REPORT_METRICS = 0
+
+# The clock round of the ECO buffers register clock pins beyond this reach
+# of their tree buffer (flow/eco_clock.tcl). On run rel12i
+# u_window.d_i[2][23] stood 479 um from its level-4 buffer and read 174.7 ps
+# of clock-pin slew at the typical corner against 150 ps, and it was the
+# only register beyond 450 um.
+export ECO_CLOCK_REACH     = 450

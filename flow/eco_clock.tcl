@@ -78,6 +78,23 @@ foreach net [$block getNets] {
 
 set out [open $::env(ECO_EDITS) w]
 puts $out "# ECO edits written by flow/eco_clock.tcl from [file tail $::env(ECO_INPUT)]; generated, do not edit"
+
+# Stale scan inputs go back onto their chain; any other stale pin stops the
+# plan, since nothing tells which net it belongs to
+source [file join [file dirname [info script]] stale_pins.tcl]
+set stale [yk_stale::find $block]
+if {[llength $stale]} {
+    set scan_inputs [yk_stale::scan_inputs $block $::env(RESULTS_DIR)/scan_chains.txt]
+}
+foreach iterm $stale {
+    set inst_name [[$iterm getInst] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {$pin ne "SCD" || ![dict exists $scan_inputs $inst_name]} {
+        utl::error FLW 952 "eco_clock.tcl: $inst_name/$pin points at [[$iterm getNet] getName], which does not hold it"
+    }
+    puts "eco_clock.tcl: $inst_name/SCD points at [[$iterm getNet] getName], which does not hold it; back on [dict get $scan_inputs $inst_name]"
+    puts $out [list connect $inst_name SCD [dict get $scan_inputs $inst_name]]
+}
 puts $out "# register clock pins beyond $reach um of their tree buffer get a buffer midway"
 set index 0
 dict for {net_name sinks} $far {
