@@ -794,31 +794,31 @@ result to a 1.4:1 core of whole rows (3.78 um) and whole sites (0.48 um).
 The macros take 611,460 um2 (six of 596.48 x 118.78 um and two of
 784.48 x 118.78 um).
 
-At the release 1.2 RTL freeze (commit 78193f6, run ``rel12d``) the basis is
-1,095,270 um2. With the macros that is 1,706,730 um2, which needs a core of
-about 3,220,246 um2 at 53%. The core is 4,421 sites by 401 rows,
-2,122.08 x 1,515.78 um (1.4000:1, 3,216,606 um2), filled at 53.1%. The die
-adds 10.08 um (21 sites) at the west and east edges and 7.56 um (two rows)
-at the north and south edges, which makes it 2,142.24 x 1,530.90 um, or
-3,279,555 um2. That is 445 um2 under the die ceiling of 3,280,000 um2, and
-401 rows by 4,421 sites is the largest core whose die fits it. The basis
-must therefore stay at or under 1,097,000 um2, so that the 53% rule keeps
-the core at 401 rows. The freeze is 1,730 um2 inside that target
-(``runs/rtl_freeze_12.rst``). The outline is compared with release 1.1 in
-the following table.
+The outline of release 1.2 was sized at its RTL freeze (commit 78193f6,
+run ``rel12d``) from a basis of 1,095,270 um2. With the macros that is
+1,706,730 um2, which needs a core of about 3,220,246 um2 at 53%. The core
+is 4,421 sites by 401 rows, 2,122.08 x 1,515.78 um (1.4000:1, 3,216,606
+um2). The die adds 10.08 um (21 sites) at the west and east edges and 7.56
+um (two rows) at the north and south edges, which makes it 2,142.24 x
+1,530.90 um, or 3,279,555 um2. That is 445 um2 under the die ceiling of
+3,280,000 um2, and 401 rows by 4,421 sites is the largest core whose die
+fits it. The release layout (run ``rel12i``) keeps more carry trees
+(``runs/synthesis_12.rst``, section 6), and its basis is 1,117,019 um2, so
+the same outline starts at 53.7% utilization. The outline is compared with release 1.1 in the following
+table.
 
 =========================  =====================  =====================
 Figure                     Release 1.1            Release 1.2
 =========================  =====================  =====================
 Outline sized from         RTL 439019e            RTL 78193f6
-Basis                      1,230,851 um2          1,095,270 um2
+Basis                      1,230,851 um2          1,117,019 um2
 Core, sites by rows        4,586 by 416           4,421 by 401
 Core                       2,201.28 x 1,572.48    2,122.08 x 1,515.78
                            um (1.3999:1)          um (1.4000:1)
 Die                        2,221.44 x 1,587.60    2,142.24 x 1,530.90
                            um                     um
 Die area                   3,526,758 um2          3,279,555 um2
-Starting utilization       53.2%                  53.1%
+Starting utilization       53.2%                  53.7%
 =========================  =====================  =====================
 
 The release 1.1 outline was sized from about 1,223,000 um2 of standard
@@ -833,21 +833,21 @@ Kind                            Release 1.1        Release 1.2
 ==============================  ======  =========  ======  =========
 Scan flops (sg13g2_sdfrbpq_1)    9,286    589,698   9,244    587,031
 Clock gates (sg13g2_slgcp_1)         7        216       7        216
-Tie cells                        7,690     55,811   7,868     57,103
-Logic                           62,688    585,126  40,851    450,920
-Basis                           79,671  1,230,851  57,970  1,095,270
+Tie cells                        7,690     55,811   7,994     58,017
+Logic                           62,688    585,126  41,902    471,755
+Basis                           79,671  1,230,851  59,147  1,117,019
 Macros (not in the basis)            8    611,460       8    611,460
 ==============================  ======  =========  ======  =========
 
-Of the 135,581 um2 recovered, 134,206 um2 is logic from the new mapping
+Of the 113,832 um2 recovered, 113,371 um2 is logic from the new mapping
 below and 2,667 um2 is the 42 flops of the merged register copies, while
-the tie cells grow by 1,292 um2. The size check counts the cells of the
-flow's flat netlist with buffers and tie cells aside. At the freeze it
-reads 50,102 cells against its limit of 62,000 (71,981 in release 1.1),
+the tie cells grow by 2,206 um2. The size check counts the cells of the
+flow's flat netlist with buffers and tie cells aside. On the release layout
+it reads 51,153 cells against its limit of 62,000 (71,981 in release 1.1),
 which are the flops, clock gates and logic of the basis. A lane with its
-scan flops takes 102,749 um2 of the basis, against 121,895 um2 in release
-1.1. The basis of every unit is given in ``runs/rtl_freeze_12.rst``,
-section 3.
+scan flops takes 104,220 um2 of the basis, against 121,895 um2 in release
+1.1. The basis of every unit at the freeze is given in
+``runs/rtl_freeze_12.rst``, section 3.
 
 Release 1.2 maps the logic against the slow Liberty with Yosys's own ABC
 script for a Liberty (``&dch``, ``&nf`` with pin permutation, then buffering
@@ -856,9 +856,12 @@ keeps AND-OR-invert gates and multiplexers, where the area script of
 release 1.1 buffered and sized every net under the typical Liberty's
 ``100k`` model and left mostly two-input gates. The wide adders of the
 resampler (26 bits and more), the result unit (24 bits and more) and the
-lanes' 48-bit state sums are mapped in modules of their own from
-Brent-Kung trees by ``&nf`` alone, so that ABC does not relax their carry
-trees into chains. These kept trees cost 5,503 um2 of the basis. The mapping and its runs are recorded in
+lanes' 48-bit state sums, the lanes' 41-bit product adds and the window's
+sample differences are mapped in modules of their own from Brent-Kung
+trees by ``&nf`` alone, so that ABC does not relax their carry trees into
+chains. The resampler's nibble products are kept whole in the same way,
+and its coefficient and half sums are split into carry-save rows with a
+kept adder. The mapping and its runs are recorded in
 ``runs/synthesis_12.rst``.
 
 Sections 8.1.1 to 8.1.3 record the sizes of the RTL of release 1.0 (commit

@@ -110,6 +110,14 @@ rel12e 21db5af         route         -1.21 ns  -27.16 ns  -0.01 ns   n/a       0
 rel12e 21db5af         ECO           -1.50 ns  n/r        n/r        n/a       n/r  n/r        n/r    n/r
 rel12g 17f2665         ECO plan      -1.21 ns  -18.54 ns  +0.03 ns   n/a       n/r  n/r        n/r    n/r
 rel12g 17f2665         ECO           -0.95 ns  n/r        n/r        n/a       n/r  n/r        n/r    n/r
+rel12h 903b498         place         -0.57 ns  -5.34 ns   -0.69 ns   n/a       n/r  1,130,573  54.2%  n/r
+rel12h 903b498         CTS           -0.39 ns  -2.68 ns   +0.05 ns   n/a       n/r  1,177,807  55.6%  n/r
+rel12h 903b498         GRT           -1.11 ns  -34.80 ns  +0.05 ns   0         n/r  1,200,201  56.3%  n/r
+rel12i 903b498         place         -0.01 ns  -0.01 ns   -0.69 ns   n/a       n/r  1,140,191  54.5%  n/r
+rel12i 903b498         CTS           +0.06 ns  0.00 ns    +0.04 ns   n/a       n/r  1,189,120  56.0%  n/r
+rel12i 903b498         GRT           -0.28 ns  -1.6 ns    +0.05 ns   0         n/r  1,208,921  56.6%  n/r
+rel12i 903b498         route         +0.19 ns  0.00 ns    -0.00 ns   n/a       0    n/r        n/r    n/r
+rel12i 903b498         ECO           +0.18 ns  0.00 ns    +0.03 ns   n/a       0    1,209,775  56.6%  n/r
 ====== ==============  ============  ========  =========  =========  ========  ===  =========  =====  ======
 
 Cell area is in um2 and excludes the eight macros (611,460 um2) and the
@@ -264,3 +272,14 @@ alone, where a chain of 36 rebuffer cells set the worst path. rel12g runs
 the ECO rounds again on its routed database with the rebuffer move left
 out of the ECO's setup repair. Its first row is the first round's plan
 and its second the applied round read with the functional constraints.
+
+rel12h and rel12i are on the RTL of commit 903b498, whose resampler step 5
+rounds every exact half up. rel12h (flow af39e16) keeps the resampler's
+products and coefficient sums as carry trees, and it was stopped in
+detailed routing once rel12i had met the budget at placement. rel12i
+(flow fd746cd, ECO plan of 46d6217) keeps the lanes' product add, the
+window's sample difference and the resampler's half sums as well
+(``runs/synthesis_12.rst``). It is the layout of release 1.2
+(``runs/route_rel12i.rst``). Its route row is the first ECO plan's
+extraction with the stage budget, and its ECO row the final database after
+three rounds, of which the second and third found nothing to repair.
