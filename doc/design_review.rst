@@ -355,17 +355,17 @@ following table, each with the run or check that covers it.
      - At 4,421 sites the pin gaps between the edge rows' macros are 124.48 um, 104.48 um clear of the 10 um keep-outs. At 1.92 um on Metal2 they hold 54 pins, and the north gap carries the 70 host pins and the south gap the 70 clock, reset, test and scan pins, so pin placement fails before global placement (PPL-0111 on the trial outline).
      - high
      - The pins of both gaps alternate Metal2 and Metal4 at 1.44 um, 2.88 um on each layer (``flow/pins.tcl``). The cells at the host pins and the registers behind the output selects are placed in the strip between ``u_si_im`` and ``u_ep`` and just below the row before global placement, 298 um from their pins at worst, which the host budget counts (specification section 8.3).
-     - ``make ci`` through global placement on the outline, the floorplan check's pin layer, span and pitch items and ``check-floorplan-bad`` (``runs/floorplan_12.rst``); host port timing in ``host-slack`` and sign-off's port skew, not yet run on a release 1.2 layout because run ``rel12e`` misses setup (``runs/route_rel12e.rst``)
+     - ``make ci`` through global placement on the outline, the floorplan check's pin layer, span and pitch items and ``check-floorplan-bad`` (``runs/floorplan_12.rst``); host port timing in ``host-slack`` and sign-off's port skew on the release layout, run ``rel12i`` (``runs/route_rel12i.rst``)
    * - A2
      - The outline script rounds to whole rows and sites. An 11% cut from the release 1.1 basis gives 402 rows and a die over the 3,280,000 um2 ceiling, and only a basis of at most about 1,097,600 um2 keeps 401 rows.
      - high
-     - The basis target is the absolute figure of 1,097,000 um2. The release 1.2 basis is 1,095,270 um2 at the freeze, which gives 401 rows by 4,421 sites and a die of 3,279,555 um2 (``runs/rtl_freeze_12.rst``).
-     - ``make outline`` on the freeze's floorplan database, the floorplan check's utilization item; sign-off's die-area goal is not yet run on a release 1.2 layout
+     - The outline is held at 401 rows by 4,421 sites and a die of 3,279,555 um2, the largest under the ceiling. The basis was 1,095,270 um2 at the freeze (``runs/rtl_freeze_12.rst``) and is 1,117,019 um2 with the carry trees kept for the resampler, lanes and window, a starting utilization of 53.7% in place of 53% (``runs/synthesis_12.rst``, section 6).
+     - ``make outline`` on the freeze's floorplan database, the floorplan check's utilization item, sign-off's die-area and cell-area goals on run ``rel12i``
    * - A3
      - A host output driven straight from a register with the same cycle behaviour loads on every transfer, which puts ``host_tx_ready`` back on 41 to 75 loads, and the 75-load form missed by 0.42 ns in an earlier run.
      - high
      - The two-entry buffer stays. Each output byte has its own copy of the read pointer (``read_pointer_byte[0..3]``), and the first copy drives the side bits, so no copy drives more than 8 selects. Each copy toggles on a transfer, so ``host_tx_ready`` loads 9 registers in place of 7. An RTL assertion holds the copies equal in every cycle (``runs/register_copies.rst``).
-     - ``host-slack`` (setup at least 0.15 ns at the slow corner, hold at the fast corner) and sign-off's port skew on the release 1.2 layout, not yet run; every bench run with the assertion
+     - ``host-slack`` (setup at least 0.15 ns at the slow corner, hold at the fast corner) and sign-off's port skew on run ``rel12i``; every bench run with the assertion
    * - A4
      - The 17% mapping gain was measured against the slow Liberty, while the flow mapped against the typical one, and a mapping that uses the whole period at typical leaves slow-corner paths far over it.
      - medium
@@ -375,7 +375,7 @@ following table, each with the run or check that covers it.
      - The basis is read on the floorplan database, where every tied pin has its own tie cell, so shared ties do not reduce it. Most of the registers added before release 1.0 are pipeline registers that the stage spread needs, and only the copies kept with ``keep`` can go.
      - medium
      - The basis gain is the mapping's, with 42 flops of merged copies (``runs/register_copies.rst``). The pipeline registers of S1 and C10 stay. Ties are shared after the register cloning, at most 8 pins within 40 um (``flow/tie_share.tcl``), a gain in the routed area only.
-     - ``make outline`` after each change and the locked bench. ``stage-paths`` on the placement and tree stage of ``rel12e`` read 2.611 and 2.321 ns against 2.256 ns, which is open
+     - ``make outline`` after each change and the locked bench. ``stage-paths`` on the placement and tree stage of ``rel12e`` read 2.611 and 2.321 ns against 2.256 ns, and on the routed layout of ``rel12i`` read 1.879 ns, within the bar
    * - A6
      - Step 5 of the resampler was built as ``(g0 * 44739243 + 2^27) >>> 28``, in the RTL and in the model alike. The multiplier exceeds ``2^28 / 6`` by 1/3, which adds ``g0 / (3 * 2^28)`` to the quotient, so an exact negative half of ``g0 / 6`` (``g0 = -3``) is taken one LSB low, and for ``|g0|`` near ``2^29`` the error reaches 2/3 of an LSB. A bench that compares the RTL with the same model cannot see it.
      - high

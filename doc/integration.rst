@@ -97,47 +97,42 @@ registers of the two-entry output buffer (9 registers). ``host_tx_data``, ``host
 pointer, and every other host output comes from a register.
 
 The port delays count from the mean clock arrival at the block's registers,
-which the following table gives for run ``rel11e`` (release 1.1) as sign-off
+which the following table gives for run ``rel12i`` (release 1.2) as sign-off
 computes it.
 
 ========  ==========  ==========  ==========
 Clock     Slow        Typical     Fast
 ========  ==========  ==========  ==========
-clk       2.733 ns    1.704 ns    1.130 ns
-afe_clk   1.021 ns    0.637 ns    0.425 ns
+clk       2.527 ns    1.586 ns    1.062 ns
+afe_clk   0.928 ns    0.585 ns    0.393 ns
 ========  ==========  ==========  ==========
 
-The ``clk`` port registers lie within 0.255 ns of that mean at the slow
-corner, 0.167 ns at the typical and 0.103 ns at the fast one, against
+The ``clk`` port registers lie within 0.274 ns of that mean at the slow
+corner, 0.180 ns at the typical and 0.116 ns at the fast one, against
 sign-off's bar of 0.5 ns, and all of them are on the free-running clock:
 the trace registers load on the bin engine's enable without its gate, and
 every scan chain begins and ends on a free-running flop. The host ports
-are budgeted on that mean, and the worst host output path,
-``host_tx_data[18]`` from the output buffer's read pointer, keeps 0.6 ps
-of setup at the slow corner, so its budget has no margin to give.
+are budgeted on that mean. The worst host input path keeps 0.787 ns of
+setup and the worst output path 0.911 ns at the slow corner.
 
-The insertion delays of run ``rel11e`` at the register clock pins are
-listed in the following table, the minimum with the early derate of 0.95
-and the maximum with the late derate of 1.05, from sign-off's extraction
-of each corner. The spread between them is the skew that an SoC timing
-run sees at the block's registers. The eight SRAM macros are clocked from
-the free-running tree 0.455 to 0.746 ns ahead of their pin registers at
-the slow corner (tree stage of run ``rel11d``, which ``rel11e`` keeps).
+The insertion delays of run ``rel12i`` at the register clock pins are
+listed in the following table, from ``scripts/tree_clock.tcl`` on the
+final database with sign-off's extraction of each corner and without
+derates. The spread between them is the skew that an SoC timing run sees
+at the block's registers, before its own derates. The eight SRAM macros
+are clocked from the free-running tree 0.552 to 0.816 ns ahead of their
+pin registers at the slow corner.
 
 ========  ====================  ====================  ====================
 Clock     Slow, min to max      Typical               Fast
 ========  ====================  ====================  ====================
-clk       2.132 to 3.950 ns     1.327 to 2.467 ns     0.874 to 1.625 ns
-          (skew 1.819 ns)       (skew 1.140 ns)       (skew 0.751 ns)
-afe_clk   0.939 to 1.321 ns     0.587 to 0.826 ns     0.393 to 0.550 ns
+clk       2.147 to 2.888 ns     1.353 to 1.804 ns     0.906 to 1.208 ns
+          (skew 0.741 ns)       (skew 0.452 ns)       (skew 0.301 ns)
+afe_clk   0.919 to 0.937 ns     0.579 to 0.591 ns     0.387 to 0.396 ns
 ========  ====================  ====================  ====================
 
-Release 1.0 (run ``rel``) had ``clk`` from 1.834 to 2.601 ns at the slow
-corner. The gated clocks of release 1.1 pass a clock gate and a subtree of
-their own, so the latest registers come later. The two flops of the AFE
-reset synchronizer, by the reset pins on the south edge, have a clock
-buffer of their own from the third ECO round, and are the latest
-``afe_clk`` registers.
+The gated clocks pass a clock gate and a subtree of their own, so the
+latest registers come later than on the free-running tree.
 
 Each hand-off SDC writes the arrival of its own corner into the port
 delays, so an SoC timing run that reads it with the block's Liberty or
@@ -154,8 +149,8 @@ The trace port is a debug view of the bin engine, launched from registers on
 =======
 
 Scan is full scan with 32 chains on ``scan_in[31:0]`` and ``scan_out[31:0]``.
-Chains 0 to 30 hold the ``clk`` flops (288 to 306 flops each on run
-``rel11e``), and chain 31 holds the 59 ``afe_clk`` flops. Each chain
+Chains 0 to 30 hold the ``clk`` flops (277 to 305 flops each on run
+``rel12i``), and chain 31 holds the 59 ``afe_clk`` flops. Each chain
 begins and ends on a flop of the free-running clock. The chain order is
 written to ``scan_chains.txt`` beside the flow's databases. The values of the
 test ports in each mode are listed in the following table.
@@ -183,10 +178,11 @@ its supply pins (``VDD`` and ``VSS``). TopMetal2 is free for the SoC. Where
 TopMetal2 lines wider than 5 um run side by side for more than 50 um, the SoC
 must keep them 5 um apart (the kit's rule TM2.bR), power straps included.
 
-At the floorplan of release 1.2 the standard cells take 1,095,270 um2 and
-the macros 611,460 um2, 53.1% of the core (``runs/rtl_freeze_12.rst``). The
-routed standard-cell area must stay at or under 1,265,000 um2, against
-1,375,883 um2 (57.4% of the core with the macros) in run ``rel11e``. The
+At the floorplan of release 1.2 the standard cells take 1,117,019 um2 and
+the macros 611,460 um2, 53.7% of the core (``runs/synthesis_12.rst``). The
+routed standard-cell area of run ``rel12i`` is 1,209,798 um2 (56.6% of the
+core with the macros) against the limit of 1,265,000 um2, and was 1,375,883
+um2 (57.4%) in run ``rel11e``. The
 specification (section 8.1) gives the cell area by kind against release
 1.1, and the run record gives it by unit.
 
@@ -245,12 +241,9 @@ VSS    28                46.92 to 2,088.12 um    280          290
 The block's static IR drop is judged with its supply fed at those crossings.
 The specification's limit of 3% per rail is the block's share, because the
 SoC's own drop down to TopMetal2 adds to it. Fed at the 290 crossings of
-each net, run ``rel11e`` (release 1.1) drops 0.094% (1.13 mV) on VSS and
-0.080% (0.96 mV) on VDD. The feed points above were generated from the
+each net, run ``rel12i`` (release 1.2) drops 0.081% (0.972 mV) on VSS and 0.103% (1.24 mV) on VDD. The feed points above were generated from the
 floorplan database of run fp12 (``runs/floorplan_12.rst``), whose outline
-is that of the release. They must be regenerated from the routed layout of
-the release (``make feed-points``) before the IR drop of release 1.2 is
-taken.
+and grid are those of the release.
 
 6. Power
 ========
@@ -266,16 +259,19 @@ its power is taken over one line cycle (320 frame periods, 128 sweeps and
 one tap), which stands for operation. The figures are listed in the
 following table.
 
-==========  ===========  ===========  ===================================
-Case        Release 1.0  Release 1.1  Where the power of release 1.1 is
-==========  ===========  ===========  ===================================
-workload    63.8 mW      29.3 mW      flops 13.6 mW, clock tree 8.6 mW,
-                                      SRAMs 3.6 mW, logic 3.3 mW
-rate        55.2 mW      14.2 mW      flops 7.6 mW, clock tree 5.8 mW,
-                                      logic 0.7 mW
-==========  ===========  ===========  ===================================
+==========  ===========  ===========  ===========  ===================================
+Case        Release 1.0  Release 1.1  Release 1.2  Where the power of release 1.2 is
+==========  ===========  ===========  ===========  ===================================
+workload    63.8 mW      29.3 mW      29.5 mW      flops 13.4 mW, clock 10.0 mW,
+                                                   SRAMs 3.6 mW, logic 2.5 mW
+rate        55.2 mW      14.2 mW      14.5 mW      flops 7.4 mW, clock 6.9 mW,
+                                                   logic 0.2 mW
+==========  ===========  ===========  ===========  ===================================
 
-The release 1.1 figures are those of run ``rel11e``. In operation the
+The release 1.1 figures are those of run ``rel11e`` and the release 1.2
+figures those of run ``rel12i``, split by sign-off's power groups (the
+clock group holds the tree buffers and clock gates). Release 1.2 draws
+about 0.2 to 0.3 mW more than release 1.1, mostly in the clock tree. In operation the
 free-running clock and its 1,376 flops take 12.9 of the 14.2 mW. Release 1.1 gates the bin engine, the window load registers, the
 squarer, the energy datapath and the host packet logic, in addition to the
 resampler and the tap logic of release 1.0. The gates open only while

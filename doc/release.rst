@@ -6,8 +6,148 @@
 Yorktona-HME release notes
 ============================
 
-1. Release 1.1
+1. Release 1.2
 ==============
+
+1.1 Layout
+----------
+
+Release 1.2 of ``yorktona_hme`` is the layout of run ``rel12i``
+(``runs/route_rel12i.rst``). It is the build of the RTL of commit 903b498
+with the flow of commit fd746cd, continued at commit 46d6217 from its ECO
+stage and at commit cd37504 from its third ECO round. The release commit is
+the commit that holds this note with the views and record of that layout.
+Release 1.2 keeps the function, ports, macros, clocks, modes, clock gates
+and scan chains of release 1.1, recovers standard-cell area, and fits the
+outline of 401 rows by 4,421 sites under the die ceiling of 3,280,000 um2.
+It also corrects the rounding of the resampler's step 5, which took an
+exact negative half of ``g0 / 6`` one LSB low in every earlier release
+(design review A6).
+
+A whole ``signoff run signoff/yorktona_hme.toml --record`` on ``rel12i``
+ended::
+
+    SIGNOFF PASS yorktona_hme: 29 passed; not applicable: lock, frozen, levels, faults, record
+
+in both modes at every corner, with the locked limits, and wrote
+``runs/signoff.csv`` (``runs/route_rel12i.rst``, section 3). The lock
+check, which needs the locked copy beside the project, passes in the
+project's own checkout. ``signoff run --release`` and ``make signoff``
+from a clean checkout were not run on release 1.2.
+
+1.2 Changes from release 1.1
+----------------------------
+
+The changes and their reasons are listed in the following table.
+
+=====================================  ==============================================
+Change                                 Reason
+=====================================  ==============================================
+Resampler step 5 with a 32-bit         Exact for every 30-bit ``g0``, where the
+fraction                               28-bit fraction rounded negative halves down
+                                       (A6)
+Bench case ``halves``, division check  The rounding of exact halves of both signs,
+in ``make ci``                         and step 5 for all 2^30 values of ``g0``
+Logic mapped against the slow          The typical Liberty's wire-load model had ABC
+Liberty with Yosys's own ABC script    buffer and size every net (A4)
+Carry trees kept for the wide adders,  ABC relaxes every path to the longest it sees,
+the resampler's products and sums,     and the flat trees became ripple chains
+the lanes' product add and the
+window's sample difference
+Host read pointer copied per output    No copy drives more than 8 selects, with an
+byte, 42 kept register copies merged   assertion that the copies agree (A3, A5)
+Pins on Metal2 and Metal4 in both      The narrower outline leaves 104 um gaps
+gaps, host port cells at their pins    between the edge macros (A1)
+Shared ties, SRAM output registers     Routed area, and the SRAM output load
+within 150 um of their pins
+ECO fixes                              Rebuffer move left out of the setup repair,
+                                       ``repair_design`` only with an electrical
+                                       miss, stale scan inputs reconnected, clock
+                                       pins buffered beyond 450 um
+=====================================  ==============================================
+
+1.3 Views
+---------
+
+``make views`` builds the hand-off views into ``build/views`` as in release
+1.1 (section 2.3), and the LEF, the Liberty files at the slow and fast
+corners and the six hand-off SDC files in ``views/`` are those of run
+``rel12i``. The SHA-256 sums of the files that are not committed, as
+``make views`` built them, are listed in the following table.
+
+=========================  ================================================================
+File                       SHA-256
+=========================  ================================================================
+yorktona_hme.gds           e6d8285d35e78342d8972b6f76a4209ddce1457c9b15c65cc153db4b52992b3c
+yorktona_hme.v             01ecf50bc087540a6baf88821488b467228bcfa4370378df75a29ac22737a893
+yorktona_hme_slow.spef     2e80bd887bebb8074da98598f45fcb56bf595504e01e20a562a7ca556d336b7a
+yorktona_hme_typical.spef  c0c331f4ec61ab7ce106b2d6d237a78eb5b388f5d5206f8e600375f965916bce
+yorktona_hme_fast.spef     e5b19c18e84d27bbae668985603b6e6de6a42492409b45278d11a52de071beb5
+=========================  ================================================================
+
+1.4 Results
+-----------
+
+The main figures of release 1.2 are listed in the following table. Each
+comes from sign-off on run ``rel12i`` unless the table names one of the
+project's own checks.
+
+==========================  =================================================
+Item                        Result
+==========================  =================================================
+Logic cells, size check     51,153 (limit 62,000; release 1.1 71,981)
+Routed cell area            1,209,798 um2 (goal 1,265,000 um2; release 1.1
+                            1,375,883 um2)
+Die                         3,279,555 um2 (goal 3,280,000 um2; release 1.1
+                            3,526,758 um2)
+Power, ``workload``         29.5 mW at the typical corner (goal 40 mW,
+                            release 1.1 29.3 mW)
+Power, ``rate``             14.5 mW at the typical corner (goal 22.08 mW,
+                            release 1.1 14.2 mW), ``make power-rate``
+Core clock                  7.52 ns; setup +0.574 ns at the slow corner
+                            between registers, +0.911 ns on the outputs
+Hold                        +0.087 ns slow, +0.042 ns typical, +0.022 ns fast
+Port skew                   0.273 ns slow, 0.179 ns typical, 0.116 ns fast
+                            (bar 0.5 ns)
+Clock-pin slew              80.9 ps at the typical corner (bar 150 ps)
+Stage spread                1.879 ns over 14 stages (bar 2.256 ns),
+                            ``stage-paths``
+SRAM output load            63.34 fF at the slow corner (limit 64 fF),
+                            ``dout-load`` fails at its 58 fF margin
+Static IR drop              VSS 0.081%, VDD 0.103% (limit 3% per rail)
+Scan                        32 chains, longest 305 flops, all shift
+                            (``scan-shift``)
+DRC, LVS                    clean
+==========================  =================================================
+
+1.5 Open items and listed misses
+--------------------------------
+
+- ``dout-load`` fails at the project's margin of 58 fF:
+  ``u_window.u_win1.u_macro/A_DOUT[31]`` carries 63.34 fF at the slow
+  corner, within the Liberty limit of 64 fF that sign-off holds.
+- ``handoff-sdc`` fails on ``func`` at the slow corner: the hand-off SDC and
+  sign-off give 0.574 ns of setup, and the project's constraints read in
+  OpenROAD on the database 0.539 ns, 35 ps apart against 5 ps. The cause
+  was not found.
+- The placement's resize step leaves stale SCD pins, which the third ECO
+  round reconnects (``flow/stale_pins.tcl``).
+- The basis is 1,117,019 um2 and the outline starts at 53.7% in place of
+  53%, because the kept carry trees grew the basis after the freeze.
+- Power is 0.2 to 0.3 mW over release 1.1 on both cases, within both goals.
+- One mutant survives, ``u_lane_v.din_re[46]`` stuck at 0, on a state bit
+  that no output reads.
+- The scan-shift simulation gives every flop 0.1 ns from clock to Q, and
+  power is taken without glitches.
+- ``signoff run --release`` and ``make signoff`` from a clean checkout were
+  not run on release 1.2.
+
+
+2. Release 1.1
+==============
+
+2.1 Layout
+----------
 
 Release 1.1 of ``yorktona_hme`` is the layout of run ``rel11e``. It is the
 build of commit 97fe260, made by ``make signoff`` in a clean clone from an
@@ -26,8 +166,8 @@ folder (run ``rel11f``) rebuilt the same routed database byte for byte and
 ended ``SIGNOFF PASS`` with the project's own checks passing
 (``runs/route_rel11f.rst``).
 
-2. Changes from release 1.0
-===========================
+2.2 Changes from release 1.0
+----------------------------
 
 The changes and their reasons are listed in the following table.
 
@@ -60,8 +200,8 @@ Liberty models without the driving     The SoC adds its own driver; with them th
 cells of the hand-off SDC              fast clock-to-output read 0.07 ns late (H3)
 =====================================  ==============================================
 
-3. Views
-========
+2.3 Views
+---------
 
 ``make views`` builds the hand-off views into ``build/views``. The LEF, the
 Liberty files at the slow and fast corners and the six hand-off SDC files
@@ -82,8 +222,8 @@ yorktona_hme_typical.spef  a881a43e0c84e05524b4be03c04352b0c4efef56c13769fb30d26
 yorktona_hme_fast.spef     eb450998a049be84eec1400454e9fc63f11a120c757625ba06610ac7e365e872
 =========================  ================================================================
 
-4. Results
-==========
+2.4 Results
+-----------
 
 The main figures of release 1.1 are listed in the following table. Each
 comes from sign-off on run ``rel11e`` unless the table names one of the
@@ -115,8 +255,8 @@ Cells                       71,981 without buffers and ties, 91,605 placed
 DRC, LVS                    clean
 ==========================  =================================================
 
-5. Release runs
-===============
+2.5 Release runs
+----------------
 
 Run ``rel11d``, ``make signoff`` in a clean clone of commit 97fe260, built
 the layout through its second ECO round. Its sign-off run failed
@@ -151,8 +291,8 @@ and exited 0::
 Its ``5_route.odb`` and ``6_final.odb`` have the SHA-1 of those of
 ``rel11e`` (``runs/route_rel11f.rst``).
 
-6. Open items and listed misses
-===============================
+2.6 Open items and listed misses
+--------------------------------
 
 - The worst setup path, ``u_host.read_pointer[2]`` to ``host_tx_data[18]``,
   keeps 0.6 ps at the slow corner against the port budget, and the worst
@@ -167,10 +307,10 @@ Its ``5_route.odb`` and ``6_final.odb`` have the SHA-1 of those of
 - Runs ``rel11`` and ``rel11c`` were release 1.1 candidates that are not
   released (``runs/route_rel11.rst``, ``runs/route_rel11c.rst``).
 
-7. Release 1.0
+3. Release 1.0
 ==============
 
-7.1 Layout
+3.1 Layout
 ----------
 
 Release 1.0 stays buildable: ``make signoff`` in a checkout of commit
@@ -185,7 +325,7 @@ The whole sign-off run of run ``rel`` (``runs/signoff_rel.rst``) ended
 ``SIGNOFF PASS`` in both modes at the slow, typical and fast corners with
 nothing on the pending list, and the project's own checks passed on it.
 
-7.2 Views
+3.2 Views
 ---------
 
 ``make views`` builds the hand-off views into ``build/views`` (integration
@@ -212,7 +352,7 @@ files. The rebuild of section 4 gave equal netlist, LEF, Liberty and SDC
 files, SPEF files that differ only in the ``*DATE`` line and a GDS that
 differs only in the time stamps of its library and structure records.
 
-7.3 Results
+3.3 Results
 -----------
 
 The main figures of the release are listed in the following table. Each
@@ -238,7 +378,7 @@ Cells                       72,089 without buffers and ties, 91,424 placed
 DRC, LVS                    clean
 ==========================  =================================================
 
-7.4 Release runs
+3.4 Release runs
 ----------------
 
 ``signoff run --release`` on run ``rel`` with the committed views ended
@@ -249,7 +389,7 @@ passed, lock not applicable in that folder) and passed the project's own
 checks (``runs/signoff_rel.rst``, sections 5 and 6). The commits after
 34b39e0 change only documents and run records.
 
-7.5 Open items and listed misses
+3.5 Open items and listed misses
 --------------------------------
 
 Nothing is open on the sign-off run, and its pending list is empty. The
@@ -270,39 +410,3 @@ following items are listed with their reasons.
   project's constraints).
 - Power comes from an activity run without cell delays, so glitch power
   is left out.
-
-8. Release 1.2 in work
-======================
-
-Release 1.2 recovers standard-cell area on the function, ports, macros,
-clocks, modes, clock gates, scan chains and targets of release 1.1, and
-shrinks the outline by the 53% rule. It is not released. Its RTL is frozen
-at commit 78193f6 (``runs/rtl_freeze_12.rst``): the host read pointer
-copied per output byte and 42 kept register copies merged, with the
-locked testbench passing as it is. The flow maps the logic against the
-slow Liberty with Yosys's own ABC script and keeps the carry trees of the
-wide adders of the resampler, result unit and lanes
-(``runs/synthesis_12.rst``), shares tie cells after placement, brings the
-SRAM output registers to within 150 um of their pins and places the host
-port cells at their pins (``runs/placement_hooks.rst``,
-``runs/floorplan_12.rst``).
-
-The figures at the freeze are listed in the following table against
-release 1.1.
-
-==========================  =====================  =====================
-Figure                      Release 1.1 (rel11e)   Release 1.2
-==========================  =====================  =====================
-Logic cells, size check     71,981                 50,102
-Cell area at the basis      1,230,851 um2          1,095,270 um2
-Core, sites by rows         4,586 by 416           4,421 by 401
-Die                         3,526,758 um2          3,279,555 um2
-==========================  =====================  =====================
-
-The first routed layout, run ``rel12e`` with its ECO rounds run again as
-``rel12g`` (``runs/route_rel12e.rst``), routes with no overflow and no
-violation but misses setup by 0.95 ns at the slow corner on the
-resampler's products, and its stage spread read 2.321 ns after the tree
-against 2.256 ns. It was not taken through sign-off, so release 1.1
-remains the released layout, with its views and record in the repository.
-The open items are listed in the README.

@@ -15,65 +15,80 @@ packet and register, the integration notes and the design review are in
 
 ## Status
 
-Release 1.2, an area recovery on the same function, ports, macros, clocks
-and targets with a smaller outline, is **not closed**. Its RTL is frozen
-at commit 78193f6 and its flow at 21db5af, and its first routed layout,
-run `rel12e` (`runs/route_rel12e.rst`), meets the cell-count, basis and
-die targets but misses setup at the slow corner in the resampler, so it is
-not signed off, and its routed cell area was read only before the ECO
-(1,197,252 um2 at global route, against 1,265,000).
-Release 1.1 (run `rel11e`) stays the released layout, and the views and
-sign-off record in the repository are still its own.
+Release 1.2 is the layout of run `rel12i` (`runs/route_rel12i.rst`): the
+RTL of commit 903b498, whose resampler step 5 rounds every exact half up,
+and the flow of commit cd37504, on the release 1.2 outline of 401 rows by
+4,421 sites. It recovers standard-cell area on the function, ports,
+macros, clocks, modes, clock gates and scan chains of release 1.1.
 
-Met on release 1.2 (run `rel12e` unless named):
+**A whole `signoff run signoff/yorktona_hme.toml --record` on run `rel12i`
+ends SIGNOFF PASS (29 passed; not applicable: lock, frozen, levels, faults,
+record)** in both modes at every corner with the locked limits, and wrote
+`runs/signoff.csv`. The lock check passes in the project's own checkout
+(`signoff run --only lock`). Release 1.2 meets its targets of logic cells,
+die area and routed cell area, which release 1.1 fails under the same
+limits.
 
-- Logic mapped against the slow Liberty with Yosys's own ABC script, with
-  the wide adders of the resampler, result unit and lanes kept as carry
-  trees (`runs/synthesis_12.rst`): 50,102 logic cells in the size check
-  against the ceiling of 62,000 (71,981 in release 1.1).
-- Basis 1,095,270 um2 against the target of 1,097,000 (1,230,851 in
-  release 1.1), so the 53% rule gives 401 rows by 4,421 sites and a die of
-  3,279,555 um2 under the ceiling of 3,280,000 (`runs/rtl_freeze_12.rst`).
-- Pins of the north and south gaps on Metal2 and Metal4 at 1.44 um, host
-  port cells placed by `flow/pins.tcl`, centred TopMetal1 straps and SoC
-  feed points (`runs/floorplan_12.rst`); the CI flow passes on the outline.
-- Ties shared after placement (7,836 to 1,736), SRAM output registers
-  within 150 um of their pins, no register clock pin beyond 600 um of its
-  tree buffer after the tree stage, no global-route overflow and a clean
-  detailed route.
-- RTL: the host read pointer copied per output byte with an assertion
-  that the copies agree, 42 kept register copies merged; the locked bench,
-  mutants and coverage pass (`runs/register_copies.rst`).
-- Own checks added: SRAM output load at 58 fF, host port slack at 0.15 ns
-  (`host-slack`, which fails on release 1.1 at +0.001 ns), the area report
-  by kind and unit, and the placement hooks' bad inputs in CI.
+Closed on release 1.2 (run `rel12i`):
 
-Open on release 1.2:
+- Function: the testbench passes its 11 runs bit-exact against the model,
+  with the `halves` case for exact halves of the resampler's division by
+  six, at 400 cycles per resampled sample and a bin latency of 6 for every
+  bin, on the RTL and on both netlists. `divide-check` evaluates step 5
+  for all 2^30 values of `g0` from the RTL's constants, and fails on the
+  earlier constants. Coverage (100% of lines, 99.8% of branches) and
+  mutants (29 of 30, 20 of 20) pass.
+- Targets of release 1.2: 51,153 logic cells in the size check against the
+  ceiling of 62,000, a die of 3,279,555 um2 under 3,280,000, and
+  1,209,798 um2 of routed cell area against 1,265,000.
+- Timing: setup +0.574 ns at the slow corner between registers and +0.911 ns
+  on the outputs, hold +0.087 ns (slow), +0.042 ns (typical) and +0.022 ns
+  (fast) in both modes, gating checks included; port skew 0.273 ns (slow),
+  0.179 ns (typical), 0.116 ns (fast); clock-pin slew 80.9 ps at the typical
+  corner; IR drop 0.081% on VSS and 0.103% on VDD; power 29.5 mW on the
+  `workload` case and 14.5 mW on `rate` (`make power-rate`).
+- Synthesis keeps the carry trees of the resampler's products and sums, the
+  lanes' product add and the window's sample difference
+  (`runs/synthesis_12.rst`); the basis grew to 1,117,019 um2, so the
+  starting utilization of the 401-row outline is 53.7%.
+- Own checks on the release layout: stage spread 1.879 ns against 2.256 ns
+  (`stage-paths`, longest 5.218 ns, shortest 3.339 ns), `host-slack`
+  (0.787 ns from the ports and 0.911 ns to them at the slow corner, 0.107
+  ns of hold at the fast corner), `scan-shift` on all 32 chains of the
+  routed netlist (longest 305 flops), the four-state runs on the RTL and
+  the netlist, and the TopMetal2 spacing pass.
 
-- Setup: -0.95 ns at the slow corner after the first ECO round (run
-  `rel12g`, the ECO of `rel12e`'s routed layout without the rebuffer
-  move), on the resampler's products (12 endpoints) and coefficient sums,
-  and -0.055 ns on two window differences. The first ECO round with the
-  rebuffer move strung 36 buffers on one product path and read -1.50 ns.
-- The second ECO round's plan stops in `repair_design` with RSZ-0074 on
-  both ECO attempts, so `make -f flow/flow.mk finish` does not complete on
-  the release 1.2 flow yet.
-- Stage spread: 2.611 ns on the placement and 2.321 ns after the tree
-  against 2.256 ns, because the shortest stage (the bin issue's Booth
-  recode, 3.3 ns) is 0.5 ns shorter than in release 1.1 while the longest
-  stay near 5.6 ns.
-- The basis is only 1,730 um2 inside its target, so the carry trees that
-  the failing stages would need (window differences, lane products)
-  cannot be added without a 402-row outline over the die ceiling (runs Y2
-  and rel12f).
-- `host_tx_ready` loads 9 registers in place of the planned 7, because
-  each of the five read pointer registers toggles on a transfer.
-- Not run on release 1.2: the whole sign-off, power on both cases, the
-  hand-off views, the clock insertion figures, the picture of its layout,
-  and `make signoff` from a clean checkout.
+Open and listed:
 
+- `dout-load` fails: `u_window.u_win1.u_macro/A_DOUT[31]` carries
+  63.34 fF at the slow corner against the project's margin of 58 fF.
+  Sign-off holds it to the Liberty limit of 64 fF, which it meets.
+- `handoff-sdc` fails on `func` at the slow corner: the hand-off SDC gives
+  0.574 ns of setup, as sign-off does, where the project's constraints read
+  in OpenROAD on the database give 0.539 ns, 35 ps apart against the 5 ps
+  allowed. The other five mode and corner pairs agree within 1 ps. The
+  cause of the difference was not found.
+- The resize step of the placement leaves two SCD pins pointing at nets
+  that do not hold them (`u_host.buffer_read[2]`, `u_resampler.mac_a[9]`),
+  which cut two scan chains in the first sign-off run of `rel12i`. The
+  third ECO round reconnects such pins from the chain list and stops on any
+  other stale pin (`flow/stale_pins.tcl`), but the placement itself still
+  makes them.
+- The starting utilization of the outline is 53.7% in place of the 53% of
+  the outline rule, since the kept carry trees added 21,749 um2 to the
+  basis after the freeze and the outline stays at the die ceiling.
+- The cell count is 51,153 logic cells against the planned 31,000, within
+  the ceiling of 62,000.
+- One mutant survives (`u_lane_v.din_re[46]` stuck at 0), on a state bit
+  that no output reads.
+- The scan-shift simulation gives every flop 0.1 ns from clock to Q, and
+  power comes from an activity run without cell delays, so glitch power is
+  left out.
+- Not run on release 1.2: `make signoff` from a clean checkout with an
+  empty build folder (the layout comes from one build folder continued at
+  commits 46d6217 and cd37504), and `signoff run --release`.
 
-Release 1.1 is the layout of run `rel11e`: the build of commit 97fe260
+Release 1.1, the previous release, is the layout of run `rel11e`: the build of commit 97fe260
 (`make signoff` in a clean clone from an empty build folder, run
 `rel11d`), continued at commit 1a1439a from its second ECO round with a
 third, scripted ECO round for two far clock pins. It keeps the function,
@@ -142,34 +157,37 @@ of commit 19ff78a gave the same.
 ## Targets and results
 
 The targets of the specification are compared with the measured figures
-in the following table. "rel11e" is the release 1.1 layout and "rel" the
-release 1.0 layout (`runs/runs.rst`). The figures of release 1.2, which is
-not signed off, are in the status section above.
+in the following table. "rel12i" is the release 1.2 layout, "rel11e" the
+release 1.1 layout and "rel" the release 1.0 layout (`runs/runs.rst`). The
+release 1.2 figures come from its sign-off run and own checks at commit
+cd37504 (`runs/route_rel12i.rst`).
 
-| Item | Target | rel11e (1.1) | rel (1.0) |
-| --- | --- | --- | --- |
-| Function | bit-exact against the model | 10 of 10 bench runs pass | 8 of 8 |
-| Cycles per resampled sample | 400 at H = 50 | 400 | 400 |
-| Bin latency | at most 7, identical | 6 for every bin | 6 |
-| Mutants | 85% and 70% | 29 of 30, 20 of 20 | 30 of 30, 20 of 20 |
-| Coverage | 90% lines and branches | 100%, 99.8% | 100%, 99.8% |
-| Core clock, routed | 7.52 ns, slow corner, OCV | setup +0.0006 ns (output), +0.075 ns (registers) | +0.134 ns |
-| Hold | 0 | +0.046 slow, +0.044 typical, +0.025 fast (ns) | +0.044, +0.055, +0.029 |
-| Clock-pin slew | 150 ps at typical | 109.7 ps | 96.5 ps |
-| Port skew | 0.5 ns of the mean | 0.255 (slow), 0.167 (typical), 0.103 (fast) ns | 0.153, 0.102, 0.068 |
-| Stage spread | at most 2.256 ns | 1.484 ns | 1.80 ns |
-| Clone record | each clone with slack before and after | 441 candidates, 25 registers cloned (`runs/clones.txt`) | 441, 19 |
-| Scan | chains of at most 400 | 32 chains, longest 306, all shift | longest 304 |
-| Outline | 1.4:1 at 53%, die-area goal | die 3,526,758 um2, 57.4% routed with macros | 59.1% |
-| Static IR drop | 3% per rail | VSS 0.094%, VDD 0.080% | 0.239%, 0.171% |
-| Power, `workload` | at most 40 mW | 29.3 mW | 63.8 mW |
-| Power, `rate` | at most 40% of 1.0 (22.08 mW) | 14.2 mW (25.8%) | 55.2 mW |
-| Maximum fanout | 24 (kit Liberty 8) | met | met |
-| Slew, capacitance | Liberty and SDC limits | met at every corner | met |
-| SRAM output load | 64 fF | 63.40 fF slow, 57.07 typical, 50.77 fast | 56.0 fF |
-| DRC, LVS | clean | clean | clean |
-| Memories | eight single-port macros | six 256x48, two 256x64, 611,460 um2 | same |
-| Cells | about 31,000 | 71,981 without buffers and ties, 91,605 placed | 72,089, 91,424 |
+| Item | Target | rel12i (1.2) | rel11e (1.1) | rel (1.0) |
+| --- | --- | --- | --- | --- |
+| Function | bit-exact against the model | 11 of 11 bench runs pass | 10 of 10 bench runs pass | 8 of 8 |
+| Cycles per resampled sample | 400 at H = 50 | 400 | 400 | 400 |
+| Bin latency | at most 7, identical | 6 for every bin | 6 for every bin | 6 |
+| Mutants | 85% and 70% | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 30 of 30, 20 of 20 |
+| Coverage | 90% lines and branches | 100%, 99.8% | 100%, 99.8% | 100%, 99.8% |
+| Core clock, routed | 7.52 ns, slow corner, OCV | setup +0.574 ns (registers), +0.911 ns (outputs) | setup +0.0006 ns (output), +0.075 ns (registers) | +0.134 ns |
+| Hold | 0 | +0.087 slow, +0.042 typical, +0.022 fast (ns) | +0.046 slow, +0.044 typical, +0.025 fast (ns) | +0.044, +0.055, +0.029 |
+| Clock-pin slew | 150 ps at typical | 80.9 ps | 109.7 ps | 96.5 ps |
+| Port skew | 0.5 ns of the mean | 0.273 (slow), 0.179 (typical), 0.116 (fast) ns | 0.255 (slow), 0.167 (typical), 0.103 (fast) ns | 0.153, 0.102, 0.068 |
+| Stage spread | at most 2.256 ns | 1.879 ns | 1.484 ns | 1.80 ns |
+| Clone record | each clone with slack before and after | 44 registers cloned, 52 clones (`runs/clones.txt`) | 441 candidates, 25 registers cloned (`runs/clones.txt`) | 441, 19 |
+| Scan | chains of at most 400 | 32 chains, longest 305, all shift | 32 chains, longest 306, all shift | longest 304 |
+| Outline | 1.4:1 at 53%, die-area goal | die 3,279,555 um2, 53.7% at the start, 56.6% routed with macros | die 3,526,758 um2, 57.4% routed with macros | 59.1% |
+| Static IR drop | 3% per rail | VSS 0.081%, VDD 0.103% | VSS 0.094%, VDD 0.080% | 0.239%, 0.171% |
+| Power, `workload` | at most 40 mW | 29.5 mW | 29.3 mW | 63.8 mW |
+| Power, `rate` | at most 40% of 1.0 (22.08 mW) | 14.5 mW (26.3%) | 14.2 mW (25.8%) | 55.2 mW |
+| Maximum fanout | 24 (kit Liberty 8) | met | met | met |
+| Slew, capacitance | Liberty and SDC limits | met at every corner | met at every corner | met |
+| SRAM output load | 64 fF | 63.34 fF slow, 57.17 typical, 51.03 fast | 63.40 fF slow, 57.07 typical, 50.77 fast | 56.0 fF |
+| DRC, LVS | clean | clean | clean | clean |
+| Memories | eight single-port macros | six 256x48, two 256x64, 611,460 um2 | same | same |
+| Routed cell area | at most 1,265,000 um2 (release 1.2) | 1,209,798 um2 | 1,375,883 um2 | n/r |
+| Die area | at most 3,280,000 um2 (release 1.2) | 3,279,555 um2 | 3,526,758 um2 | same |
+| Cells | about 31,000 | 51,153 without buffers and ties, 64,556 placed without fill and taps | 71,981 without buffers and ties, 91,605 placed | 72,089, 91,424 |
 
 The block is flat, so flat timing across a hierarchy does not apply.
 
