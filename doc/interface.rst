@@ -146,8 +146,10 @@ command header is taken, and an energy response header 10 cycles after it
 once no tap holds the energy macros. The data words follow one a cycle.
 
 A result packet is sent once per line cycle while ``CTRL.RESULT_EN`` is
-set. Clearing ``RESULT_EN`` withdraws a record whose packet has not
-started. A result packet that has started is sent whole, and a record
+set. Clearing ``RESULT_EN`` stops the packets of the records offered from
+the cycle in which the write runs. A record offered before it is still sent
+after the packets ahead of it, or discarded with ``OVERRUN`` as follows. A
+result packet that has started is sent whole, and a record
 offered before its last word is taken is discarded with ``OVERRUN``. The
 first record after reset has ``LINE`` 1, and a record is offered within
 2,000 cycles of the last write-back of its line cycle.
