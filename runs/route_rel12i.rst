@@ -147,15 +147,30 @@ Check                  Result  Figure
                                hold 0.107 ns (fast)
 ``dout-load``          fail    63.34 fF at ``u_window.u_win1.u_macro/A_DOUT[31]``
                                (slow) against 58 fF
-``handoff-sdc``        fail    ``func`` slow: 0.539 ns with the project's
-                               constraints, 0.574 ns with the hand-off SDC
+``handoff-sdc``        pass    ``func`` slow: 0.5737 ns with the project's
+                               constraints and with the hand-off SDC; all six
+                               mode and corner pairs within 1 ps (run again)
 =====================  ======  ===================================================
 
-The hand-off SDC agrees with sign-off's setup slack (0.5737 ns). The
-project's reading in OpenROAD on the database is 35 ps lower, and the other
-five mode and corner pairs agree within 1 ps. The cause was not found. The
-SRAM output load meets the Liberty limit that sign-off holds, not the
-project's margin.
+In the first pass of the checks, ``handoff-sdc`` failed on ``func`` at the
+slow corner: 0.539 ns with the project's constraints against 0.574 ns with
+the hand-off SDC. 0.539 ns is the setup of the first sign-off run, before
+the third ECO round: that result was made while the views of the release
+layout were being written, and read the slow SPEF of the layout before
+them. The SPEF was not a prerequisite of the results, so make kept the
+result once the new SPEF was written. With the SPEF of its corner made a
+prerequisite of both results (``scripts/checks.mk``) and every result made
+again from the release views, the check passes:
+
+    PASS handoff func_slow     setup  0.573696  0.573696  hold  0.087460  0.087460  port setup  0.786591  0.786591  port hold  0.240815  0.240815 ns (project, hand-off)
+    PASS handoff func_typical  setup  1.393655  1.393656  hold  0.041557  0.041557  port setup  1.393655  1.393656  port hold  0.129530  0.129530 ns (project, hand-off)
+    PASS handoff func_fast     setup  1.747193  1.747193  hold  0.022336  0.022336  port setup  1.747193  1.747193  port hold  0.062999  0.062998 ns (project, hand-off)
+    PASS handoff shift_slow    setup 12.166597 12.166595  hold  0.087591  0.087591  port setup 12.166597 12.166595  port hold  0.240815  0.240815 ns (project, hand-off)
+    PASS handoff shift_typical setup 12.773659 12.773659  hold  0.041512  0.041512  port setup 12.773659 12.773659  port hold  0.129530  0.129530 ns (project, hand-off)
+    PASS handoff shift_fast    setup 13.127190 13.127190  hold  0.022338  0.022338  port setup 13.127190 13.127190  port hold  0.062999  0.062998 ns (project, hand-off)
+
+The SRAM output load meets the Liberty limit that sign-off holds, not the
+project's margin, and ``dout-load`` stands in the pending list.
 
 5. Not done
 ===========

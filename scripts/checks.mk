@@ -165,7 +165,14 @@ HANDOFF_COMPARE = ' \
             verdict, run, project[2], handoff[2], project[4], handoff[4], project[6], handoff[6], project[8], handoff[8]; \
         exit verdict == "FAIL" }'
 
-$(CHECKS)/handoff/%.project: $(HANDOFF_DB) $(wildcard constraints/*.sdc) scripts/worst_slack.tcl
+# Each result is made again when the database, the netlist, the SDC or the
+# SPEF of its corner is newer. On run rel12i the slow func result was kept
+# from the SPEF of the layout before the last ECO round, since the SPEF was
+# not a prerequisite, and read 35 ps less setup than the hand-off SDC.
+.SECONDEXPANSION:
+handoff_spef = $(HANDOFF_VIEWS)/yorktona_hme_$(call handoff_corner,$(1)).spef
+
+$(CHECKS)/handoff/%.project: $(HANDOFF_DB) $$(call handoff_spef,$$*) $(wildcard constraints/*.sdc) scripts/worst_slack.tcl
 	@mkdir -p $(dir $@)
 	@rm -f $@
 	WORST_DB=$(HANDOFF_DB) WORST_LIBS="$(CORNER_LIBS_$(call handoff_corner,$*))" \
@@ -174,7 +181,7 @@ $(CHECKS)/handoff/%.project: $(HANDOFF_DB) $(wildcard constraints/*.sdc) scripts
 	    openroad -no_init -no_splash -exit scripts/worst_slack.tcl > $(CHECKS)/handoff/$*.project.log 2>&1 \
 	    || { tail -5 $(CHECKS)/handoff/$*.project.log; exit 1; }
 
-$(CHECKS)/handoff/%.handoff: $(HANDOFF_NETLIST) $(HANDOFF_VIEWS)/%.sdc scripts/worst_slack.tcl
+$(CHECKS)/handoff/%.handoff: $(HANDOFF_NETLIST) $$(call handoff_spef,$$*) $(HANDOFF_VIEWS)/%.sdc scripts/worst_slack.tcl
 	@mkdir -p $(dir $@)
 	@rm -f $@
 	$(call handoff_sta,$(call handoff_corner,$*),$(HANDOFF_VIEWS)/$*.sdc,$@) \
