@@ -143,3 +143,56 @@ proc yk_eco::fix_electrical {{rounds 4}} {
     }
     puts "eco_electrical.tcl: $total_sized sized up, $total_buffered buffered"
 }
+
+# ------------------------------------------------------------------------------
+# SRAM output load
+# ------------------------------------------------------------------------------
+
+# The kit's SRAM views limit A_DOUT to 64 fF, and the project's check
+# (scripts/dout_load.tcl) holds every A_DOUT net to 58 fF on sign-off's
+# extraction. Run rel12i met 64 fF and left u_window.u_win1.u_macro
+# A_DOUT[31] at 63.34 fF at the slow corner, a 300 um wire to its first
+# buffer. Each A_DOUT net whose extracted slow-corner load is over the
+# limit given here gets a buffer beside the pin, which takes over every
+# load. The limit is set 2 fF below the check's for the difference between
+# this session's extraction and sign-off's and for rerouted neighbours.
+proc yk_eco::fix_dout_load {limit_ff} {
+    set block [ord::get_db_block]
+    set scene ""
+    foreach name [sta::scenes] {
+        if {[string match *slow* $name]} {
+            set scene [sta::find_scene $name]
+        }
+    }
+    if {$scene eq ""} {
+        error "eco_electrical.tcl: no slow corner among the scenes [sta::scenes]"
+    }
+    set checked 0
+    set buffered 0
+    set worst 0.0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+            set net [[get_pins $pin_name] net]
+            incr checked
+            set load_ff [expr {[$net capacitance $scene max] * 1e15}]
+            set worst [expr {max($worst, $load_ff)}]
+            if {$load_ff > $limit_ff} {
+                puts [format "eco_electrical.tcl: %s carries %.2f fF at the slow corner, over %.1f fF, buffered" \
+                          $pin_name $load_ff $limit_ff]
+                incr buffered [insert_buffer $block $iterm]
+            }
+        }
+    }
+    if {$checked == 0} {
+        error "eco_electrical.tcl: no connected A_DOUT pin found"
+    }
+    puts [format "eco_electrical.tcl: %d A_DOUT nets, worst %.2f fF at the slow corner, %d buffered over %.1f fF" \
+              $checked $worst $buffered $limit_ff]
+}

@@ -248,6 +248,14 @@ repair_timing -hold -hold_margin $eco_hold_margin \
     -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -match_cell_footprint -verbose
 yk_eco::fix_electrical
 
+# The SRAM output nets are judged after the resizer, since a cell added by
+# odb ahead of repair_timing stops it with EST-0104 (inconsistent
+# parasitics state) when repair_design was skipped. The resizer cannot size
+# a macro pin, so an A_DOUT net keeps its extracted wire unless the resizer
+# split it.
+set eco_dout_limit [expr {[info exists ::env(ECO_DOUT_LIMIT)] ? $::env(ECO_DOUT_LIMIT) : 56.0}]
+yk_eco::fix_dout_load $eco_dout_limit
+
 # ------------------------------------------------------------------------------
 # Hold judged on the extracted wires
 # ------------------------------------------------------------------------------
