@@ -32,8 +32,10 @@ ended::
 in both modes at every corner, with the locked limits, and wrote
 ``runs/signoff.csv`` (``runs/route_rel12i.rst``, section 3). The lock
 check, which needs the locked copy beside the project, passes in the
-project's own checkout. ``signoff run --release`` and ``make signoff``
-from a clean checkout were not run on release 1.2.
+project's own checkout. Release 1.2 is not signed off: ``make signoff``
+has not been run on it from a clean checkout, and the project's check
+``dout-load`` fails on its layout (section 1.5). ``signoff run --release``
+was not run on it.
 
 1.2 Changes from release 1.1
 ----------------------------
@@ -114,6 +116,8 @@ Stage spread                1.879 ns over 14 stages (bar 2.256 ns),
                             ``stage-paths``
 SRAM output load            63.34 fF at the slow corner (limit 64 fF),
                             ``dout-load`` fails at its 58 fF margin
+Hand-off SDC                equal to the project's constraints within 1 ps
+                            in every mode and corner, ``handoff-sdc``
 Static IR drop              VSS 0.081%, VDD 0.103% (limit 3% per rail)
 Scan                        32 chains, longest 305 flops, all shift
                             (``scan-shift``)
@@ -123,13 +127,11 @@ DRC, LVS                    clean
 1.5 Open items and listed misses
 --------------------------------
 
-- ``dout-load`` fails at the project's margin of 58 fF:
-  ``u_window.u_win1.u_macro/A_DOUT[31]`` carries 63.34 fF at the slow
-  corner, within the Liberty limit of 64 fF that sign-off holds.
-- ``handoff-sdc`` fails on ``func`` at the slow corner: the hand-off SDC and
-  sign-off give 0.574 ns of setup, and the project's constraints read in
-  OpenROAD on the database 0.539 ns, 35 ps apart against 5 ps. The cause
-  was not found.
+- ``dout-load`` fails at the project's margin of 58 fF, and stands in the
+  pending list: ``u_window.u_win1.u_macro/A_DOUT[31]`` carries 63.34 fF
+  at the slow corner, within the Liberty limit of 64 fF that sign-off
+  holds. The ECO plan of later commits buffers each A_DOUT net over
+  56 fF.
 - The placement's resize step leaves stale SCD pins, which the third ECO
   round reconnects (``flow/stale_pins.tcl``).
 - The basis is 1,117,019 um2 and the outline starts at 53.7% in place of

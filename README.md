@@ -15,15 +15,20 @@ packet and register, the integration notes and the design review are in
 
 ## Status
 
+Release 1.2 is not signed off: `make signoff` has not been run on it from
+a clean checkout, and the own check `dout-load` fails on its layout
+(`signoff/pending`).
+
 Release 1.2 is the layout of run `rel12i` (`runs/route_rel12i.rst`): the
 RTL of commit 903b498, whose resampler step 5 rounds every exact half up,
 and the flow of commit cd37504, on the release 1.2 outline of 401 rows by
-4,421 sites. It recovers standard-cell area on the function, ports,
-macros, clocks, modes, clock gates and scan chains of release 1.1.
+4,421 sites, built in one build folder and continued there at commits
+46d6217 and cd37504. It recovers standard-cell area on the function,
+ports, macros, clocks, modes, clock gates and scan chains of release 1.1.
 
-**A whole `signoff run signoff/yorktona_hme.toml --record` on run `rel12i`
+A whole `signoff run signoff/yorktona_hme.toml --record` on run `rel12i`
 ends SIGNOFF PASS (29 passed; not applicable: lock, frozen, levels, faults,
-record)** in both modes at every corner with the locked limits, and wrote
+record) in both modes at every corner with the locked limits, and wrote
 `runs/signoff.csv`. The lock check passes in the project's own checkout
 (`signoff run --only lock`). Release 1.2 meets its targets of logic cells,
 die area and routed cell area, which release 1.1 fails under the same
@@ -56,18 +61,18 @@ Closed on release 1.2 (run `rel12i`):
   (0.787 ns from the ports and 0.911 ns to them at the slow corner, 0.107
   ns of hold at the fast corner), `scan-shift` on all 32 chains of the
   routed netlist (longest 305 flops), the four-state runs on the RTL and
-  the netlist, and the TopMetal2 spacing pass.
+  the netlist, and the TopMetal2 spacing pass. `handoff-sdc` passes in
+  all six mode and corner pairs (setup 0.574 ns at `func` slow with both
+  files), run again with each result made anew from the views' SPEF.
 
 Open and listed:
 
-- `dout-load` fails: `u_window.u_win1.u_macro/A_DOUT[31]` carries
-  63.34 fF at the slow corner against the project's margin of 58 fF.
-  Sign-off holds it to the Liberty limit of 64 fF, which it meets.
-- `handoff-sdc` fails on `func` at the slow corner: the hand-off SDC gives
-  0.574 ns of setup, as sign-off does, where the project's constraints read
-  in OpenROAD on the database give 0.539 ns, 35 ps apart against the 5 ps
-  allowed. The other five mode and corner pairs agree within 1 ps. The
-  cause of the difference was not found.
+- `dout-load` fails (`signoff/pending`):
+  `u_window.u_win1.u_macro/A_DOUT[31]` carries 63.34 fF at the slow
+  corner against the project's margin of 58 fF. Sign-off holds it to the
+  Liberty limit of 64 fF, which it meets. The ECO plan now buffers every
+  A_DOUT net over 56 fF (`flow/eco_electrical.tcl`); `rel12i` was built
+  before that.
 - The resize step of the placement leaves two SCD pins pointing at nets
   that do not hold them (`u_host.buffer_read[2]`, `u_resampler.mac_a[9]`),
   which cut two scan chains in the first sign-off run of `rel12i`. The
@@ -234,7 +239,8 @@ result is rebuilt from the committed files.
 ## Tools
 
 The project needs these installed tools: the `signoff` command (the
-project's sign-off, and only its SIGNOFF PASS counts as signed off),
+project's sign-off; the design is signed off when `make signoff` from a
+clean checkout ends SIGNOFF PASS with the project's own checks passing),
 OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`), the
 ihp-sg13g2 kit in `$PDK_ROOT`, Verilator, Icarus Verilog, KLayout and
 Python 3 with NumPy, which `scripts/divide_check.py` imports (`.ci/run`
