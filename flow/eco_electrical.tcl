@@ -183,10 +183,17 @@ proc yk_eco::fix_dout_load {limit_ff} {
             incr checked
             set load_ff [expr {[$net capacitance $scene max] * 1e15}]
             set worst [expr {max($worst, $load_ff)}]
+            # A net that fix_electrical buffered in this session keeps its
+            # extracted wire in the timer, so it still reads its old load
             if {$load_ff > $limit_ff} {
-                puts [format "eco_electrical.tcl: %s carries %.2f fF at the slow corner, over %.1f fF, buffered" \
-                          $pin_name $load_ff $limit_ff]
-                incr buffered [insert_buffer $block $iterm]
+                if {[insert_buffer $block $iterm]} {
+                    incr buffered
+                    set verdict buffered
+                } else {
+                    set verdict "buffered before in this session"
+                }
+                puts [format "eco_electrical.tcl: %s carries %.2f fF at the slow corner, over %.1f fF, %s" \
+                          $pin_name $load_ff $limit_ff $verdict]
             }
         }
     }

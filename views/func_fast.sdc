@@ -6,7 +6,7 @@
 # from constraints/func.sdc, on the flow's final database
 #   6_final.odb
 # whose layout has the DEF SHA-256
-#   3eed43df8c65cf111e59c560b6b58b87ba0e32e5a4ba38774cb003e2a8416fbc
+#   06aa2c2567c0ce40736664c4870310c5215a0ce1bd335d51c3c464b344691f7c
 # with yorktona_hme_fast.spef of the hand-off views. Every value is
 # resolved for the fast corner alone. The project's port delays count
 # from the clock arrival at a reference register near the mean of the tree,
@@ -250,7 +250,7 @@ set_max_fanout 24.000000 [current_design]
 
 # Port delays
 # Clock arrival of afe_clk at u_afe.hold_word[26]$_DFFE_PP_/CLK: 0.372833 early, 0.412079 late
-# Clock arrival of clk at u_window.leaving0[19]$_DFF_P_/CLK: 1.008447 early, 1.114600 late
+# Clock arrival of clk at u_result.u_root.fundamental[0][132]$_DFFE_PP_/CLK: 1.008617 early, 1.114787 late
 set_input_delay 0.372833 -clock [get_clocks {afe_clk}] -min -add_delay [get_ports {\
     afe_channel[0] afe_channel[1] afe_channel[2] afe_sample[0] afe_sample[1] afe_sample[2] \
     afe_sample[3] afe_sample[4] afe_sample[5] afe_sample[6] afe_sample[7] afe_sample[8] \
@@ -265,7 +265,7 @@ set_input_delay 55.412079 -clock [get_clocks {afe_clk}] -max -add_delay [get_por
     afe_sample[15] afe_sample[16] afe_sample[17] afe_sample[18] afe_sample[19] afe_sample[20] \
     afe_sample[21] afe_sample[22] afe_sample[23] afe_strobe \
 }]
-set_input_delay 1.008447 -clock [get_clocks {clk}] -min -add_delay [get_ports {\
+set_input_delay 1.008617 -clock [get_clocks {clk}] -min -add_delay [get_ports {\
     host_rx_data[0] host_rx_data[1] host_rx_data[2] host_rx_data[3] host_rx_data[4] host_rx_data[5] \
     host_rx_data[6] host_rx_data[7] host_rx_data[8] host_rx_data[9] host_rx_data[10] host_rx_data[11] \
     host_rx_data[12] host_rx_data[13] host_rx_data[14] host_rx_data[15] host_rx_data[16] host_rx_data[17] \
@@ -278,7 +278,7 @@ set_input_delay 1.008447 -clock [get_clocks {clk}] -min -add_delay [get_ports {\
     scan_in[19] scan_in[20] scan_in[21] scan_in[22] scan_in[23] scan_in[24] \
     scan_in[25] scan_in[26] scan_in[27] scan_in[28] scan_in[29] scan_in[30] \
 }]
-set_input_delay 6.014600 -clock [get_clocks {clk}] -max -add_delay [get_ports {\
+set_input_delay 6.014787 -clock [get_clocks {clk}] -max -add_delay [get_ports {\
     host_rx_data[0] host_rx_data[1] host_rx_data[2] host_rx_data[3] host_rx_data[4] host_rx_data[5] \
     host_rx_data[6] host_rx_data[7] host_rx_data[8] host_rx_data[9] host_rx_data[10] host_rx_data[11] \
     host_rx_data[12] host_rx_data[13] host_rx_data[14] host_rx_data[15] host_rx_data[16] host_rx_data[17] \
@@ -286,7 +286,7 @@ set_input_delay 6.014600 -clock [get_clocks {clk}] -max -add_delay [get_ports {\
     host_rx_data[24] host_rx_data[25] host_rx_data[26] host_rx_data[27] host_rx_data[28] host_rx_data[29] \
     host_rx_data[30] host_rx_data[31] host_rx_first host_rx_valid host_tx_ready \
 }]
-set_input_delay 4.114600 -clock [get_clocks {clk}] -max -add_delay [get_ports {\
+set_input_delay 4.114787 -clock [get_clocks {clk}] -max -add_delay [get_ports {\
     scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] \
     scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] \
     scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] \
@@ -297,7 +297,7 @@ set_input_delay 4.114600 -clock [get_clocks {clk}] -max -add_delay [get_ports {\
 set_input_delay 49.212078 -clock [get_clocks {afe_clk}] -max -add_delay [get_ports {\
     scan_in[31] \
 }]
-set_output_delay -1.008447 -clock [get_clocks {clk}] -min -add_delay [get_ports {\
+set_output_delay -1.008617 -clock [get_clocks {clk}] -min -add_delay [get_ports {\
     host_rx_ready host_tx_data[0] host_tx_data[1] host_tx_data[2] host_tx_data[3] host_tx_data[4] \
     host_tx_data[5] host_tx_data[6] host_tx_data[7] host_tx_data[8] host_tx_data[9] host_tx_data[10] \
     host_tx_data[11] host_tx_data[12] host_tx_data[13] host_tx_data[14] host_tx_data[15] host_tx_data[16] \
@@ -313,7 +313,7 @@ set_output_delay -1.008447 -clock [get_clocks {clk}] -min -add_delay [get_ports 
     trace_issue_bin[5] trace_issue_bin[6] trace_issue_bin[7] trace_write trace_write_bin[0] trace_write_bin[1] \
     trace_write_bin[2] trace_write_bin[3] trace_write_bin[4] trace_write_bin[5] trace_write_bin[6] trace_write_bin[7] \
 }]
-set_output_delay 3.785400 -clock [get_clocks {clk}] -max -add_delay [get_ports {\
+set_output_delay 3.785213 -clock [get_clocks {clk}] -max -add_delay [get_ports {\
     host_rx_ready host_tx_data[0] host_tx_data[1] host_tx_data[2] host_tx_data[3] host_tx_data[4] \
     host_tx_data[5] host_tx_data[6] host_tx_data[7] host_tx_data[8] host_tx_data[9] host_tx_data[10] \
     host_tx_data[11] host_tx_data[12] host_tx_data[13] host_tx_data[14] host_tx_data[15] host_tx_data[16] \
@@ -321,7 +321,7 @@ set_output_delay 3.785400 -clock [get_clocks {clk}] -max -add_delay [get_ports {
     host_tx_data[23] host_tx_data[24] host_tx_data[25] host_tx_data[26] host_tx_data[27] host_tx_data[28] \
     host_tx_data[29] host_tx_data[30] host_tx_data[31] host_tx_first host_tx_valid \
 }]
-set_output_delay 1.885400 -clock [get_clocks {clk}] -max -add_delay [get_ports {\
+set_output_delay 1.885213 -clock [get_clocks {clk}] -max -add_delay [get_ports {\
     scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] \
     scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] \
     scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] \
@@ -335,7 +335,7 @@ set_output_delay -0.372833 -clock [get_clocks {afe_clk}] -min -add_delay [get_po
 set_output_delay 48.387920 -clock [get_clocks {afe_clk}] -max -add_delay [get_ports {\
     scan_out[31] \
 }]
-set_output_delay 2.645400 -clock [get_clocks {clk}] -max -add_delay [get_ports {\
+set_output_delay 2.645213 -clock [get_clocks {clk}] -max -add_delay [get_ports {\
     trace_issue trace_issue_bin[0] trace_issue_bin[1] trace_issue_bin[2] trace_issue_bin[3] trace_issue_bin[4] \
     trace_issue_bin[5] trace_issue_bin[6] trace_issue_bin[7] trace_write trace_write_bin[0] trace_write_bin[1] \
     trace_write_bin[2] trace_write_bin[3] trace_write_bin[4] trace_write_bin[5] trace_write_bin[6] trace_write_bin[7] \
