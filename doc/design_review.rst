@@ -375,7 +375,7 @@ following table, each with the run or check that covers it.
      - The basis is read on the floorplan database, where every tied pin has its own tie cell, so shared ties do not reduce it. Most of the registers added before release 1.0 are pipeline registers that the stage spread needs, and only the copies kept with ``keep`` can go.
      - medium
      - The basis gain is the mapping's, with 42 flops of merged copies (``runs/register_copies.rst``). The pipeline registers of S1 and C10 stay. Ties are shared after the register cloning, at most 8 pins within 40 um (``flow/tie_share.tcl``), a gain in the routed area only.
-     - ``make outline`` after each change and the locked bench. ``stage-paths`` on the placement and tree stage of ``rel12e`` read 2.611 and 2.321 ns against 2.256 ns, and on the routed layout of ``rel12i`` read 1.879 ns, within the bar
+     - ``make outline`` after each change and the locked bench. ``stage-paths`` on the placement and tree stage of ``rel12e`` read 2.611 and 2.321 ns against 2.256 ns, and on the routed layouts of ``rel12i`` and ``rel12k`` read 1.879 and 1.999 ns, within the bar
    * - A6
      - Step 5 of the resampler was built as ``(g0 * 44739243 + 2^27) >>> 28``, in the RTL and in the model alike. The multiplier exceeds ``2^28 / 6`` by 1/3, which adds ``g0 / (3 * 2^28)`` to the quotient, so an exact negative half of ``g0 / 6`` (``g0 = -3``) is taken one LSB low, and for ``|g0|`` near ``2^29`` the error reaches 2/3 of an LSB. A bench that compares the RTL with the same model cannot see it.
      - high

@@ -97,13 +97,13 @@ registers of the two-entry output buffer (9 registers). ``host_tx_data``, ``host
 pointer, and every other host output comes from a register.
 
 The port delays count from the mean clock arrival at the block's registers,
-which the following table gives for run ``rel12i`` (release 1.2) as sign-off
+which the following table gives for run ``rel12k`` (release 1.2) as sign-off
 computes it.
 
 ========  ==========  ==========  ==========
 Clock     Slow        Typical     Fast
 ========  ==========  ==========  ==========
-clk       2.527 ns    1.586 ns    1.062 ns
+clk       2.526 ns    1.586 ns    1.062 ns
 afe_clk   0.928 ns    0.585 ns    0.393 ns
 ========  ==========  ==========  ==========
 
@@ -112,13 +112,15 @@ corner, 0.180 ns at the typical and 0.116 ns at the fast one, against
 sign-off's bar of 0.5 ns, and all of them are on the free-running clock:
 the trace registers load on the bin engine's enable without its gate, and
 every scan chain begins and ends on a free-running flop. The host ports
-are budgeted on that mean. The worst host input path keeps 0.787 ns of
+are budgeted on that mean. The worst host input path keeps 0.786 ns of
 setup and the worst output path 0.911 ns at the slow corner.
 
 The insertion delays of run ``rel12i`` at the register clock pins are
 listed in the following table, from ``scripts/tree_clock.tcl`` on the
 final database with sign-off's extraction of each corner and without
-derates. The spread between them is the skew that an SoC timing run sees
+derates. Run ``rel12k`` keeps that clock tree and its ECO rounds' clock
+buffer, and sign-off gives it the same mean arrivals and port skew to
+1 ps; the table was not taken again on it. The spread between them is the skew that an SoC timing run sees
 at the block's registers, before its own derates. The eight SRAM macros
 are clocked from the free-running tree 0.552 to 0.816 ns ahead of their
 pin registers at the slow corner.
@@ -150,7 +152,7 @@ The trace port is a debug view of the bin engine, launched from registers on
 
 Scan is full scan with 32 chains on ``scan_in[31:0]`` and ``scan_out[31:0]``.
 Chains 0 to 30 hold the ``clk`` flops (277 to 305 flops each on run
-``rel12i``), and chain 31 holds the 59 ``afe_clk`` flops. Each chain
+``rel12k``), and chain 31 holds the 59 ``afe_clk`` flops. Each chain
 begins and ends on a flop of the free-running clock. The chain order is
 written to ``scan_chains.txt`` beside the flow's databases. The values of the
 test ports in each mode are listed in the following table.
@@ -180,7 +182,7 @@ must keep them 5 um apart (the kit's rule TM2.bR), power straps included.
 
 At the floorplan of release 1.2 the standard cells take 1,117,019 um2 and
 the macros 611,460 um2, 53.7% of the core (``runs/synthesis_12.rst``). The
-routed standard-cell area of run ``rel12i`` is 1,209,798 um2 (56.6% of the
+routed standard-cell area of run ``rel12k`` is 1,209,822 um2 (56.6% of the
 core with the macros) against the limit of 1,265,000 um2, and was 1,375,883
 um2 (57.4%) in run ``rel11e``. The
 specification (section 8.1) gives the cell area by kind against release
@@ -241,7 +243,7 @@ VSS    28                46.92 to 2,088.12 um    280          290
 The block's static IR drop is judged with its supply fed at those crossings.
 The specification's limit of 3% per rail is the block's share, because the
 SoC's own drop down to TopMetal2 adds to it. Fed at the 290 crossings of
-each net, run ``rel12i`` (release 1.2) drops 0.081% (0.972 mV) on VSS and 0.103% (1.24 mV) on VDD. The feed points above were generated from the
+each net, run ``rel12k`` (release 1.2) drops 0.081% (0.972 mV) on VSS and 0.103% (1.24 mV) on VDD. The feed points above were generated from the
 floorplan database of run fp12 (``runs/floorplan_12.rst``), whose outline
 and grid are those of the release.
 
@@ -269,7 +271,7 @@ rate        55.2 mW      14.2 mW      14.5 mW      flops 7.4 mW, clock 6.9 mW,
 ==========  ===========  ===========  ===========  ===================================
 
 The release 1.1 figures are those of run ``rel11e`` and the release 1.2
-figures those of run ``rel12i``, split by sign-off's power groups (the
+figures those of run ``rel12k``, split by sign-off's power groups (the
 clock group holds the tree buffers and clock gates). Release 1.2 draws
 about 0.2 to 0.3 mW more than release 1.1, mostly in the clock tree. In operation the
 free-running clock and its 1,376 flops take 12.9 of the 14.2 mW. Release 1.1 gates the bin engine, the window load registers, the

@@ -12,30 +12,33 @@ Yorktona-HME release notes
 1.1 Layout
 ----------
 
-Release 1.2 of ``yorktona_hme`` is the layout of run ``rel12i``
-(``runs/route_rel12i.rst``). It is the build of the RTL of commit 903b498
-with the flow of commit fd746cd, continued at commit 46d6217 from its ECO
-stage and at commit cd37504 from its third ECO round. The release commit is
-the commit that holds this note with the views and record of that layout.
-Release 1.2 keeps the function, ports, macros, clocks, modes, clock gates
-and scan chains of release 1.1, recovers standard-cell area, and fits the
-outline of 401 rows by 4,421 sites under the die ceiling of 3,280,000 um2.
-It also corrects the rounding of the resampler's step 5, which took an
-exact negative half of ``g0 / 6`` one LSB low in every earlier release
-(design review A6).
+Release 1.2 of ``yorktona_hme`` is the layout of run ``rel12k``
+(``runs/route_rel12k.rst``): the RTL of commit 903b498 with the flow of
+commit 16d5c7a. It is the build folder of run ``rel12i``
+(``runs/route_rel12i.rst``) continued from its ECO stage, whose second
+round buffers the SRAM output net that ``rel12i`` left at 63.34 fF. A
+``make signoff`` in a clean clone at commit fdf6c14 (run ``rel12j``)
+rebuilt that folder byte for byte up to the first ECO plan. The views of
+``rel12k`` are committed at ee5a6fd. Release 1.2 keeps the function,
+ports, macros, clocks, modes, clock gates and scan chains of release 1.1,
+recovers standard-cell area, and fits the outline of 401 rows by 4,421
+sites under the die ceiling of 3,280,000 um2. It also corrects the rounding
+of the resampler's step 5, which took an exact negative half of
+``g0 / 6`` one LSB low in every earlier release (design review A6).
 
-A whole ``signoff run signoff/yorktona_hme.toml --record`` on ``rel12i``
-ended::
+A whole ``signoff run signoff/yorktona_hme.toml`` on ``rel12k``, with its
+committed views, ended::
 
-    SIGNOFF PASS yorktona_hme: 29 passed; not applicable: lock, frozen, levels, faults, record
+    SIGNOFF PASS yorktona_hme: 30 passed; not applicable: lock, frozen, levels, faults
 
-in both modes at every corner, with the locked limits, and wrote
-``runs/signoff.csv`` (``runs/route_rel12i.rst``, section 3). The lock
-check, which needs the locked copy beside the project, passes in the
-project's own checkout. Release 1.2 is not signed off: ``make signoff``
-has not been run on it from a clean checkout, and the project's check
-``dout-load`` fails on its layout (section 1.5). ``signoff run --release``
-was not run on it.
+in both modes at every corner, with the locked limits, and every one of the
+project's own checks passed on it (``runs/route_rel12k.rst``, sections 4
+and 5). ``signoff run --release`` on ``rel12k`` had not ended when this note was written. The lock check, which needs the locked copy beside the
+project, passes in the project's own checkout. Release 1.2 is not signed
+off until ``make signoff`` from a clean checkout with an empty build
+folder ends ``SIGNOFF PASS`` with the own checks passing: run ``rel12l``, in a clean clone of ee5a6fd, had rebuilt the
+build folder of ``rel12k`` byte for byte through detailed routing, fill and
+the first ECO plan when this note was written, and had not ended.
 
 1.2 Changes from release 1.1
 ----------------------------
@@ -65,7 +68,8 @@ within 150 um of their pins
 ECO fixes                              Rebuffer move left out of the setup repair,
                                        ``repair_design`` only with an electrical
                                        miss, stale scan inputs reconnected, clock
-                                       pins buffered beyond 450 um
+                                       pins buffered beyond 450 um, SRAM output
+                                       nets buffered over 56 fF
 =====================================  ==============================================
 
 1.3 Views
@@ -74,31 +78,31 @@ ECO fixes                              Rebuffer move left out of the setup repai
 ``make views`` builds the hand-off views into ``build/views`` as in release
 1.1 (section 2.3), and the LEF, the Liberty files at the slow and fast
 corners and the six hand-off SDC files in ``views/`` are those of run
-``rel12i``. The SHA-256 sums of the files that are not committed, as
+``rel12k``. The SHA-256 sums of the files that are not committed, as
 ``make views`` built them, are listed in the following table.
 
 =========================  ================================================================
 File                       SHA-256
 =========================  ================================================================
-yorktona_hme.gds           e6d8285d35e78342d8972b6f76a4209ddce1457c9b15c65cc153db4b52992b3c
-yorktona_hme.v             01ecf50bc087540a6baf88821488b467228bcfa4370378df75a29ac22737a893
-yorktona_hme_slow.spef     2e80bd887bebb8074da98598f45fcb56bf595504e01e20a562a7ca556d336b7a
-yorktona_hme_typical.spef  c0c331f4ec61ab7ce106b2d6d237a78eb5b388f5d5206f8e600375f965916bce
-yorktona_hme_fast.spef     e5b19c18e84d27bbae668985603b6e6de6a42492409b45278d11a52de071beb5
+yorktona_hme.gds           ba8d6eee4063426f7f2891e996496ff27f5fe062965de654de6fef7e4756b1d3
+yorktona_hme.v             1f77f26221cdd4ab7e6af59813a1761da8274977d8c88495084df0b31685fea1
+yorktona_hme_slow.spef     f142c9482da384483bb11aae10f39b35990e5dfae92dd36027d8cce66d4576bf
+yorktona_hme_typical.spef  417a50c137fbda6424ff60b8ef20e89b8b55f41890e4e61795c21362c70beb1c
+yorktona_hme_fast.spef     8ff9e15d96cf78e75376f4576c415039e7f8aaca09cac27f3c846bb923598bff
 =========================  ================================================================
 
 1.4 Results
 -----------
 
 The main figures of release 1.2 are listed in the following table. Each
-comes from sign-off on run ``rel12i`` unless the table names one of the
+comes from sign-off on run ``rel12k`` unless the table names one of the
 project's own checks.
 
 ==========================  =================================================
 Item                        Result
 ==========================  =================================================
 Logic cells, size check     51,153 (limit 62,000; release 1.1 71,981)
-Routed cell area            1,209,798 um2 (goal 1,265,000 um2; release 1.1
+Routed cell area            1,209,822 um2 (goal 1,265,000 um2; release 1.1
                             1,375,883 um2)
 Die                         3,279,555 um2 (goal 3,280,000 um2; release 1.1
                             3,526,758 um2)
@@ -108,15 +112,15 @@ Power, ``rate``             14.5 mW at the typical corner (goal 22.08 mW,
                             release 1.1 14.2 mW), ``make power-rate``
 Core clock                  7.52 ns; setup +0.574 ns at the slow corner
                             between registers, +0.911 ns on the outputs
-Hold                        +0.087 ns slow, +0.042 ns typical, +0.022 ns fast
+Hold                        +0.088 ns slow, +0.042 ns typical, +0.023 ns fast
 Port skew                   0.273 ns slow, 0.179 ns typical, 0.116 ns fast
                             (bar 0.5 ns)
 Clock-pin slew              80.9 ps at the typical corner (bar 150 ps)
-Stage spread                1.879 ns over 14 stages (bar 2.256 ns),
+Stage spread                1.999 ns over 14 stages (bar 2.256 ns),
                             ``stage-paths``
-SRAM output load            63.34 fF at the slow corner (limit 64 fF),
-                            ``dout-load`` fails at its 58 fF margin
-Hand-off SDC                equal to the project's constraints within 1 ps
+SRAM output load            55.57 fF at the slow corner (limit 64 fF,
+                            project margin 58 fF), ``dout-load``
+Hand-off SDC                equal to the project's constraints within 2 ps
                             in every mode and corner, ``handoff-sdc``
 Static IR drop              VSS 0.081%, VDD 0.103% (limit 3% per rail)
 Scan                        32 chains, longest 305 flops, all shift
@@ -127,11 +131,8 @@ DRC, LVS                    clean
 1.5 Open items and listed misses
 --------------------------------
 
-- ``dout-load`` fails at the project's margin of 58 fF, and stands in the
-  pending list: ``u_window.u_win1.u_macro/A_DOUT[31]`` carries 63.34 fF
-  at the slow corner, within the Liberty limit of 64 fF that sign-off
-  holds. The ECO plan of later commits buffers each A_DOUT net over
-  56 fF.
+- The clean ``make signoff`` that signs release 1.2 off (run ``rel12l``):
+  not ended when this note was written (section 1.1).
 - The placement's resize step leaves stale SCD pins, which the third ECO
   round reconnects (``flow/stale_pins.tcl``).
 - The basis is 1,117,019 um2 and the outline starts at 53.7% in place of
@@ -141,8 +142,8 @@ DRC, LVS                    clean
   that no output reads.
 - The scan-shift simulation gives every flop 0.1 ns from clock to Q, and
   power is taken without glitches.
-- ``signoff run --release`` and ``make signoff`` from a clean checkout were
-  not run on release 1.2.
+- ``runs/signoff.csv`` holds the recorded figures of ``rel12i``; those of
+  ``rel12k`` lie within its 2%.
 
 
 2. Release 1.1

@@ -802,7 +802,7 @@ um2). The die adds 10.08 um (21 sites) at the west and east edges and 7.56
 um (two rows) at the north and south edges, which makes it 2,142.24 x
 1,530.90 um, or 3,279,555 um2. That is 445 um2 under the die ceiling of
 3,280,000 um2, and 401 rows by 4,421 sites is the largest core whose die
-fits it. The release layout (run ``rel12i``) keeps more carry trees
+fits it. The release layout (run ``rel12k``, on the synthesis and placement of run ``rel12i``) keeps more carry trees
 (``runs/synthesis_12.rst``, section 6), and its basis is 1,117,019 um2, so
 the same outline starts at 53.7% utilization. The outline is compared with release 1.1 in the following
 table.

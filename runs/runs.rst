@@ -118,6 +118,8 @@ rel12i 903b498         CTS           +0.06 ns  0.00 ns    +0.04 ns   n/a       n
 rel12i 903b498         GRT           -0.28 ns  -1.6 ns    +0.05 ns   0         n/r  1,208,921  56.6%  n/r
 rel12i 903b498         route         +0.19 ns  0.00 ns    -0.00 ns   n/a       0    n/r        n/r    n/r
 rel12i 903b498         ECO           +0.18 ns  0.00 ns    +0.03 ns   n/a       0    1,209,775  56.6%  n/r
+rel12k 903b498         ECO           +0.09 ns  0.00 ns    +0.03 ns   n/a       0    n/r        n/r    n/r
+rel12k 903b498         sign-off      +0.57 ns  0.00 ns    +0.023 ns  n/a       0    1,209,822  56.6%  64,558
 ====== ==============  ============  ========  =========  =========  ========  ===  =========  =====  ======
 
 Cell area is in um2 and excludes the eight macros (611,460 um2) and the
@@ -283,3 +285,14 @@ window's sample difference and the resampler's half sums as well
 (``runs/route_rel12i.rst``). Its route row is the first ECO plan's
 extraction with the stage budget, and its ECO row the final database after
 three rounds, of which the second and third found nothing to repair.
+
+rel12j, rel12k and rel12l are the release 1.2 layout with the ECO plan of
+commit 16d5c7a, which buffers each SRAM output net over 56 fF
+(``runs/route_rel12k.rst``). rel12j is ``make signoff`` in a clean clone
+of fdf6c14; it rebuilt the build folder of rel12i byte for byte up to the
+first ECO plan and was stopped there, so it has no row. rel12k continues
+the build folder of rel12i from its ECO stage; its ECO row is the flow's
+final report, whose slack counts the stage budget, and its sign-off row
+the whole sign-off run with the committed views. rel12k is the layout of
+release 1.2. rel12l is ``make signoff`` in a clean clone of ee5a6fd, the
+commit with the views of rel12k.

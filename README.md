@@ -15,26 +15,34 @@ packet and register, the integration notes and the design review are in
 
 ## Status
 
-Release 1.2 is not signed off: `make signoff` has not been run on it from
-a clean checkout, and the own check `dout-load` fails on its layout
-(`signoff/pending`).
+Release 1.2 is not signed off: `make signoff` from a clean checkout of
+commit ee5a6fd with an empty build folder (run `rel12l`) has not ended.
+Its flow had rebuilt the build folder of run `rel12k` byte for byte
+through detailed routing, fill and the first ECO plan when this status was
+written, and its sign-off run and own checks had not run yet.
 
-Release 1.2 is the layout of run `rel12i` (`runs/route_rel12i.rst`): the
+Release 1.2 is the layout of run `rel12k` (`runs/route_rel12k.rst`): the
 RTL of commit 903b498, whose resampler step 5 rounds every exact half up,
-and the flow of commit cd37504, on the release 1.2 outline of 401 rows by
-4,421 sites, built in one build folder and continued there at commits
-46d6217 and cd37504. It recovers standard-cell area on the function,
-ports, macros, clocks, modes, clock gates and scan chains of release 1.1.
+and the flow of commit 16d5c7a, on the release 1.2 outline of 401 rows by
+4,421 sites. It is the build folder of run `rel12i` continued from its ECO
+stage, whose second round now buffers the SRAM output net that `rel12i`
+left at 63.34 fF. A clean `make signoff` at commit fdf6c14 (run `rel12j`)
+rebuilt synthesis, placement, tree, routing and the first ECO plan of
+that folder byte for byte before it was stopped. Release 1.2 recovers
+standard-cell area on the function, ports, macros, clocks, modes, clock
+gates and scan chains of release 1.1.
 
-A whole `signoff run signoff/yorktona_hme.toml --record` on run `rel12i`
-ends SIGNOFF PASS (29 passed; not applicable: lock, frozen, levels, faults,
-record) in both modes at every corner with the locked limits, and wrote
-`runs/signoff.csv`. The lock check passes in the project's own checkout
-(`signoff run --only lock`). Release 1.2 meets its targets of logic cells,
-die area and routed cell area, which release 1.1 fails under the same
-limits.
+**A whole `signoff run signoff/yorktona_hme.toml` on run `rel12k` ends
+SIGNOFF PASS (30 passed; not applicable: lock, frozen, levels, faults)** in
+both modes at every corner with the locked limits and the committed views
+of `rel12k`, and every own check passes on it (`make -k -f
+scripts/checks.mk checks`). `signoff run --release` on `rel12k` had not ended when this status was
+written. The lock check passes in the
+project's own checkout (`signoff run --only lock`). Release 1.2 meets its
+targets of logic cells, die area and routed cell area, which release 1.1
+fails under the same limits. `signoff/pending` is empty.
 
-Closed on release 1.2 (run `rel12i`):
+Closed on release 1.2 (run `rel12k`):
 
 - Function: the testbench passes its 11 runs bit-exact against the model,
   with the `halves` case for exact halves of the resampler's division by
@@ -45,9 +53,9 @@ Closed on release 1.2 (run `rel12i`):
   mutants (29 of 30, 20 of 20) pass.
 - Targets of release 1.2: 51,153 logic cells in the size check against the
   ceiling of 62,000, a die of 3,279,555 um2 under 3,280,000, and
-  1,209,798 um2 of routed cell area against 1,265,000.
+  1,209,822 um2 of routed cell area against 1,265,000.
 - Timing: setup +0.574 ns at the slow corner between registers and +0.911 ns
-  on the outputs, hold +0.087 ns (slow), +0.042 ns (typical) and +0.022 ns
+  on the outputs, hold +0.088 ns (slow), +0.042 ns (typical) and +0.023 ns
   (fast) in both modes, gating checks included; port skew 0.273 ns (slow),
   0.179 ns (typical), 0.116 ns (fast); clock-pin slew 80.9 ps at the typical
   corner; IR drop 0.081% on VSS and 0.103% on VDD; power 29.5 mW on the
@@ -56,23 +64,20 @@ Closed on release 1.2 (run `rel12i`):
   lanes' product add and the window's sample difference
   (`runs/synthesis_12.rst`); the basis grew to 1,117,019 um2, so the
   starting utilization of the 401-row outline is 53.7%.
-- Own checks on the release layout: stage spread 1.879 ns against 2.256 ns
-  (`stage-paths`, longest 5.218 ns, shortest 3.339 ns), `host-slack`
-  (0.787 ns from the ports and 0.911 ns to them at the slow corner, 0.107
-  ns of hold at the fast corner), `scan-shift` on all 32 chains of the
-  routed netlist (longest 305 flops), the four-state runs on the RTL and
-  the netlist, and the TopMetal2 spacing pass. `handoff-sdc` passes in
-  all six mode and corner pairs (setup 0.574 ns at `func` slow with both
-  files), run again with each result made anew from the views' SPEF.
+- Own checks: stage spread 1.999 ns against 2.256 ns (`stage-paths`,
+  longest 5.338 ns, shortest 3.339 ns), SRAM output load 55.57 fF at the
+  slow corner against the project's margin of 58 fF (`dout-load`), the
+  hand-off SDC equal to the project's constraints within 2 ps in all six
+  mode and corner pairs (`handoff-sdc`), `host-slack` (0.786 ns from the
+  ports and 0.911 ns to them at the slow corner, 0.107 ns of hold at the
+  fast corner), `scan-shift` on all 32 chains of the routed netlist
+  (longest 305 flops), the four-state runs on the RTL and the netlist, and
+  the TopMetal2 spacing.
 
 Open and listed:
 
-- `dout-load` fails (`signoff/pending`):
-  `u_window.u_win1.u_macro/A_DOUT[31]` carries 63.34 fF at the slow
-  corner against the project's margin of 58 fF. Sign-off holds it to the
-  Liberty limit of 64 fF, which it meets. The ECO plan now buffers every
-  A_DOUT net over 56 fF (`flow/eco_electrical.tcl`); `rel12i` was built
-  before that.
+- The release layout is a continued build folder, and the clean rebuild
+  that would sign it off (`rel12l`) has not ended (see above).
 - The resize step of the placement leaves two SCD pins pointing at nets
   that do not hold them (`u_host.buffer_read[2]`, `u_resampler.mac_a[9]`),
   which cut two scan chains in the first sign-off run of `rel12i`. The
@@ -89,9 +94,9 @@ Open and listed:
 - The scan-shift simulation gives every flop 0.1 ns from clock to Q, and
   power comes from an activity run without cell delays, so glitch power is
   left out.
-- Not run on release 1.2: `make signoff` from a clean checkout with an
-  empty build folder (the layout comes from one build folder continued at
-  commits 46d6217 and cd37504), and `signoff run --release`.
+- `runs/signoff.csv` holds the figures of `rel12i`'s recorded run; those of
+  `rel12k` lie within its 2% (sign-off's `record` check passed), so it was
+  not recorded again.
 
 Release 1.1, the previous release, is the layout of run `rel11e`: the build of commit 97fe260
 (`make signoff` in a clean clone from an empty build folder, run
@@ -162,12 +167,12 @@ of commit 19ff78a gave the same.
 ## Targets and results
 
 The targets of the specification are compared with the measured figures
-in the following table. "rel12i" is the release 1.2 layout, "rel11e" the
+in the following table. "rel12k" is the release 1.2 layout, "rel11e" the
 release 1.1 layout and "rel" the release 1.0 layout (`runs/runs.rst`). The
 release 1.2 figures come from its sign-off run and own checks at commit
-cd37504 (`runs/route_rel12i.rst`).
+ee5a6fd (`runs/route_rel12k.rst`).
 
-| Item | Target | rel12i (1.2) | rel11e (1.1) | rel (1.0) |
+| Item | Target | rel12k (1.2) | rel11e (1.1) | rel (1.0) |
 | --- | --- | --- | --- | --- |
 | Function | bit-exact against the model | 11 of 11 bench runs pass | 10 of 10 bench runs pass | 8 of 8 |
 | Cycles per resampled sample | 400 at H = 50 | 400 | 400 | 400 |
@@ -175,10 +180,10 @@ cd37504 (`runs/route_rel12i.rst`).
 | Mutants | 85% and 70% | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 30 of 30, 20 of 20 |
 | Coverage | 90% lines and branches | 100%, 99.8% | 100%, 99.8% | 100%, 99.8% |
 | Core clock, routed | 7.52 ns, slow corner, OCV | setup +0.574 ns (registers), +0.911 ns (outputs) | setup +0.0006 ns (output), +0.075 ns (registers) | +0.134 ns |
-| Hold | 0 | +0.087 slow, +0.042 typical, +0.022 fast (ns) | +0.046 slow, +0.044 typical, +0.025 fast (ns) | +0.044, +0.055, +0.029 |
+| Hold | 0 | +0.088 slow, +0.042 typical, +0.023 fast (ns) | +0.046 slow, +0.044 typical, +0.025 fast (ns) | +0.044, +0.055, +0.029 |
 | Clock-pin slew | 150 ps at typical | 80.9 ps | 109.7 ps | 96.5 ps |
 | Port skew | 0.5 ns of the mean | 0.273 (slow), 0.179 (typical), 0.116 (fast) ns | 0.255 (slow), 0.167 (typical), 0.103 (fast) ns | 0.153, 0.102, 0.068 |
-| Stage spread | at most 2.256 ns | 1.879 ns | 1.484 ns | 1.80 ns |
+| Stage spread | at most 2.256 ns | 1.999 ns | 1.484 ns | 1.80 ns |
 | Clone record | each clone with slack before and after | 44 registers cloned, 52 clones (`runs/clones.txt`) | 441 candidates, 25 registers cloned (`runs/clones.txt`) | 441, 19 |
 | Scan | chains of at most 400 | 32 chains, longest 305, all shift | 32 chains, longest 306, all shift | longest 304 |
 | Outline | 1.4:1 at 53%, die-area goal | die 3,279,555 um2, 53.7% at the start, 56.6% routed with macros | die 3,526,758 um2, 57.4% routed with macros | 59.1% |
@@ -187,12 +192,12 @@ cd37504 (`runs/route_rel12i.rst`).
 | Power, `rate` | at most 40% of 1.0 (22.08 mW) | 14.5 mW (26.3%) | 14.2 mW (25.8%) | 55.2 mW |
 | Maximum fanout | 24 (kit Liberty 8) | met | met | met |
 | Slew, capacitance | Liberty and SDC limits | met at every corner | met at every corner | met |
-| SRAM output load | 64 fF | 63.34 fF slow, 57.17 typical, 51.03 fast | 63.40 fF slow, 57.07 typical, 50.77 fast | 56.0 fF |
+| SRAM output load | 64 fF | 55.57 fF slow, 50.07 typical, 44.61 fast (project margin 58 fF) | 63.40 fF slow, 57.07 typical, 50.77 fast | 56.0 fF |
 | DRC, LVS | clean | clean | clean | clean |
 | Memories | eight single-port macros | six 256x48, two 256x64, 611,460 um2 | same | same |
-| Routed cell area | at most 1,265,000 um2 (release 1.2) | 1,209,798 um2 | 1,375,883 um2 | n/r |
+| Routed cell area | at most 1,265,000 um2 (release 1.2) | 1,209,822 um2 | 1,375,883 um2 | n/r |
 | Die area | at most 3,280,000 um2 (release 1.2) | 3,279,555 um2 | 3,526,758 um2 | same |
-| Cells | about 31,000 | 51,153 without buffers and ties, 64,556 placed without fill and taps | 71,981 without buffers and ties, 91,605 placed | 72,089, 91,424 |
+| Cells | about 31,000 | 51,153 without buffers and ties, 64,558 placed without fill and taps | 71,981 without buffers and ties, 91,605 placed | 72,089, 91,424 |
 
 The block is flat, so flat timing across a hierarchy does not apply.
 
@@ -219,7 +224,7 @@ Other targets:
 | --- | --- |
 | `make bench` | Testbench runs on the RTL through `signoff` |
 | `make mutants`, `make coverage` | Mutant and coverage checks |
-| `make -f flow/flow.mk synth floorplan place cts grt route eco finish` | Flow stages into `build/flow`; `place` clones registers on the global placement, `eco` repairs the routed database in two rounds and `finish` reads its result |
+| `make -f flow/flow.mk synth floorplan place cts grt route eco finish` | Flow stages into `build/flow`; `place` clones registers on the global placement, `eco` repairs the routed database in three rounds (timing and electrical twice, then far clock pins and stale scan inputs) and `finish` reads its result |
 | `make -f scripts/checks.mk checks` | Stage paths, four-state, scan-shift, TopMetal2 spacing, hand-off SDC, SRAM output load (58 fF) and host port slack (0.15 ns) checks on the latest database; `checks-bad` shows each failing on a bad input |
 | `make -f scripts/checks.mk area-basis area-routed` | Cell area by kind and by unit at the outline's basis and on the routed database (`scripts/area_report.tcl`) |
 | `make -f flow/flow.mk outline` | Core size for 53% starting utilization from the floorplan database |
