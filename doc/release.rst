@@ -33,7 +33,8 @@ committed views, ended::
 
 in both modes at every corner, with the locked limits, and every one of the
 project's own checks passed on it (``runs/route_rel12k.rst``, sections 4
-and 5). ``signoff run --release`` on ``rel12k`` had not ended when this note was written. The lock check, which needs the locked copy beside the
+and 5). ``signoff run --release`` on ``rel12k`` ended ``SIGNOFF PASS`` with 30
+checks passed (``runs/route_rel12k.rst``, section 6). The lock check, which needs the locked copy beside the
 project, passes in the project's own checkout. Release 1.2 is not signed
 off until ``make signoff`` from a clean checkout with an empty build
 folder ends ``SIGNOFF PASS`` with the own checks passing: run ``rel12l``, in a clean clone of ee5a6fd, had rebuilt the

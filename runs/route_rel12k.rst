@@ -137,8 +137,16 @@ drew ``runs/layout.png``.
 ========================
 
 ``signoff run signoff/yorktona_hme.toml --release --out build/signoff-release
--j 4`` was started in the same folder after the sign-off run and had not
-ended when this record was written.
+-j 4`` in the same folder, after the sign-off run, took 49 minutes (the
+kit's extra rules are left out of a release run over 10,000 cells) and
+ended::
+
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS yorktona_hme: 30 passed; not applicable: lock, frozen, levels, faults
+
+Its ``record`` check held the 18 recorded figures within 2% of
+``runs/signoff.csv``, which holds those of ``rel12i``.
 
 7. Clean rebuild, rel12l
 ========================

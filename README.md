@@ -36,8 +36,8 @@ gates and scan chains of release 1.1.
 SIGNOFF PASS (30 passed; not applicable: lock, frozen, levels, faults)** in
 both modes at every corner with the locked limits and the committed views
 of `rel12k`, and every own check passes on it (`make -k -f
-scripts/checks.mk checks`). `signoff run --release` on `rel12k` had not ended when this status was
-written. The lock check passes in the
+scripts/checks.mk checks`). `signoff run --release` on `rel12k` ends SIGNOFF PASS as well (30
+passed), its `record` check within 2% of `runs/signoff.csv`. The lock check passes in the
 project's own checkout (`signoff run --only lock`). Release 1.2 meets its
 targets of logic cells, die area and routed cell area, which release 1.1
 fails under the same limits. `signoff/pending` is empty.
