@@ -37,9 +37,10 @@ and 5). ``signoff run --release`` on ``rel12k`` ended ``SIGNOFF PASS`` with 30
 checks passed (``runs/route_rel12k.rst``, section 6). The lock check, which needs the locked copy beside the
 project, passes in the project's own checkout. Release 1.2 is not signed
 off until ``make signoff`` from a clean checkout with an empty build
-folder ends ``SIGNOFF PASS`` with the own checks passing: run ``rel12l``, in a clean clone of ee5a6fd, had rebuilt the
-build folder of ``rel12k`` byte for byte through detailed routing, fill and
-the first ECO plan when this note was written, and had not ended.
+folder ends ``SIGNOFF PASS`` with the own checks passing: run ``rel12l``, in a clean clone of ee5a6fd, rebuilt the final
+database, DEF, GDS and netlist of ``rel12k`` byte for byte and views equal
+to the committed ones, and its sign-off run and own checks had not ended
+when this note was written (``runs/route_rel12k.rst``, section 7).
 
 1.2 Changes from release 1.1
 ----------------------------
@@ -80,7 +81,10 @@ ECO fixes                              Rebuffer move left out of the setup repai
 1.1 (section 2.3), and the LEF, the Liberty files at the slow and fast
 corners and the six hand-off SDC files in ``views/`` are those of run
 ``rel12k``. The SHA-256 sums of the files that are not committed, as
-``make views`` built them, are listed in the following table.
+``make views`` built them on ``rel12k``, are listed in the following
+table. The GDS and SPEF files carry the time at which they were written,
+so a rebuild gives other sums for them; run ``rel12l`` gave the same
+netlist.
 
 =========================  ================================================================
 File                       SHA-256
@@ -133,7 +137,8 @@ DRC, LVS                    clean
 --------------------------------
 
 - The clean ``make signoff`` that signs release 1.2 off (run ``rel12l``):
-  not ended when this note was written (section 1.1).
+  its sign-off run and own checks had not ended when this note was written
+  (section 1.1).
 - The placement's resize step leaves stale SCD pins, which the third ECO
   round reconnects (``flow/stale_pins.tcl``).
 - The basis is 1,117,019 um2 and the outline starts at 53.7% in place of

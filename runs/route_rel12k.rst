@@ -152,9 +152,20 @@ Its ``record`` check held the 18 recorded figures within 2% of
 ========================
 
 ``make signoff JOBS=12`` in a clean clone of ee5a6fd with an empty build
-folder was started at 20:01. Synthesis, placement, tree, detailed route,
-fill and the first ECO plan came out byte for byte those of rel12k
-(``1_2_yosys.v``, ``3_place.odb``, ``4_cts.odb``, ``5_2_route.odb``,
-``5_3_fillcell.odb``, ``5_4_eco_edits.tcl``); ``5_1_grt.odb`` differs in
-content at the same size while the detailed route read from it is the
-same. The run had not ended when this record was written.
+folder was started at 20:01, while the sign-off and release runs of rel12k
+shared the machine. Every stage database and edit list that was compared
+came out byte for byte that of rel12k: ``1_2_yosys.v``, ``3_place.odb``,
+``4_cts.odb``, ``5_2_route.odb``, ``5_3_fillcell.odb``, the three ECO edit
+lists, ``5_5_eco.odb``, ``5_9_eco.odb``, ``5_route.odb``, and
+``6_final.odb``, ``6_final.def``, ``6_final.gds`` and ``6_final.v``. Only
+``5_1_grt.odb`` differs in content at the same size, and the detailed
+route read from it is the same. The flow reached the final stage at about
+23:00.
+
+``make views`` then built a LEF, two Liberty files and six SDC files equal
+to those committed at ee5a6fd, and a netlist equal to rel12k's. Its GDS and
+SPEF files differ from rel12k's only where they carry the time of writing
+(the SPEF ``*DATE`` line; KLayout's layout comparison finds the two GDS
+files identical). Its sign-off run had begun, with ``rebuilt`` passing
+(9 of 9), and had not ended when this record was written, so neither its
+verdict nor its own checks are given here.

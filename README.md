@@ -16,10 +16,13 @@ packet and register, the integration notes and the design review are in
 ## Status
 
 Release 1.2 is not signed off: `make signoff` from a clean checkout of
-commit ee5a6fd with an empty build folder (run `rel12l`) has not ended.
-Its flow had rebuilt the build folder of run `rel12k` byte for byte
-through detailed routing, fill and the first ECO plan when this status was
-written, and its sign-off run and own checks had not run yet.
+commit ee5a6fd with an empty build folder (run `rel12l`) had not ended
+when this status was written. Its flow rebuilt the final database, DEF,
+GDS and netlist of run `rel12k` byte for byte, its LEF, Liberty and SDC
+views equal the committed ones, and the view GDS and SPEF files differ
+from those of `rel12k` only in their time stamps (KLayout finds the two
+GDS layouts identical). Its sign-off run had begun, with `rebuilt`
+passing, and its own checks had not run.
 
 Release 1.2 is the layout of run `rel12k` (`runs/route_rel12k.rst`): the
 RTL of commit 903b498, whose resampler step 5 rounds every exact half up,
@@ -77,7 +80,8 @@ Closed on release 1.2 (run `rel12k`):
 Open and listed:
 
 - The release layout is a continued build folder, and the clean rebuild
-  that would sign it off (`rel12l`) has not ended (see above).
+  that would sign it off (`rel12l`) had not ended its sign-off run and own
+  checks (see above).
 - The resize step of the placement leaves two SCD pins pointing at nets
   that do not hold them (`u_host.buffer_read[2]`, `u_resampler.mac_a[9]`),
   which cut two scan chains in the first sign-off run of `rel12i`. The
